@@ -1,0 +1,25 @@
+// fakeram7_256x34 simulation model
+
+module fakeram7_256x34 (
+  output logic [33:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [33:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [33:0] mem [0:255];
+
+  // write overwrites the word, read data is registered
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
