@@ -1,0 +1,4 @@
+`verilator_config
+
+// scan_in is connected when the chains are stitched in the layout, so the RTL leaves it open
+lint_off -rule UNUSEDSIGNAL -file "*rtl/wge.sv" -match "*scan_in*"

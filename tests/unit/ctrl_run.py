@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Control unit tests"""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+REPO = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+RTL = REPO / "rtl"
+MODELS = REPO / "models"
+
+# Behavioral stand-in for the kit clock gate, written into the build folder at run time
+CLOCK_GATE_MODEL = """\
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+TESTS = {
+    "register": ["wge_reset_sync.sv", "wge_sync.sv", "wge_ring.sv", "wge_regs.sv", "wge_clock_gate.sv"],
+    "stream": ["wge_rulebook.sv", "wge_fill.sv", "wge_gather.sv", "wge_tile_ram.sv", "wge_pairlist_ram.sv"],
+    "readout": ["wge_readout.sv", "wge_bank_ram.sv", "wge_clock_gate.sv"],
+}
+
+
+def log(message):
+    print(f"[ctrl] {message}", flush=True)
+
+
+def run(name, build, seed, break_expectation):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    gate_model = build / "ICGx2_ASAP7_75t_L.sv"
+    gate_model.write_text(CLOCK_GATE_MODEL)
+    sources = [RTL / source for source in TESTS[name]] + sorted(MODELS.glob("*.sv"))
+    sources += [gate_model, HERE / f"ctrl_tb_{name}.sv"]
+    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", f"ctrl_tb_{name}", "--Mdir", str(folder / "obj"), "-o", name]
+    command += [str(source) for source in sources]
+    log(f"{name}: compiling")
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:] + result.stderr[-3000:])
+        log(f"{name}: FAIL, compile error")
+        return False
+    log(f"{name}: simulating, seed {seed}")
+    plusargs = [f"+verilator+seed+{seed}", f"+seed={seed}"] + (["+break"] if break_expectation else [])
+    try:
+        result = subprocess.run([str(folder / "obj" / name)] + plusargs, capture_output=True, text=True,
+                                timeout=600)
+    except subprocess.TimeoutExpired:
+        log(f"{name}: FAIL, simulation timed out")
+        return False
+    verdict = None
+    for line in result.stdout.splitlines():
+        if line.startswith("[tb]"):
+            print(f"  {line}", flush=True)
+            if line in ("[tb] PASS",) or line.startswith("[tb] FAIL"):
+                verdict = line
+    if result.returncode != 0 or verdict is None:
+        print(result.stdout[-3000:] + result.stderr[-3000:])
+        log(f"{name}: FAIL, exit code {result.returncode}, no verdict line" if verdict is None
+            else f"{name}: FAIL, exit code {result.returncode}")
+        return False
+    passed = verdict == "[tb] PASS"
+    log(f"{name}: {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", default=list(TESTS), help="tests to run")
+    parser.add_argument("--build", type=pathlib.Path, default=REPO / "build" / "unit_ctrl")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--break-expectation", action="store_true",
+                        help="corrupt one expected value in each test, to see the checks fail")
+    args = parser.parse_args()
+    unknown = [name for name in args.tests if name not in TESTS]
+    if unknown:
+        parser.error(f"unknown tests: {', '.join(unknown)}")
+    passed = 0
+    failed = 0
+    for name in args.tests:
+        if run(name, args.build, args.seed, args.break_expectation):
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed", flush=True)
+    sys.exit(0 if failed == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
