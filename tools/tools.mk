@@ -1,0 +1,49 @@
+# Tool commands
+
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 3600
+
+# Synthesis: $(1) log
+define synthesize
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(1) 2>&1
+endef
+
+# Layout stage: $(1) script, $(2) log
+define layout
+	laypnr -threads $(LAYOUT_THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
+endef
+
+# Equivalence reference from the RTL, without the scan outputs: $(1) output, $(2) log
+define equivalence_reference
+	gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(1) $(RTL_FILES) > $(2) 2>&1
+endef
+
+# Equivalence job: $(1) job file. Scan enable is held off, and the scan outputs are off both sides.
+# The control rule is off because there are two clocks; glitches and crossings are left to sign-off.
+define equivalence_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, ring_clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: [$(TAP_MASTER)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(1)
+endef
+
+# Equivalence proof, run in its own folder: $(1) folder, $(2) job file, $(3) log
+define equivalence
+	cd $(1) && eqcheck --config $(2) > $(3) 2>&1
+endef
