@@ -1,0 +1,133 @@
+# Outline from the synthesized area
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Sum cell area, each flop priced as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    incr cell_count
+}
+
+# Macro sizes from their masters
+set tile_master [[$block findInst u_feature_0.u_sram] getMaster]
+set pairlist_master [[$block findInst u_pairlist_0.u_sram] getMaster]
+set bank_master [[$block findInst u_bank_0.u_sram] getMaster]
+foreach kind {tile pairlist bank} {
+    set master [set ${kind}_master]
+    set ${kind}_width [expr {double([$master getWidth]) / $dbu}]
+    set ${kind}_height [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+
+# Estimate taps: the tap cell places one every two tap distances along a row, staggered row to row,
+# plus an end tap at each end of a row piece, about two pieces a row
+set tap_master_object [$db findMaster $tap_master]
+set tap_area_each [master_area $tap_master_object]
+set row_height 0.27
+set tap_area 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization_target}]
+    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+    set core_width [expr {$core_height * $aspect_ratio}]
+    set rows [expr {int($core_height / $row_height)}]
+    set tap_area [expr {$rows * ($core_width / (2 * $tap_distance) + 4) * $tap_area_each}]
+}
+
+# Round the core to the macro grid
+set core_height [snap_up $core_height $macro_grid_y]
+set core_width [snap_up [expr {$core_height * $aspect_ratio}] $macro_grid_x]
+
+# Array strip at its own utilization; taps in the strip pro rata
+set strip_width [expr {$cell_area / ($strip_utilization_target * $core_height - $tap_area / $core_width)}]
+
+# Channel room: halos and hold buffers for every SRAM input, at the target utilization
+set hold_buffer_area [master_area [$db findMaster $hold_buffer_master]]
+proc input_count {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr count }
+    }
+    return $count
+}
+foreach kind {tile bank} {
+    set inputs [expr {2 * ([input_count [set ${kind}_master]] - 1)}]
+    set room [expr {$inputs * $hold_buffers_per_input * $hold_buffer_area / ($utilization_target * [set ${kind}_height])}]
+    set ${kind}_channel_need [expr {$room + 2 * $macro_halo_x}]
+}
+
+# Share what is left between the two macro columns
+set left_over [expr {$core_width - $strip_width - 2 * $tile_width - 2 * $bank_width}]
+set spare [expr {$left_over - $tile_channel_need - $bank_channel_need}]
+if {$spare < 0} {
+    puts "outline: channels need [format %.1f [expr {-$spare}]] um more than the outline leaves, the strip is narrowed"
+    set spare 0.0
+}
+set tile_channel [expr {$tile_channel_need + $spare / 2}]
+set bank_channel [expr {$bank_channel_need + $spare / 2}]
+
+# Macro origins in core coordinates
+set west_left 0.0
+set tile_right_x [snap_up [expr {$tile_width + $tile_channel}] $macro_grid_x]
+set pairlist_right_x [snap_down [expr {$tile_right_x + $tile_width - $pairlist_width}] $macro_grid_x]
+set west_edge [expr {max($tile_right_x + $tile_width, $pairlist_right_x + $pairlist_width)}]
+set bank_right_x [snap_down [expr {$core_width - $bank_width}] $macro_grid_x]
+set bank_left_x [snap_down [expr {$bank_right_x - $bank_channel - $bank_width}] $macro_grid_x]
+set east_edge $bank_left_x
+
+set tile_top_y [expr {$core_height - [snap_up $tile_height $macro_grid_y]}]
+set tile_bottom_y 0.0
+set pairlist_y [snap_down [expr {($core_height - $pairlist_height) / 2}] $macro_grid_y]
+set bank_top_y [expr {$core_height - [snap_up $bank_height $macro_grid_y]}]
+set bank_bottom_y 0.0
+
+set strip_width [expr {$east_edge - $west_edge}]
+set utilization_start [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
+set strip_utilization_start [expr {($cell_area + $tap_area * $strip_width / $core_width) / ($strip_width * $core_height)}]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+set report [open $::env(OUT_DIR)/outline.rpt w]
+foreach {label value} [list \
+    "standard cells" $cell_count \
+    "cell area, flops as scan twins (um2)" [format %.1f $cell_area] \
+    "macro area (um2)" [format %.1f $macro_area] \
+    "tap area, estimate (um2)" [format %.1f $tap_area] \
+    "core width (um)" [format %.3f $core_width] \
+    "core height (um)" [format %.3f $core_height] \
+    "die width (um)" [format %.3f $die_width] \
+    "die height (um)" [format %.3f $die_height] \
+    "core utilization at start" [format %.3f $utilization_start] \
+    "array strip x (um)" "[format %.3f $west_edge] to [format %.3f $east_edge]" \
+    "array strip width (um)" [format %.3f $strip_width] \
+    "array strip utilization at start" [format %.3f $strip_utilization_start] \
+    "tile channel (um)" [format %.3f [expr {$tile_right_x - $tile_width}]] \
+    "pair-list channel (um)" [format %.3f [expr {$pairlist_right_x - $pairlist_width}]] \
+    "bank channel (um)" [format %.3f [expr {$bank_right_x - $bank_left_x - $bank_width}]] \
+    "tile channel need (um)" [format %.3f $tile_channel_need] \
+    "bank channel need (um)" [format %.3f $bank_channel_need]] {
+    puts "outline: $label: $value"
+    puts $report "$label\t$value"
+}
+close $report

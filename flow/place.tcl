@@ -1,0 +1,32 @@
+# Placement stage
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/load.tcl
+read_db $::env(FLOORPLAN_ODB)
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set out $::env(OUT_DIR)
+
+# Global placement, timing-driven
+global_placement -timing_driven -density $placement_density
+write_db $out/global.odb
+write_def $out/global.def
+
+# Electrical repair, then setup repair on placement wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+write_db $out/repaired.odb
+write_def $out/repaired.def
+
+# Legalize
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+write_db $out/placed.odb
+write_def $out/placed.def
+write_verilog $out/placed.v
+puts "place: done"

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Run the project's layout checks on bad inputs, each of which must fail for its own reason."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+LEF_DIR = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7', 'lef')
+LEFS = [os.path.join(LEF_DIR, name) for name in (
+    'asap7sc7p5t_28_L_1x_220121a.lef', 'fakeram7_256x34.lef', 'fakeram_256x64.lef', 'fakeram7_64x256.lef')]
+
+FLOORPLAN_BAD = os.path.join(CASES, 'floorplan_bad')
+FLOW_BAD = os.path.join(CASES, 'flow_bad')
+
+TESTS = [
+    ('floorplan: bad DEF and settings',
+     ['check_floorplan.py', '--def', os.path.join(FLOORPLAN_BAD, 'bad.def'),
+      '--outline', os.path.join(FLOORPLAN_BAD, 'outline.rpt'),
+      '--settings', os.path.join(FLOORPLAN_BAD, 'settings.tcl'),
+      '--bumps', os.path.join(FLOORPLAN_BAD, 'bumps.csv'), '--lef'] + LEFS,
+     ['is not on a VSS pin of the grid', 'off the 2.16 um grid', 'u_bank_1.u_sram is FN, planned N', 'inside the keep-out of u_feature_1.u_sram',
+      'port fill_tvalid on the top edge, planned left', 'port grad_tvalid on M8', 'signal_layers reach M8',
+      '1 without scan', 'not fed from scan_en', 'chain port scan_in[0] missing', 'placed utilization']),
+    ('floorplan: missing DEF',
+     ['check_floorplan.py', '--def', os.path.join(FLOORPLAN_BAD, 'missing.def'),
+      '--outline', os.path.join(FLOORPLAN_BAD, 'outline.rpt'),
+      '--settings', os.path.join(FLOORPLAN_BAD, 'settings.tcl'),
+      '--bumps', os.path.join(FLOORPLAN_BAD, 'bumps.csv'), '--lef'] + LEFS,
+     ['cannot read the inputs']),
+    ('flow: bad summary and constraint check',
+     ['check_flow.py', '--summary', os.path.join(FLOW_BAD, 'placed.summary'),
+      '--check-setup', os.path.join(FLOW_BAD, 'placed.check_setup.rpt'),
+      '--logs', os.path.join(FLOW_BAD, 'report.log')],
+     ['summary lacks macros_unplaced', 'unconstrained endpoints', '3 supply pins unconnected',
+      "port 'fill_treadyx' not found"]),
+    ('flow: missing report',
+     ['check_flow.py', '--summary', os.path.join(FLOW_BAD, 'missing.summary'),
+      '--check-setup', os.path.join(FLOW_BAD, 'placed.check_setup.rpt'),
+      '--logs', os.path.join(FLOW_BAD, 'report.log')],
+     ['cannot read the reports']),
+]
+
+
+def main():
+    passed = failed = 0
+    for name, command, expected in TESTS:
+        result = subprocess.run([sys.executable, os.path.join(ROOT, 'scripts', command[0])] + command[1:],
+                                capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        absent = [text for text in expected if text not in output]
+        if result.returncode == 1 and not absent:
+            passed += 1
+            print('test_checks: %s: fails as it should' % name)
+        else:
+            failed += 1
+            print('test_checks: %s: exit %d, missing %s' % (name, result.returncode, absent))
+            print(output)
+    print('%d passed, %d failed' % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
