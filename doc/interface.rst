@@ -251,12 +251,35 @@ A cycle is counted as busy once the first pair after a counter clear has entered
 
 An offset's stall counts the busy cycles between two boundaries. A boundary is a cycle in which a pair enters the array, or in which the drain of an empty run starts. So a run's stall starts after its last pair and ends when the next run's first pair enters or, if the next run is empty, when that empty run's drain starts. An empty run's stall starts at its own drain.
 
+A stall after the last boundary of a workload is counted once the next boundary comes.
+
+.. list-table:: Latencies in ``core_clk`` cycles, counted from the rising edge that transfers the beat named
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycles
+   * - Last beat of a pair-list buffer, with a tile already loaded, to its first pair entering the array
+     - 9
+   * - Last beat of a tile, with a closed pair-list buffer waiting, to its first pair entering the array
+     - 5
+   * - Offset stall between two non-empty runs in one buffer
+     - 17
+   * - Last drain cycle before a readout to the first ``grad_tvalid``
+     - 13
+   * - Last readout beat to the next pair entering the array
+     - 5
+   * - ``core_rst_n`` rising to the first ``fill_tready`` or ``rb_tready``
+     - 68 or 69
+
+A pair enters the array in the cycle in which it is multiplied, and is accumulated in the next. Unused and reserved entries are read at one entry a cycle and count as busy cycles like any other wait of the gather. A readout sends at most two beats in three cycles. A ring reply starts in the sixth ``ring_clk`` cycle after the last byte of its request.
+
 The block counts these in the performance counters below. The testbench figures ``busy_cycles``, ``pairs``, ``offsets`` and ``offset_stall_max`` are read from those counters.
 
 Register ring
 -------------
 
-The ring is a daisy chain of engines on ``ring_clk``. Each byte is valid when ``ring_rx_valid`` is high, and a frame is seven valid bytes. A node that receives a request addressed to another node forwards it with the hop count lowered by one, one ``ring_clk`` cycle later. Replies pass every node unchanged, one cycle later. A request whose hop count is 0 is taken by this node and not forwarded.
+The ring is a daisy chain of engines on ``ring_clk``. Each byte is valid when ``ring_rx_valid`` is high, and a frame is seven valid bytes. Idle cycles may fall between the bytes of a frame. The node counts frames from its reset, so every frame must be whole. A node that receives a request addressed to another node forwards it with the hop count lowered by one, one ``ring_clk`` cycle later. Replies pass every node unchanged, one cycle later. A request whose hop count is 0 is taken by this node and not forwarded.
 
 .. list-table:: Request frame
    :header-rows: 1
@@ -278,13 +301,13 @@ The ring is a daisy chain of engines on ``ring_clk``. Each byte is valid when ``
    * - Byte
      - Content
    * - 0
-     - Bit 7 is 1. Bits ``[1:0]`` are the status: 0 done, 1 core in reset, 2 no such register.
+     - Bit 7 is 1. Bits ``[1:0]`` are the status: 0 done, 1 core in reset, 2 no such register. Bits ``[6:2]`` are 0.
    * - 1
      - Command, as requested
    * - 2
      - Register address, as requested
    * - 3 to 6
-     - Read data, least significant byte first; for a write, the data written
+     - Read data, least significant byte first. A write returns the data written, whatever the status. A read with status 1 or 2 returns 0.
 
 The taken request crosses to ``core_clk`` by a request and acknowledge handshake, with the address and data held stable. The node sends its reply as soon as the core has acknowledged, on seven consecutive ``ring_clk`` cycles. Only one access may be outstanding on the whole ring: the host sends its next request after it has received the reply to the previous one. A node that has an access open or is sending a reply discards every byte that it receives, so a second frame sent early is lost and is not forwarded.
 
@@ -349,9 +372,9 @@ Clocks and resets
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. Each reset is asynchronous at its port and is synchronized in its own domain, both at assertion and at release, so it acts only while its clock runs. Hold ``core_rst_n`` low for at least 4 ``ring_clk`` cycles and 16 ``core_clk`` cycles, with both clocks running, so that the ring side sees every core reset. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles.
 
-A core reset clears the tile buffers' state, both pair-list buffers, every run, the registers and counters, and the ERROR bits, and then clears all 64 words of the four banks, which takes 64 cycles. ``fill_tready``, ``rb_tready`` and ``grad_tvalid`` go low one cycle before the rest of the core enters reset, and stay low until the bank clear is done. A beat transferred before that edge is taken, and its data is then lost with the reset. A readout cut by a core reset ends without ``grad_tlast``, so the receiver must drop a partial readout when the core is reset. The ring keeps running: it forwards frames as before, and a request to this node while the core is in reset, or an access that is open when the core reset is seen, gets a reply with status 1. After the core leaves reset it ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
+A core reset clears the tile buffers' state, both pair-list buffers, every run, the registers and counters, and the ERROR bits, and then clears all 64 words of the four banks, which takes 64 cycles. ``fill_tready``, ``rb_tready`` and ``grad_tvalid`` go low at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, one cycle before the rest of the core enters reset, and stay low until the bank clear is done. A beat transferred before that edge is taken, and its data is then lost with the reset. A readout cut by a core reset ends without ``grad_tlast``, so the receiver must drop a partial readout when the core is reset. The ring keeps running: it forwards frames as before, and a request to this node while the core is in reset, or an access that is open when the core reset is seen, gets a reply with status 1. After the core leaves reset it ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
 
-A ring reset clears the ring node and drops any frame in flight, including an open access. Its reply is never sent. A write of that access may or may not have been performed, so read the register back. The core keeps running, its registers keep their values, and ``ring_tx_valid`` is low until the ring node leaves reset. A frame may start in the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises. Bytes before that are discarded.
+A ring reset clears the ring node and drops any frame in flight, including an open access. Its reply is never sent. A write of that access may or may not have been performed, so read the register back. The core keeps running, its registers keep their values, and ``ring_tx_valid`` is low until the ring node leaves reset. The first byte of a frame may be sampled at the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later. Bytes before that are discarded.
 
 Requests that meet
 ------------------

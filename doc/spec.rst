@@ -1,0 +1,549 @@
+Specification
+=============
+
+Bromoform-WGE (level ``wge``) computes the weight gradient of a sparse 3D convolution. For each of the 27 kernel offsets, it sums the outer product of an input point's 8 feature channels (FP8 E4M3) and an output point's 8 gradient channels (FP8 E5M2) over every (input, output) pair that the rulebook lists for that offset. The result is an 8x8 FP32 partial for each offset, summed over all tiles since the last readout and bit-exact to the reference model for any pair count. The block is one flat level in ASAP7 with 10 SRAM macros, and runs at 800 MHz at the slow corner (SS, 0.63 V, 100 C). Everything seen at the ports and registers is defined in the interface document. This document gives the design behind it.
+
+Data flow
+---------
+
+You load a tile of 256 points over the fill stream into one of two tile buffers while the gather works on the other. The rulebook stream writes pairs and marker entries into one of two pair-list buffers. The gather reads a closed pair-list buffer and issues one pair per cycle. Each pair reads the input point's features and the output point's gradients from the active tile buffer, and the 8x8 array multiplies the two vectors and adds every one of the 64 products into its own fixed-point accumulator.
+
+A marker entry ends an offset's run. The marker follows the last pair down the pipeline, and when it reaches the accumulators the array drains east into the flush. The flush converts each sum to FP32 with the tile's scale and adds it into the partial-gradient banks by read-modify-write. A readout marker streams the banks out on the gradient port and clears them. Registers and performance counters are reached over an 8-bit ring on its own clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Rulebook reader
+     - ``wge_rulebook``
+     - Takes rulebook beats and writes their two entries into the free pair-list buffer, one entry a cycle.
+   * - Tile fill
+     - ``wge_fill``
+     - Takes fill beats and writes the free feature and gradient buffers, one point a cycle. Holds a scale register for each tile buffer.
+   * - Gather
+     - ``wge_gather``
+     - Reads the closed pair-list buffer, issues one pair a cycle to the tile buffers and turns marker entries into run boundaries, tile releases and readouts.
+   * - Array
+     - ``wge_array``, ``wge_mac``
+     - 8 rows (feature channel) by ``ARRAY_COLUMNS`` columns (gradient channel) of multiply-accumulate elements, drained east as a shift chain.
+   * - Flush
+     - ``wge_flush``, ``wge_fix2fp``, ``wge_fp32_add``
+     - Four lanes of fixed-point to FP32 conversion and FP32 addition, with the bank read-modify-write.
+   * - Readout
+     - ``wge_readout``
+     - Streams the bank words out in order and clears each one. Clears all banks after a core reset.
+   * - Register ring
+     - ``wge_ring``, ``wge_regs``
+     - Ring node on ``ring_clk``, the crossing to the core, the register file and the performance counters.
+   * - Wrappers
+     - ``wge_pairlist_ram``, ``wge_tile_ram``, ``wge_bank_ram``, ``wge_clock_gate``, ``wge_sync``, ``wge_reset_sync``
+     - The only way that an SRAM, clock gate or synchronizer enters the design.
+
+Core pipeline
+-------------
+
+The core pipeline has six stages, each one ``core_clk`` cycle:
+
+1. Pair-list read. The gather reads one entry (two pairs) from the closed pair-list buffer.
+2. Pair unpack and tile address. A small prefetch queue holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. The selected pair gives the feature address (input point) and the gradient address (output point).
+3. Tile read. Both SRAMs of the active tile buffer are read in the same cycle.
+4. Operand decode and distribution. The read data of the active buffer is selected by a 2:1 mux, decoded into sign, significand, exponent and special flags, and registered. Features are sent along the rows and gradients up the columns.
+5. Multiply. Each element forms the 7-bit significand product, the shift amount, the product sign and the special flags.
+6. Shift and accumulate. The product is aligned and added into the 64-bit accumulator in the same cycle.
+
+The shift is feed-forward into the adder, so the only one-cycle loop is from the accumulator through the adder back to the accumulator. A pair arrives every cycle, so this loop cannot be pipelined. A separate alignment-shift stage would cost about 3,400 flip-flops that timing does not need.
+
+Markers travel down the same stages as bubbles. A run therefore ends in the array exactly after its last pair. A closing marker carries the run's offset and the scale of the tile that the run belongs to, and the flush latches both when the drain starts. After the gather issues a closing marker, it issues no pair and no other closing marker for ``2 * ARRAY_COLUMNS`` cycles (the drain), so the array needs no back-pressure.
+
+Marker entries are decoded as the interface document gives them (section Rulebook, table Marker codes). An entry with code 0 is an unused entry. It is skipped without a flush, a tile change or a readout, and its only use is to fill the second entry of a beat when a list has an odd count. Reserved codes 5 to 7 are skipped in the same way and set ``ERROR.RESERVED_CODE``.
+
+A tile buffer is released when its end-of-tile marker has passed the tile read, and its scale register is released with it. The fill writes only a free buffer, so a tile is never overwritten before its last pair has been read.
+
+Arithmetic
+----------
+
+Operand decode
+~~~~~~~~~~~~~~
+
+Both formats decode to an integer significand and an effective exponent. A subnormal (exponent field 0) takes the effective exponent 1 and no hidden bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Significand
+     - Exponent
+     - Value
+     - Special codes
+   * - E4M3 (features)
+     - Sf = m for e = 0, else 8 + m
+     - ef = 1 for e = 0, else e
+     - Sf x 2^(ef - 10)
+     - S.1111.111 is NaN. There is no infinity.
+   * - E5M2 (gradients)
+     - Sg = m for e = 0, else 4 + m
+     - eg = 1 for e = 0, else e
+     - Sg x 2^(eg - 17)
+     - Exponent 31 is infinity for m = 0 and NaN otherwise.
+
+Products
+~~~~~~~~
+
+A product is Sf x Sg x 2^(ef + eg - 27). The significand product has 7 bits (at most 15 x 7 = 105 < 128). The smallest non-zero product is 2^-9 x 2^-16 = 2^-25, and the shift amount ef + eg - 2 runs from 0 to 43. Every finite product is therefore an integer number of units of 2^-25, held in a 50-bit magnitude field (7 bits shifted by at most 43) and negated when the signs differ. A zero product adds 0.
+
+The largest product comes from the largest finite E4M3 value (Sf = 14, ef = 15) and the largest finite E5M2 value (Sg = 7, eg = 30). It is 14 x 7 x 2^43 = 98 x 2^43 units, which is 98 x 2^18 and below 2^25 in value.
+
+Accumulator
+~~~~~~~~~~~
+
+Each element keeps a 64-bit two's complement accumulator with its least significant bit at 2^-25. A run of 8,192 pairs adds at most 8,192 x 98 x 2^43 = 98 x 2^56 units in magnitude. This is below 2^63 because 98 < 128, so any run of up to 8,192 pairs is exact. (The worst-case bound is in fact 2^63 / (98 x 2^43), about 10,699 pairs, and 8,192 is the figure that the specification guarantees.)
+
+Past that point, the accumulator wraps modulo 2^64 and the wrapped value is converted. The reference model does the same, so the result stays bit-exact to the model for any pair count, but it is the true sum only while the sum fits. A run from one tile holds at most 256 pairs for an offset in a normal rulebook, far inside the bound.
+
+Infinity and NaN
+~~~~~~~~~~~~~~~~
+
+Infinity and NaN cannot be held in fixed point, so each element keeps three sticky flags beside its accumulator:
+
+- NaN, set by a NaN operand or by infinity times zero.
+- +infinity and -infinity, set by infinity times a finite non-zero value, by the sign of the product.
+
+The flags are cleared with the accumulator by the drain. At the drain, each element's flags are resolved before conversion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flags
+     - Result
+   * - NaN, or both +infinity and -infinity
+     - 0x7FC00000
+   * - +infinity only
+     - 0x7F800000
+   * - -infinity only
+     - 0xFF800000
+   * - None
+     - The converted accumulator
+
+Conversion
+~~~~~~~~~~
+
+The converted value is acc x 2^(scale - 25), with acc the signed accumulator and scale the run's tile scale (signed, -128 to 127). It is rounded once to IEEE 754 binary32, to nearest even, with gradual underflow. The converter forms the exponent from the leading one, the scale and the bias first, and only then chooses the rounding position from that exponent. A result in the subnormal range is thereby rounded once, at its own precision. Rounding twice gives a different answer: at scale -127, an accumulator of 2^25 + 5 must give 0x00400001, and rounding to 24 bits before the subnormal shift would give 0x00400000.
+
+Overflow is tested after the rounding, and a result that rounds past the largest finite value becomes infinity of its sign. An accumulator of 0 gives +0.0 (0x00000000). A negative value that rounds to zero gives -0.0 (0x80000000), and a positive one +0.0.
+
+Bank addition
+~~~~~~~~~~~~~
+
+The converted value is added into its bank word by IEEE 754 binary32 addition, round to nearest even, with subnormal inputs and results (no flush to zero). Overflow gives infinity. The special cases are:
+
+- Any NaN input gives 0x7FC00000, and so does +infinity plus -infinity.
+- An exact cancellation x + (-x) gives +0.0.
+- -0.0 plus -0.0 gives -0.0, and +0.0 plus -0.0 gives +0.0.
+
+The order is fixed: one conversion per element per run, then one addition per run into the bank word. Bank words hold +0.0 after a core reset and after each readout. An empty run adds +0.0. Because every word starts at +0.0 and +0.0 plus -0.0 gives +0.0, a bank word never holds -0.0, and the sign of a conversion that rounds to -0.0 is not seen at the gradient port.
+
+Flush and banks
+---------------
+
+Drain
+~~~~~
+
+When a closing marker reaches the accumulators, the array drains east as a shift chain and shifts zeros and clear flags in behind, which clears it for the next run. Rows 0 to 3 shift on even drain cycles and rows 4 to 7 on odd ones. Every drain cycle therefore delivers four values of one column (one half column) to the four flush lanes, and each column leaves in two consecutive cycles, column 7 first and column 0 last. A drain takes ``2 * ARRAY_COLUMNS`` cycles, 16 at 8 columns. A drain can follow the previous one back to back, so the flush takes one half column every cycle without stalling.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Bank word (k, c) holds column c of offset k, eight FP32 values with row r in bits ``[32r+31:32r]``. It is stored in bank c mod 4 at address 2k + c div 4. Offsets 0 to 26 use addresses 0 to 53. Offsets 27 to 31 fall on addresses 54 to 63, which no readout sends or clears. Only the bank clear after a core reset clears them.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The flush reads word (k, c) one cycle before the first four values of column c reach the adders, because the bank's read data is registered in the macro and valid only in the following cycle. The flush captures the read data in that cycle and never relies on it being held. The half-0 values are added into elements 0 to 3 and the half-1 values into elements 4 to 7, and the whole word is written back at most 7 cycles after its read.
+
+Consecutive columns go to different banks. Column c leaves in drain cycles 2(7 - c) and 2(7 - c) + 1, so bank b is read for column b + 4 and then for column b exactly 8 cycles later, and for the next drain 8 cycles after that. A bank is therefore read at most once in every 8 cycles. With write-back at most 7 cycles after the read, the write-back always lands before the next read of that bank and never in the same cycle. The single port is never asked for two accesses at once, and a read never overtakes the write-back of the same word (which matters when two runs of one offset follow each other).
+
+The argument is worked for 8 columns, the built size. At 6 or 7 columns a back-to-back drain brings a bank back after as few as 4 or 6 cycles, and the bank schedule must be worked out again before such a build.
+
+Both bounds are architectural. The 8-cycle revisit interval follows from four banks and two cycles per column, and changing it means changing the bank count or the drain rate. The 7-cycle write-back bound is what the revisit interval leaves for the adder pipeline and the write. A deeper adder or a slower write-back would break the argument above, and the fault would show only with back-to-back drains.
+
+Readout
+~~~~~~~
+
+A readout marker first closes the open run, if there is one. The readout then waits until every closing marker issued ahead of it has reached the accumulators and started its drain, and until the flush reports idle, which means that no value is in flight and every write-back is done. Only then does it issue its first bank read. Note that the closing marker may be an earlier one (an end-of-tile marker just ahead of the readout, for example), still in the pipeline when the readout marker is taken, and the flush is idle until it arrives. The readout must not rely on the drain order alone. When the last run before a readout is of offset 0, its column 0 leaves last and is written back more than 20 cycles after the drain starts, while word (0, 0) is the readout's first beat. An early read would send and clear that word before the run's sum reaches it. The flush therefore drives ``idle`` low from the start of a drain until the last write-back of that drain.
+
+The readout sends the 216 words in the order of the interface document (section Gradient stream), reads each word and then writes +0.0 to it. The readout order moves to a new bank on every beat, so the read and the clear of a word fit between visits to its bank. No run closes during a readout, because the gather waits for the readout's last beat before it goes on.
+
+After a core reset, the readout clears all 64 words of the four banks in parallel, which takes 64 cycles. The clear runs alone, and the streams accept nothing until it ends.
+
+Memories
+--------
+
+All ten macros are single-port, and each is instantiated only through its wrapper. The kit's simulation models do not serve: fakeram7_64x256 ships only a stub, and the models of the other two OR new data into the old word and drive X on the read data of any cycle without a read. The project keeps its own model of each of the three, with overwrite on write and a registered read, and the sign-off configuration names them. The design takes read data only in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 22 28
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+     - Port schedule
+   * - ``u_pairlist_0``, ``u_pairlist_1``
+     - fakeram7_256x34
+     - 8.93 x 42
+     - Pair list. An entry is two 16-bit pairs and two valid bits.
+     - The reader writes the free buffer, one entry a cycle. The gather reads the closed one, at most one entry a cycle.
+   * - ``u_feature_0``, ``u_feature_1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - Feature tile, one 64-bit word a point.
+     - The fill writes the free buffer, one point a cycle. The gather reads the loaded one, one point a cycle.
+   * - ``u_gradient_0``, ``u_gradient_1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - Gradient tile, one 64-bit word a point.
+     - As the feature tile, in the same cycles.
+   * - ``u_bank_0`` to ``u_bank_3``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Partial-gradient banks, one 8 x FP32 word per column and offset.
+     - Flush read and write-back, readout read and clear, bank clear after reset. Never two in one cycle, as shown under Flush and banks.
+
+Macro timing in the kit is a typical-only view (0.7 V, 25 C). Every figure in this document that rests on it is an estimate and is derated by 10%. For example, the read clock-to-output of all three macros is 218 ps in the view, taken as 240 ps, and their input hold of 50 ps is taken as 55 ps.
+
+Throughput
+----------
+
+Within a run, one pair (64 multiply-accumulates) enters the array every cycle. At 800 MHz that is 51.2 G multiply-accumulates per second while a run is streaming. Closing a run costs its drain and the pairs in flight, and the customer's requirements (Throughput) allow at most 24 stall cycles per offset.
+
+The stall is counted between boundaries, as the interface document defines it (section Throughput). A boundary is a cycle in which a pair enters the array or in which the drain of an empty run starts. An empty offset is thereby charged one stall, from its own drain start to the next boundary, and the drain of one offset is never charged twice. Cycles in which the gather is starved (no closed pair-list buffer, no loaded tile, or a readout in progress) are not counted.
+
+The budget of 24 cycles divides as follows:
+
+- 16 cycles of drain (``2 * ARRAY_COLUMNS``). The closing marker's own slot is the first drain cycle, so it costs nothing extra. This is the smallest stall that the design can reach.
+- Up to 8 cycles for the gather's restart: reading the next entries into the prefetch queue and moving the first pair of the next run through the pipeline in time to enter the array in the cycle after the drain ends.
+
+The gather is expected to restart within one or two cycles of the drain's end, for a stall of about 17 cycles. The restart allowance is the margin. A run of 256 pairs then streams at 256 / (256 + 24) = 91% of the peak rate at the limit.
+
+The workload run of the testbench measures this. It reads the performance counters over the ring and prints ``FIGURE busy_cycles``, ``FIGURE pairs``, ``FIGURE offsets`` and ``FIGURE offset_stall_max``. The testbench derives the same figures from its own timing at the rulebook and gradient ports, in a workload whose sources never starve, and fails when the two disagree. The sign-off limits hold the workload to at most 24 stall cycles for every offset and to no more busy cycles than pairs plus 24 per offset.
+
+Register ring
+-------------
+
+The ring node forwards frames, takes requests addressed to it and sends replies as the interface document gives them (section Register ring). The ring has no flow control, so a reply could collide with a frame passing through. To avoid this, only one access may be outstanding on the whole ring. The host sends its next request only after it has received the reply to the previous one. A node that has an access open, or that is sending its reply, discards every byte that reaches it, so an early second frame is lost and is not forwarded.
+
+A request taken by the node crosses to ``core_clk`` by a request and acknowledge handshake. The ring side holds the address, command and write data in registers without reset and then raises the request. The core side synchronizes the request, performs the access, holds the read data and status in registers without reset, and raises the acknowledge. The ring side synchronizes the acknowledge, takes the read data, sends the reply and drops the request, and the core drops the acknowledge when it sees the request low.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - Everything except the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - The ring node and its side of the crossing
+
+The two clocks never share a path except through the crossing. Every signal that crosses (the request, the acknowledge, the held address, command, write data, read data and status, and each reset into the other domain) passes through ``wge_sync`` or is held stable while ``wge_sync`` carries its qualifier. Every crossing path gets a ``set_max_delay`` of 1.25 ns, with clock latency ignored, and its hold check is removed because the two clocks have no phase relation that a hold check could use. The held data is launched no later than the request that qualifies it and is used at least two destination clock edges after the request was launched. A bound of one core period on every crossing path, data and request alike, therefore lets the data settle before it is used, in both directions. The asynchronous reset inputs get the same bound to the first stage of their synchronizers.
+
+Resets
+------
+
+Each reset port is asynchronous, and ``wge_reset_sync`` synchronizes both its assertion and its release in its own domain. Every flip-flop resets synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset. A reset therefore acts only while its clock runs.
+
+Reset timing
+~~~~~~~~~~~~
+
+The minimum core reset is stated in ``ring_clk`` cycles, because the ring side must see every core reset to close an open access. Hold ``core_rst_n`` low for at least 4 ``ring_clk`` cycles and 16 ``core_clk`` cycles, with both clocks running. Counted in core cycles alone, a reset could end before the ring side has seen it. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. These are the interface document's figures (section Clocks and resets).
+
+Port handshake
+~~~~~~~~~~~~~~
+
+The reset synchronizer gives the port handshake flip-flops (``fill_tready``, ``rb_tready`` and ``grad_tvalid``) their reset one cycle before the rest of the core. At the edge where the logic behind a port enters reset, the port is already closed, so no transfer completes into logic that is being reset. The three stay low through the reset and through the 64-cycle bank clear after it. A readout cut by a core reset ends without ``grad_tlast``.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset is synchronized into the other side of the crossing, so the side that stays up can close an open access.
+
+A core reset alone clears the tile buffers' state, both pair-list buffers, every run, the registers, the counters and the ERROR bits, and then clears the banks. The ring keeps running and forwards frames as before. A request to this node while the core is in reset, or an access that is open when the core reset is seen, gets a reply with status 1. After its reset the core ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
+
+A ring reset alone clears the ring node and drops every frame in flight, including an open access, whose reply is never sent. The core keeps running and its registers keep their values. The core side sees the ring reset through its synchronizer and closes the open access. A write of that access may or may not have been performed. ``ring_tx_valid`` stays low until the ring node leaves reset.
+
+The crossing's hold registers (address, command, write data, read data and status) have no reset, so their contents stay stable while the other side samples them, even if their own domain is reset at that moment. Only the request, the acknowledge and their synchronizers are reset.
+
+Clock gates and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Every clock-gate enable is ORed with its domain's reset. A gate that is closed at reset would otherwise keep the flip-flops behind it from seeing the synchronous reset, and an accumulator or NaN flag from before the reset would drain into the first run after it.
+
+Scan
+----
+
+Scan is full. There are eight chains in the core domain (``scan_in[7:0]``, ``scan_out[7:0]``) and one in the ring domain (``scan_in[8]``, ``scan_out[8]``). No chain crosses a domain, so no lockup latch is needed. The chains are built in the layout. Every flip-flop is replaced by its scan equivalent after the floorplan and stitched in placement order, so the RTL leaves ``scan_out`` at 0 and ``scan_in`` unconnected.
+
+With about 11,700 core flip-flops (estimate), each core chain is about 1,460 flip-flops long, and one load takes about 14.6 us at the 100 MHz shift clock. The ring chain holds the flip-flops of the ring domain, about 150 (estimate). The chains are balanced in length within each domain.
+
+``scan_en`` drives the SE pin of every clock gate, so every gated flip-flop is clocked during shift. ``scan_mode`` bypasses the reset synchronizers so that both resets are controlled from their ports during test. The modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``shift`` (both at 1, both clocks at 10 ns).
+
+Clock gating
+------------
+
+Every clock gate is a ``wge_clock_gate`` instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated logic
+     - Gates
+     - Enable (each ORed with reset)
+   * - Accumulators and flags of a half column (4 elements)
+     - 16 at 8 columns
+     - An accumulate into that half column, or a drain shift of that half
+   * - Flush
+     - 1
+     - A drain, or values in flight
+   * - Readout
+     - 1
+     - A readout or the bank clear in progress
+   * - Ring node
+     - 1
+     - A frame being received, forwarded or sent
+
+The half-column gates sit above the leaf level of the clock tree, so each drives one leaf group.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is tall. The macros are placed in facing pairs, each pair mirrored so that both pin edges (all pins of these macros are on one vertical edge, on M4) face a common channel, and the channel holds the logic that drives them.
+
+- West column: the feature pair in the northwest, the pair-list pair in the middle and the gradient pair in the southwest. The fill and rulebook logic sits in the west channel, beside its ports on the west edge.
+- Centre: the array strip, rows running east. Features enter its west edge from the feature pair, and gradients enter its south edge and run north along the columns.
+- East column: one bank pair in the northeast and one in the southeast. The converters sit at the array's east edge, the adders and the readout between the two pairs, and the gradient port on the east edge between the pairs.
+- North: the ring node and the register file, beside the ring ports.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - Fill stream, rulebook stream
+     - 338
+   * - East
+     - Gradient stream
+     - 259
+   * - North
+     - Ring ports, ``ring_clk``, ``ring_rst_n``
+     - 20
+   * - South
+     - ``core_clk``, ``core_rst_n``, scan ports
+     - 22
+
+At about 179 um of height, the west edge needs a pin every 0.53 um, and the east edge, with about 80 um between the bank pairs, one every 0.31 um. Both fit on the horizontal layers M4 and M6 (pitch 0.048 um and 0.064 um).
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating, and not at every strap.
+
+The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The macros are clocked 20 to 30 ps early. Their inputs need about 55 ps of hold after derating, and the early clock meets most of it. Hold repair alone would need buffers on up to 1,440 macro inputs, so the early clock saves far more cells than it costs. The early clock also gives the SRAM-to-array paths the same 20 to 30 ps, and takes it from the paths into the macros, which are short register-to-pin paths in the facing channels.
+
+Sizes and margins
+-----------------
+
+The sizes below are derived from the kit's views and from estimates. None of them has been measured yet, except where a run is named.
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Area (um2)
+   * - 4 x fakeram_256x64, 16.72 x 42
+     - 2,808.96
+   * - 2 x fakeram7_256x34, 8.93 x 42
+     - 750.12
+   * - 4 x fakeram7_64x256, 33.25 x 46.8
+     - 6,224.40
+   * - Total
+     - 9,783.48
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The counts below are estimates from the planned registers and datapaths, priced at 0.3645 um2 for each scan flip-flop (the kit's SDFHx1) and about 0.1 um2 for each other cell. They stand until the trial synthesis measures the real figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+     - Flip-flops (estimate)
+     - Main contents
+   * - Array
+     - 45,600
+     - 6,800
+     - 64 elements with 64-bit accumulator, three flags and product register, and the decoded operands in copies along the rows and columns
+   * - Flush
+     - 7,800
+     - 3,200
+     - Four converter and adder lanes, bank read and write-back registers
+   * - Readout
+     - 1,300
+     - 600
+     - Registered output with a skid buffer, the clear sequence
+   * - Gather, fill, rulebook
+     - 1,800
+     - 700
+     - Prefetch queue, beat registers, scale registers, addresses
+   * - Register ring
+     - 1,200
+     - 450
+     - Ring node, crossing, registers and four 32-bit counters
+   * - Bank ports and top
+     - 1,100
+     - 50
+     - Bank port multiplexers
+   * - Clock gates, synchronizers
+     - 100
+     - 40
+     -
+   * - Total
+     - 58,900
+     - 11,840
+     -
+
+The estimated cell area is therefore A_cells = 11,840 x 0.3645 + 47,060 x 0.1, about 9,020 um2.
+
+Outline
+~~~~~~~
+
+The core is sized so that cells, macros and tap cells fill 46% of it at the start of placement::
+
+  A_core = (A_cells + 9,783 + A_taps) / 0.46
+  height = sqrt(A_core / 1.3)
+  width  = 1.3 x height
+
+A_taps is an allowance of 265 um2 (about 9,000 tap cells of 0.029 um2) until the floorplan's tap insertion gives the real count. With the estimated 9,020 um2 of cells, A_core is about 41,450 um2 and the core about 232 x 179 um (estimate). The height is rounded up to whole 0.27 um rows. When the trial synthesis area is known, you put it in as A_cells, and the lines above give the outline. The outline is then fixed at RTL freeze.
+
+The array strip is sized to 46% on its own, because the macro columns stay nearly empty of cells and a whole-core figure would hide a crowded centre. The strip holds the array and the converters, about 6,360 + 650 = 7,000 um2 (estimate), so its width is 7,000 / (0.46 x 179), about 85 um. That leaves about 47 um of the width for the west and east channels and the macro halos beside 33.4 um of tile macros and 66.5 um of bank macros.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of 0.63 V, 18.9 mV on each rail. The block is one flat level, so the whole of that limit belongs to it. The macros draw 4 x 3 + 4 x 5 + 2 x 1.5 = 35 mW, which is 55.6 mA at 0.63 V. If all of it flowed through one common path from the bumps, that path could have at most 18.9 / 55.6 = 0.34 ohm. The bumps alternate VDD and VSS on a 50 um pitch, so no point of the core is farther than about 50 um from a bump of each rail. A single bank macro (5 mW, 7.9 mA) fed mainly from its nearest bump may see up to 18.9 / 7.9 = 2.4 ohm on that path. Cell current is not in the customer's figures and is taken from the workload run's activity when the drop is checked at sign-off.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All budgets are at SS with 5% OCV and 40 ps setup uncertainty, against the 1,250 ps period. The path figures are estimates, and those through a macro rest on the typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Path
+     - Make-up (estimate)
+     - Total (estimate)
+   * - Accumulate loop
+     - Clock-to-Q 55, alignment shift 150, conditional invert 25, 64-bit add with carry-in 340, setup 25, OCV 30, uncertainty 40
+     - About 665 ps of 1,250
+   * - SRAM to array
+     - Macro clock-to-output 240 (derated), route to the array edge 100 to 150, buffer mux and decode 170 to 190, setup 25, OCV 30, uncertainty 40, less 20 to 30 of early macro clock
+     - About 580 to 650 ps of 1,250
+   * - Flush read to write-back
+     - Converter and adder split into stages of about 700 ps of logic, within the 7-cycle bound
+     - Set by the pipeline depth
+
+The port budgets count from the mean clock arrival at the port registers, so insertion delay does not eat them but skew between the port registers does. Every port is driven by BUFx4_ASAP7_75t_L and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Left inside, after 40 ps uncertainty
+   * - Fill stream inputs, ``grad_tready``
+     - 500 ps
+     - 710 ps to the first register
+   * - Rulebook stream inputs
+     - 560 ps
+     - 650 ps to the first register
+   * - Outputs of the three streams
+     - 620 ps
+     - 590 ps from the register, which drives the port directly
+   * - Ring inputs and outputs
+     - 4.5 ns each way
+     - 5.46 ns
+
+Targets
+~~~~~~~
+
+These are the targets of the customer's requirements (Targets). They apply at SS with extracted parasitics and 5% OCV, and hold is also checked at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup uncertainty
+     - 40 ps
+   * - Hold uncertainty
+     - 10 ps
+   * - Input delay, fill stream and ``grad_tready``
+     - 500 ps
+   * - Input delay, rulebook stream
+     - 560 ps
+   * - Output delay, every stream output
+     - 620 ps
+   * - Ring, each way
+     - 4.5 ns
+   * - Core insertion delay
+     - At most 350 ps, at every sink including the 10 macros
+   * - SLVT cells
+     - At most 35% of cells, LVT unrestricted
+   * - Starting utilization
+     - 46%, of the whole core and of the array strip
+   * - Static IR drop
+     - At most 3% per rail
+   * - Routing layers
+     - M1 to M7
+
+The insertion delay is the tightest of these. The hand estimate in the design review record (section Budgets) puts the tree at 330 to 350 ps with LVT buffers and the gates above the leaf level, so there is little margin, and the tree must not add a level.
+
+Sizing
+------
+
+``ARRAY_COLUMNS`` may be 6 to 8, and the block is built at 8. The throughput requirement needs 64 multiply-accumulates a cycle, and only 8 columns give that. With 6 or 7 columns each pair would need two passes for its 8 gradient channels, which halves the pair rate, so removing about 5,700 cells a column cannot close a gap in size without breaking the throughput requirement.
+
+The customer's estimate of 52,000 cells is therefore corrected to the count measured at trial synthesis, not met by shrinking the array. The trial synthesis run recorded in runs/ measured N cells at 8 columns, and that count replaces the estimate as this specification's size.
+
+ECO provisions
+--------------
+
+Two functional changes follow the netlist freeze (the customer's requirements, ECOs after netlist freeze). Each adds or moves at most 500 instances, leaves the macros, the power grid and the clock tree as they are, and puts its new flip-flops on existing clock leaves and scan chains. The base design keeps room for both:
+
+- Register address 0x04 (``OVERFLOW``) is reserved for the FP32 overflow flag and reads as 0.
+- Marker code 2 (continue) is reserved and acts as offset start, so a run split across pair-list buffers is converted and added once for each part.
+- Spare cells and free sites are left near the flush and near the gather.
+
+ECO A saturates an FP32 overflow at the flush to the largest finite value instead of infinity, and sets a sticky flag. You read the flag and then clear it by writing one to it at the same address, and a set in the same cycle as the clear wins, so an overflow is never lost with a dropped reply. The flag sits on a clock leaf that runs during reset and during ring accesses. ECO B decodes the continue code in the gather and holds the flush trigger, so a split run accumulates once. It changes the array's stall term, because a continue marker no longer costs a drain.
+
+At the estimated sizes, ECO A needs about 200 instances (one flag flip-flop, a saturating result in each of the four lanes, and the read and clear path) and ECO B about 60 (the decode and the held trigger), both well inside the limit of 500 (estimates).
