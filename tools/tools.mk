@@ -47,3 +47,8 @@ endef
 define equivalence
 	cd $(1) && eqcheck --config $(2) > $(3) 2>&1
 endef
+
+# Every tool that the flow calls must be installed
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
