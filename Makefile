@@ -52,7 +52,7 @@ PLACE_DIR := $(BUILD)/layout/place
 EQUIV_DIR := $(BUILD)/equiv
 FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl pins.tcl grid.tcl)
 
-.PHONY: all synth floorplan place report picture ci-flow test-checks equiv early clean-layout FORCE
+.PHONY: all synth floorplan place report picture ci ci-flow test-checks equiv early clean-layout FORCE
 all: place report picture
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -170,3 +170,7 @@ early: $(PLACE_DIR)/placed.def
 
 clean-layout:
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+
+# Every check that CI runs, with a closing count
+ci:
+	bash scripts/ci.sh

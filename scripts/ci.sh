@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step, count it, keep going
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL in $((SECONDS - start)) s"
+  fi
+}
+
+run_step "model self-test" python3 model/test_model.py
+run_step "unit tests of the arithmetic" python3 tests/unit/arith_run.py
+run_step "unit tests of the control" python3 tests/unit/ctrl_run.py
+run_step "sign-off of RTL and testbench" signoff run signoff/wge.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+run_step "flow through placement and its checks" make ci-flow
+run_step "equivalence of the placed netlist" make equiv
+run_step "early sign-off of the placed design" make early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
