@@ -1,7 +1,7 @@
 Design review
 =============
 
-The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan against the interface document. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
+The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
 
 The covering tests are runs of the top-level testbench, selected by ``+test=NAME``, and run records in runs/.
 
@@ -18,7 +18,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The kit's models of the tile and pair-list macros OR new data into the old word and drive X in any cycle without a read, and the bank macro has only a stub. A tile written over an older one reads back mixed bits, and a marker written over a pair entry reads back as a pair, so run boundaries vanish.
      - high
      - The project keeps its own model of each of the three macros, with overwrite on write and a registered read, and the sign-off configuration names them. The design uses read data only in the cycle after the read.
-     - ``test=refill``
+     - ``test=scales`` (every tile and pair-list buffer filled five times) and ``test=workload`` (eight tiles)
    * - R2
      - Three tiles with scales 0, +1 and +5, the last run of tile 0 being one pair of 1.0 x 1.0. The next fill reuses the buffer before that run is converted, which then adds 2.0 or 32.0 instead of 1.0.
      - high
@@ -28,27 +28,27 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - Rounding to 24 bits and then scaling rounds twice when the result is subnormal. At scale -127 a sum of 2^25 + 5 units gives 0x00400000 instead of 0x00400001.
      - medium
      - One rounding of acc x 2^(scale - 25), with the exponent formed before the rounding position is chosen and overflow tested after the rounding.
-     - Rounding cases near scales -127 and -153 in tests/cases, run by ``test=directed``
+     - Rounding cases at scales -127 and -128 in tests/cases, run by ``test=directed``, and the model self-test
    * - R4
      - Busy cycles counted per run leave out the restart between runs. A gather that restarts 20 cycles late stalls about 44 cycles per offset and still reports 17.
      - medium
      - The offset stall counts every busy cycle between boundaries, less only the cycles in which the gather is starved. The testbench checks the counters against its own timing at the ports.
-     - ``FIGURE`` lines of ``test=workload`` against the sign-off throughput goals
+     - ``FIGURE`` lines of ``test=workload`` against the sign-off throughput goals, and a planted fault that restarts the gather 10 cycles late, which the workload run must fail
    * - R5
      - A core reset edge arrives while ``fill_tvalid`` and ``fill_tready`` are both high. The beat completes at the edge that resets the logic behind it and is lost, a readout ends without ``grad_tlast``, and an unsynchronized reset edge can make a port flip-flop metastable.
      - high
      - Both the assertion and the release of each reset are synchronized. The port handshake flip-flops reset one cycle before the rest of the domain.
-     - ``test=reset_core``, ``test=reset_ring``
+     - ``test=core_reset``, ``test=ring_reset``
    * - R6
      - Clock gates whose enables reset to 0 keep the accumulators and flags behind them from seeing the synchronous reset. A NaN taken before a reset drains into the first run after it.
      - high
      - Every clock-gate enable is ORed with its domain's reset.
-     - ``test=reset_core``, with a NaN and partial sums in the array at the reset
+     - ``test=core_reset`` (a run open with partial sums at the reset), and the array and flush unit test (NaN flags and sums through a reset)
    * - R7
      - The core resets between the ring side's sample of the acknowledge and its capture of the read data, and the ring captures 0 or a mix of bits.
      - medium
      - The crossing's hold registers have no reset. Each domain's reset is synchronized into the other side, which closes an open access with a defined reply.
-     - ``test=reset_access``
+     - ``test=core_reset`` (status 1 for an access across a core reset) and ``test=ring_reset`` (no reply for an access cut by a ring reset). A core reset that lands between the request and the acknowledge is not reached.
    * - R8
      - With ECO A as read-and-clear, a ring reset that drops the reply loses the overflow, and a set in the clearing cycle is lost as well.
      - medium
@@ -68,7 +68,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The last run before a readout is usually offset 0, and its column 0 is written back more than 20 cycles after its drain starts. A readout that starts on the drain alone sends and clears that word first, and the write-back then puts the run's sum into the cleared word.
      - high
      - The readout issues its first bank read only after the write-back of every run closed ahead of it. The flush gives it an idle signal for this.
-     - ``test=readout_early``
+     - ``test=directed`` (a readout right after a run of offset 0, in the marker case)
    * - S2
      - A rulebook beat always carries two entries, so a list with an odd count needs a filler. An entry with both valid bits clear is a marker, and a filler taken as an offset marker would split the open run.
      - medium
@@ -83,7 +83,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - A core reset counted in core cycles can end before the ring side has seen it. An open access is then neither closed nor answered, or a request raised before the reset is performed again after it.
      - high
      - The minimum core reset is stated in ``ring_clk`` cycles (at least 4, and at least 16 ``core_clk`` cycles, with both clocks running). After its reset the core ignores a request raised before the reset until the ring side has withdrawn it.
-     - ``test=reset_access``
+     - ``test=core_reset`` and ``test=ring_reset``, with resets of the stated minimum length. A shorter core reset is outside the interface and is not tested.
    * - S5
      - When an offset is empty, a stall measured from one run's last pair to the next run's first pair spans two drains, so a correct design fails the 24-cycle goal.
      - medium
