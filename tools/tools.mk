@@ -4,11 +4,19 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 3600
+SIM_THREADS ?= 2
 
 # Synthesis: $(1) log
 define synthesize
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(1) 2>&1
 endef
+
+# Steps of the layout program that have no OpenROAD command, sourced by the flow's stages
+export ROUTED_REPAIR_HOOK := $(abspath tools/routed_repair.tcl)
+
+# Limits of the layout program's tree builder (ps): without them it left the SRAM clock pins from 3 ps after
+# to 49 ps before the register mean, with them 12 to 35 ps before in the routed runs
+export CLOCK_TREE_OPTIONS := -max_skew 50 -max_slew 60
 
 # Layout stage: $(1) script, $(2) log
 define layout
@@ -46,6 +54,18 @@ endef
 # Equivalence proof, run in its own folder: $(1) folder, $(2) job file, $(3) log
 define equivalence
 	cd $(1) && eqcheck --config $(2) > $(3) 2>&1
+endef
+
+# Four-state simulation, compiled and run at once: $(1) file list, $(2) top, $(3) plusargs, $(4) log
+define four_state
+	poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+	    -f $(1) --top $(2) $(3) > $(4) 2>&1
+endef
+
+# Four-state netlist simulation with the cell models' specify blocks off: $(1) file list, $(2) top, $(3) log
+define four_state_netlist
+	poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+	    -f $(1) --top $(2) > $(3) 2>&1
 endef
 
 # Every tool that the flow calls must be installed
