@@ -21,6 +21,12 @@ SRAMS := fakeram7_256x34 fakeram_256x64 fakeram7_64x256
 MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
 TAP_MASTER := TAPCELL_ASAP7_75t_L
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_COUNT := 10
+
+# Targets of the specification that the layout checks hold
+INSERTION_LIMIT_PS := 350
+SLVT_LIMIT := 0.35
 
 # LVT first: its flops and clock cells are the ones used; RVT and SLVT serve the logic
 corner_libs = $(foreach vt,LVT RVT SLVT,\
@@ -49,10 +55,13 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/layout/floorplan
 PLACE_DIR := $(BUILD)/layout/place
+CTS_DIR := $(BUILD)/layout/cts
+ROUTE_DIR := $(BUILD)/layout/route
+EQUIV_FINAL_DIR := $(ROUTE_DIR)/equiv
 EQUIV_DIR := $(BUILD)/equiv
-FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl pins.tcl grid.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl)
 
-.PHONY: all synth floorplan place report picture ci ci-flow test-checks equiv early clean-layout FORCE
+.PHONY: all synth floorplan place cts route gds units layout final test-scan-trace equiv-final report picture ci ci-flow test-checks equiv early clean-layout FORCE
 all: place report picture
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -95,13 +104,13 @@ $(FLOORPLAN_DIR)/floorplan.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 	@echo "floorplan: log in $(FLOORPLAN_DIR)/floorplan.log"
 	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log) || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
-	@grep "^outline:\|^scan:\|^grid:" $(FLOORPLAN_DIR)/floorplan.log
+	@grep "^outline:\|^scan:\|^region:\|^grid:" $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement: global placement, repair, detailed placement
 place: $(PLACE_DIR)/placed.odb
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE))
 
 $(PLACE_DIR)/placed.odb: export OUT_DIR = $(abspath $(PLACE_DIR))
 $(PLACE_DIR)/placed.odb: export FLOORPLAN_ODB = $(abspath $(FLOORPLAN_DIR)/floorplan.odb)
@@ -109,6 +118,36 @@ $(PLACE_DIR)/placed.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha
 	@echo "placement: log in $(PLACE_DIR)/place.log"
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log) || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+
+# Clock tree, then setup and hold repair with the tree's latencies
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/modes.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE) $(CLOCK_TREE_OPTIONS))
+
+$(CTS_DIR)/cts.odb: export OUT_DIR = $(abspath $(CTS_DIR))
+$(CTS_DIR)/cts.odb: export PLACED_ODB = $(abspath $(PLACE_DIR)/placed.odb)
+$(CTS_DIR)/cts.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(CTS_DIR)/cts.odb: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	@echo "clock tree: log in $(CTS_DIR)/cts.log"
+	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log) || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep "CTS-0901\|^cts:" $(CTS_DIR)/cts.log
+
+# Global and detailed routing, antennas, fillers
+route: $(ROUTE_DIR)/final.odb
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/modes.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl tools/routed_repair.tcl,$(LAYOUT_DONT_USE))
+
+$(ROUTE_DIR)/final.odb: export OUT_DIR = $(abspath $(ROUTE_DIR))
+$(ROUTE_DIR)/final.odb: export CTS_ODB = $(abspath $(CTS_DIR)/cts.odb)
+$(ROUTE_DIR)/final.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(ROUTE_DIR)/final.odb: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/inputs.sha
+	@echo "routing: log in $(ROUTE_DIR)/route.log"
+	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log) || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep "^route:" $(ROUTE_DIR)/route.log
 
 # Timing, area and constraint reports of the placed design
 report: $(PLACE_DIR)/placed.summary
@@ -139,8 +178,83 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	@echo "picture: $@"
 
+# Timing of the clock tree stage, with propagated clocks on placement wires
+$(CTS_DIR)/cts.summary: export OUT_DIR = $(abspath $(CTS_DIR))
+$(CTS_DIR)/cts.summary: export REPORT_ODB = $(abspath $(CTS_DIR)/cts.odb)
+$(CTS_DIR)/cts.summary: export REPORT_STAGE = cts
+$(CTS_DIR)/cts.summary: export REPORT_CLOCKS = propagated
+$(CTS_DIR)/cts.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(CTS_DIR)/cts.summary: $(CTS_DIR)/cts.odb flow/report.tcl
+	$(call layout,flow/report.tcl,$(CTS_DIR)/report.log) || { tail -20 $(CTS_DIR)/report.log; exit 1; }
+
+# Timing of the routed design on extracted wires, in both modes
+$(ROUTE_DIR)/final.summary: export OUT_DIR = $(abspath $(ROUTE_DIR))
+$(ROUTE_DIR)/final.summary: export REPORT_ODB = $(abspath $(ROUTE_DIR)/final.odb)
+$(ROUTE_DIR)/final.summary: export REPORT_STAGE = final
+$(ROUTE_DIR)/final.summary: export REPORT_CLOCKS = propagated
+$(ROUTE_DIR)/final.summary: export REPORT_PARASITICS = extracted
+$(ROUTE_DIR)/final.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(ROUTE_DIR)/final.summary: $(ROUTE_DIR)/final.odb flow/report.tcl
+	$(call layout,flow/report.tcl,$(ROUTE_DIR)/report.log) || { tail -20 $(ROUTE_DIR)/report.log; exit 1; }
+
+$(ROUTE_DIR)/final_shift.summary: export OUT_DIR = $(abspath $(ROUTE_DIR))
+$(ROUTE_DIR)/final_shift.summary: export REPORT_ODB = $(abspath $(ROUTE_DIR)/final.odb)
+$(ROUTE_DIR)/final_shift.summary: export REPORT_STAGE = final_shift
+$(ROUTE_DIR)/final_shift.summary: export REPORT_CLOCKS = propagated
+$(ROUTE_DIR)/final_shift.summary: export REPORT_PARASITICS = extracted
+$(ROUTE_DIR)/final_shift.summary: export SDC_FILE = $(abspath $(SHIFT_SDC))
+$(ROUTE_DIR)/final_shift.summary: $(ROUTE_DIR)/final.odb $(SHIFT_SDC) flow/report.tcl
+	$(call layout,flow/report.tcl,$(ROUTE_DIR)/report_shift.log) || { tail -20 $(ROUTE_DIR)/report_shift.log; exit 1; }
+
+# GDS: the routed DEF with the cells' own layouts; the SRAMs have none and stay abstracts
+gds: $(ROUTE_DIR)/$(TOP).gds
+
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/final.odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(ROUTE_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cell-gds $(CELL_GDS) --top $(TOP) --allow-abstract fakeram --gds $@
+
+# Pictures of the routed design: full size, and small for the README
+$(ROUTE_DIR)/final.png: export PICTURE_DEF = $(abspath $(ROUTE_DIR)/final.def)
+$(ROUTE_DIR)/final.png: export PICTURE_PNG = $(abspath $@)
+$(ROUTE_DIR)/final.png: export PICTURE_RESOLUTION = 0.125
+$(ROUTE_DIR)/final.png: export PICTURE_LAYERS = routed
+$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+	@echo "picture: $@"
+
+$(ROUTE_DIR)/final_small.png: export PICTURE_DEF = $(abspath $(ROUTE_DIR)/final.def)
+$(ROUTE_DIR)/final_small.png: export PICTURE_PNG = $(abspath $@)
+$(ROUTE_DIR)/final_small.png: export PICTURE_RESOLUTION = 0.4
+$(ROUTE_DIR)/final_small.png: export PICTURE_LAYERS = routed
+$(ROUTE_DIR)/final_small.png: $(ROUTE_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture_small.log 2>&1
+	@echo "picture: $@"
+
+# Units of the placed design by colour, with the array strip
+units: $(PLACE_DIR)/units.png
+
+$(PLACE_DIR)/units.png: $(PLACE_DIR)/placed.odb scripts/unit_map.py
+	$(PYTHON) scripts/unit_map.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
+	    --lef $(SC_LEFS) $(MACRO_LEFS) --png $@
+
+# The whole layout, synthesis to GDS, with the routed design's reports, pictures and own checks
+layout: $(ROUTE_DIR)/$(TOP).gds $(ROUTE_DIR)/final.summary $(ROUTE_DIR)/final_shift.summary $(ROUTE_DIR)/final.png \
+        $(ROUTE_DIR)/final_small.png $(PLACE_DIR)/units.png $(CTS_DIR)/cts.summary $(EQUIV_FINAL_DIR)/report.json
+	$(PYTHON) scripts/check_flow.py --summary $(ROUTE_DIR)/final.summary --check-setup $(ROUTE_DIR)/final.check_setup.rpt \
+	    --logs $(ROUTE_DIR)/route.log $(ROUTE_DIR)/report.log
+	$(PYTHON) scripts/check_clock.py --latency $(ROUTE_DIR)/final.latency.tsv --clock core_clk --limit-ps $(INSERTION_LIMIT_PS) \
+	    --macros $(SRAM_COUNT)
+	$(PYTHON) scripts/check_slvt.py --def $(ROUTE_DIR)/final.def --limit $(SLVT_LIMIT)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
+	    --settings flow/settings.tcl --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
+	$(PYTHON) scripts/layout_figures.py --summary $(ROUTE_DIR)/final.summary \
+	    --shift-summary $(ROUTE_DIR)/final_shift.summary --route-log $(ROUTE_DIR)/route.log \
+	    --latency $(ROUTE_DIR)/final.latency.tsv --def $(ROUTE_DIR)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) > $(ROUTE_DIR)/figures.tsv
+	@cat $(ROUTE_DIR)/figures.tsv
+final: layout
+
 # CI: the flow through placement, held to its constraint and floorplan checks
-ci-flow: $(PLACE_DIR)/placed.summary $(PLACE_DIR)/shift.summary test-checks
+ci-flow: $(PLACE_DIR)/placed.summary $(PLACE_DIR)/shift.summary test-checks test-scan-trace
 	$(PYTHON) scripts/check_flow.py --summary $(PLACE_DIR)/placed.summary --check-setup $(PLACE_DIR)/placed.check_setup.rpt \
 	    --logs $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log $(PLACE_DIR)/report.log
 	$(PYTHON) scripts/check_flow.py --summary $(PLACE_DIR)/shift.summary --check-setup $(PLACE_DIR)/shift.check_setup.rpt \
@@ -151,6 +265,16 @@ ci-flow: $(PLACE_DIR)/placed.summary $(PLACE_DIR)/shift.summary test-checks
 # The checks above, each seen to fail on its bad inputs in tests/cases
 test-checks:
 	$(PYTHON) scripts/test_checks.py
+
+# The scan chain trace must fail on the floorplan's database, whose chains are not stitched yet
+test-scan-trace: export TRACE_ODB = $(abspath $(FLOORPLAN_DIR)/floorplan.odb)
+test-scan-trace: export TRACE_TSV = $(abspath $(FLOORPLAN_DIR)/scan_chains_unstitched.tsv)
+test-scan-trace: $(FLOORPLAN_DIR)/floorplan.odb
+	@if $(call layout,flow/scan_trace_run.tcl,$(FLOORPLAN_DIR)/scan_trace.log); then \
+	    echo "test-scan-trace: the trace passed an unstitched database"; exit 1; fi
+	@grep -q "scan trace: chain 0 position 0 reaches 0 scan inputs" $(FLOORPLAN_DIR)/scan_trace.log || \
+	    { echo "test-scan-trace: the trace failed for another reason"; tail -3 $(FLOORPLAN_DIR)/scan_trace.log; exit 1; }
+	@echo "test-scan-trace: fails as it should on the unstitched chains"
 
 # Equivalence of the placed netlist with the RTL, scan enable held at 0
 equiv: $(EQUIV_DIR)/report.json
@@ -164,13 +288,105 @@ $(EQUIV_DIR)/report.json: $(PLACE_DIR)/placed.odb $(RTL_FILES) tools/tools.mk sc
 	$(call equivalence,$$(realpath $(EQUIV_DIR)),job.yaml,equiv.log) || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
 	@tail -3 $(EQUIV_DIR)/equiv.log
 
+# Equivalence of the routed netlist with the RTL, as above
+equiv-final: $(EQUIV_FINAL_DIR)/report.json
+
+$(EQUIV_FINAL_DIR)/report.json: $(ROUTE_DIR)/final.odb $(RTL_FILES) tools/tools.mk scripts/drop_ports.py
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(call equivalence_reference,$(EQUIV_FINAL_DIR)/in/ref.v,$(EQUIV_FINAL_DIR)/reference.log)
+	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(ROUTE_DIR)/final.v > $(EQUIV_FINAL_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	$(call equivalence_job,$(EQUIV_FINAL_DIR)/job.yaml)
+	$(call equivalence,$$(realpath $(EQUIV_FINAL_DIR)),job.yaml,equiv.log) || { tail -20 $(EQUIV_FINAL_DIR)/equiv.log; exit 1; }
+	@tail -3 $(EQUIV_FINAL_DIR)/equiv.log
+
 # Early sign-off of constraints and taps on the placed DEF
 early: $(PLACE_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $<
 
 clean-layout:
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIV_DIR)
 
 # Every check that CI runs, with a closing count
 ci:
 	bash scripts/ci.sh
+
+# Four-state check: no control output unknown after reset, from a defined and from an unknown start,
+# then the same bench on a copy of the RTL with a reset taken out, which must fail
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_SOURCES := $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv tests/xcheck/xcheck_tb.sv
+XCHECK_BAD_PATCH := tests/cases/xcheck_bad/fill_buffer_no_reset.patch
+XCHECK_BAD_FILE := rtl/wge_fill.sv
+
+.PHONY: xcheck
+xcheck:
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)/bad
+	@printf '%s\n' $(abspath $(XCHECK_SOURCES)) > $(XCHECK_DIR)/sources.f
+	@echo "xcheck: defined start, log in $(XCHECK_DIR)/defined.log"
+	$(call four_state,$(XCHECK_DIR)/sources.f,xcheck_tb,,$(XCHECK_DIR)/defined.log) || { tail -20 $(XCHECK_DIR)/defined.log; exit 1; }
+	@grep "^xcheck:\|^XCHECK" $(XCHECK_DIR)/defined.log
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/defined.log || { echo "xcheck: no PASS line in defined.log"; exit 1; }
+	@echo "xcheck: unknown start, log in $(XCHECK_DIR)/unknown.log"
+	$(call four_state,$(XCHECK_DIR)/sources.f,xcheck_tb,+unknown_start,$(XCHECK_DIR)/unknown.log) || { tail -20 $(XCHECK_DIR)/unknown.log; exit 1; }
+	@grep "^xcheck:\|^XCHECK" $(XCHECK_DIR)/unknown.log
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/unknown.log || { echo "xcheck: no PASS line in unknown.log"; exit 1; }
+	@echo "xcheck: bad input $(XCHECK_BAD_PATCH), log in $(XCHECK_DIR)/bad.log"
+	@patch -s -o - $(XCHECK_BAD_FILE) $(XCHECK_BAD_PATCH) > $(XCHECK_DIR)/bad/$(notdir $(XCHECK_BAD_FILE))
+	@sed 's#^$(abspath $(XCHECK_BAD_FILE))$$#$(abspath $(XCHECK_DIR)/bad/$(notdir $(XCHECK_BAD_FILE)))#' $(XCHECK_DIR)/sources.f > $(XCHECK_DIR)/bad.f
+	@! cmp -s $(XCHECK_DIR)/sources.f $(XCHECK_DIR)/bad.f || { echo "xcheck: $(XCHECK_BAD_FILE) is not in the source list"; exit 1; }
+	@if $(call four_state,$(XCHECK_DIR)/bad.f,xcheck_tb,,$(XCHECK_DIR)/bad.log); then echo "xcheck: the bad input passed"; exit 1; fi
+	@grep "^XCHECK" $(XCHECK_DIR)/bad.log
+	@grep -q "^XCHECK FAIL.*fill_tready is x" $(XCHECK_DIR)/bad.log || { echo "xcheck: the bad input did not fail on fill_tready"; tail -20 $(XCHECK_DIR)/bad.log; exit 1; }
+	@echo "XCHECK PASS: both starts clean, and the bad input fails on fill_tready"
+
+# Scan shift simulation through every chain of the routed netlist, checked against the chain file of the
+# routing stage, then three bad inputs that must fail: a netlist copy with the scan inputs of two flops swapped,
+# a chain file that misses one flop, and a chain file with a broken line
+SCAN_DIR := $(BUILD)/scan
+SCAN_ODB ?= $(ROUTE_DIR)/final.odb
+SCAN_NETLIST ?= $(ROUTE_DIR)/final.v
+SCAN_CHAINS ?= $(ROUTE_DIR)/scan_chains.tsv
+SCAN_MODELS := $(sort $(wildcard models/*.sv))
+SCAN_SWAP := 0 500 2 500
+SCAN_DROP_CHAIN := 8
+SCAN_DROP_POSITION := 50
+SCAN_MALFORMED := tests/cases/scan_bad/malformed_chains.tsv
+
+# Bench and simulation of one scan shift run: $(1) folder, $(2) chain file, $(3) more options of the bench
+define scan_run
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(2) --out $(1) \
+	    --platform-dir $(PLATFORM_DIR) --models $(SCAN_MODELS) $(3)
+	@echo "scan shift: simulation, log in $(1)/sim.log"
+	$(call four_state_netlist,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { tail -20 $(1)/sim.log; exit 1; }
+	@grep "^scan shift: bench done" $(1)/sim.log
+endef
+
+# A check that must fail with a message: $(1) folder, $(2) chain file, $(3) message
+define scan_must_fail
+	@if $(PYTHON) scripts/scan_shift.py check --chains $(2) --out $(1) > $(1)/check.log 2>&1; then \
+	    cat $(1)/check.log; echo "scan shift: the bad input in $(1) passed"; exit 1; fi
+	@grep "FAIL" $(1)/check.log
+	@grep -q "$(3)" $(1)/check.log || { echo "scan shift: the bad input in $(1) failed for another reason"; exit 1; }
+endef
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_ODB)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/short $(SCAN_DIR)/malformed
+	$(call scan_run,$(SCAN_DIR)/chains,$(SCAN_CHAINS),)
+	$(PYTHON) scripts/scan_shift.py check --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/chains
+	@echo "scan shift: bad input, scan inputs of chain $(word 1,$(SCAN_SWAP)) position $(word 2,$(SCAN_SWAP)) and chain $(word 3,$(SCAN_SWAP)) position $(word 4,$(SCAN_SWAP)) swapped"
+	$(call scan_run,$(SCAN_DIR)/swapped,$(SCAN_CHAINS),--swap $(SCAN_SWAP))
+	$(call scan_must_fail,$(SCAN_DIR)/swapped,$(SCAN_CHAINS),chain $(word 3,$(SCAN_SWAP)) FAIL: scan_out)
+	@echo "scan shift: bad input, chain $(SCAN_DROP_CHAIN) without its flop at position $(SCAN_DROP_POSITION)"
+	@awk -F'\t' -v OFS='\t' -v chain=$(SCAN_DROP_CHAIN) -v position=$(SCAN_DROP_POSITION) \
+	    '$$1 == chain && $$2 == position { next } $$1 == chain && $$2 > position { $$2 = $$2 - 1 } { print }' \
+	    $(SCAN_CHAINS) > $(SCAN_DIR)/short/scan_chains.tsv
+	$(call scan_run,$(SCAN_DIR)/short,$(SCAN_DIR)/short/scan_chains.tsv,)
+	$(call scan_must_fail,$(SCAN_DIR)/short,$(SCAN_DIR)/short/scan_chains.tsv,chain $(SCAN_DROP_CHAIN) FAIL: scan_out)
+	@echo "scan shift: bad input, $(SCAN_MALFORMED)"
+	@if $(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_MALFORMED) \
+	    --out $(SCAN_DIR)/malformed --platform-dir $(PLATFORM_DIR) > $(SCAN_DIR)/malformed/check.log 2>&1; then \
+	    echo "scan shift: the malformed chain file passed"; exit 1; fi
+	@cat $(SCAN_DIR)/malformed/check.log
+	@grep -q "line 3: cannot parse" $(SCAN_DIR)/malformed/check.log || { echo "scan shift: the malformed chain file failed for another reason"; exit 1; }
+	@echo "SCAN SHIFT PASS: every chain shifts as its chain file says, and the three bad inputs fail"

@@ -59,10 +59,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 4500 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# In test mode the tester drives the resets in step with the shift clocks, through the synchronizer bypass
-set_input_delay {*}$core_outside -max 2500 [get_ports core_rst_n]
+# In test mode the tester drives the resets in step with the shift clocks, through the synchronizer bypass.
+# Each reset port then also reaches the other domain's synchronizer of that reset, whose crossing bound of
+# 1.25 ns counts from the port, so the tester gets 500 ps here and not the scan ports' quarter period.
+set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside -max 2500 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # Scan chains: a quarter of the shift period each way at the tester
@@ -124,6 +126,15 @@ set_false_path -hold -from $ring_to_core -to $core_first
 set core_to_ring [must_match "core launch into ring synchronizers" [launched_by core_clk $ring_first]]
 set_max_delay 1250 -ignore_clock_latency -from $core_to_ring -to $ring_first
 set_false_path -hold -from $core_to_ring -to $ring_first
+
+# In test mode each reset port bypasses its own synchronizer and reaches the other domain's synchronizer of that reset: bound the wire, no hold check.
+set ring_reset_into_core [must_match "ring reset port into core synchronizers" [clocked_by core_clk [get_fanout -from [get_ports ring_rst_n] -endpoints_only -only_cells]]]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_into_core
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_into_core
+# As above, for the core reset port into the ring.
+set core_reset_into_ring [must_match "core reset port into ring synchronizers" [clocked_by ring_clk [get_fanout -from [get_ports core_rst_n] -endpoints_only -only_cells]]]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_into_ring
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_into_ring
 
 # Command, address and write data stay stable from before the request until the acknowledge, so the core reads them settled.
 set core_readers [must_match "core readers of ring hold registers" [read_by core_clk $ring_hold]]

@@ -20,6 +20,7 @@ source $flow_dir/scan.tcl
 read_sdc $::env(SDC_FILE)
 
 source $flow_dir/macros.tcl
+source $flow_dir/regions.tcl
 
 # Taps: also as end caps, so that every row piece beside a macro gets one
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

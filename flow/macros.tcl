@@ -31,3 +31,26 @@ foreach inst [$block getInsts] {
         error "macro [$inst getName] has no place in the floorplan"
     }
 }
+
+# Keep the hold room in front of each pin edge free at placement. The blockage is soft, so that hold repair
+# and legalization can still put buffers there.
+set hold_room [dict create \
+    [$tile_master getName] $tile_hold_room \
+    [$pairlist_master getName] $pairlist_hold_room \
+    [$bank_master getName] $bank_hold_room]
+set halo [expr {round($macro_halo_x * $dbu)}]
+foreach {name x y orientation} $placements {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set depth [expr {round([dict get $hold_room [[$inst getMaster] getName]] * $dbu)}]
+    if {$orientation eq "MY"} {
+        set left [expr {[$box xMax] + $halo}]
+        set right [expr {$left + $depth}]
+    } else {
+        set right [expr {[$box xMin] - $halo}]
+        set left [expr {$right - $depth}]
+    }
+    set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+    $blockage setSoft
+}
+puts "macro: hold room kept free in front of [expr {[llength $placements] / 4}] pin edges"

@@ -9,10 +9,16 @@ proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# Sum cell area, each flop priced as its scan twin
+proc unit_of {name} {
+    set head [lindex [split $name .] 0]
+    expr {$head eq $name ? "top" : $head}
+}
+
+# Sum cell area by unit, each flop priced as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
+set unit_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -23,8 +29,21 @@ foreach inst [$block getInsts] {
     if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
         set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     }
-    set cell_area [expr {$cell_area + [master_area $master]}]
+    set area [master_area $master]
+    set cell_area [expr {$cell_area + $area}]
+    set unit [unit_of [$inst getName]]
+    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
     incr cell_count
+}
+
+# Area of the units that live in each region
+foreach region {strip north west east} {
+    set ${region}_area 0.0
+    foreach unit [set ${region}_units] {
+        if {![dict exists $unit_area $unit]} { error "outline: unit $unit of the $region region has no cells" }
+        set ${region}_area [expr {[set ${region}_area] + [dict get $unit_area $unit]}]
+    }
 }
 
 # Macro sizes from their masters
@@ -58,10 +77,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set core_height [snap_up $core_height $macro_grid_y]
 set core_width [snap_up [expr {$core_height * $aspect_ratio}] $macro_grid_x]
 
-# Array strip at its own utilization; taps in the strip pro rata
-set strip_width [expr {$cell_area / ($strip_utilization_target * $core_height - $tap_area / $core_width)}]
+# Room that a region needs to hold cells at its target, with its share of the taps
+set tap_density [expr {$tap_area / ($core_width * $core_height)}]
+proc room {area target} { expr {$area / ($target - $::tap_density)} }
 
-# Channel room: halos and hold buffers for every SRAM input, at the target utilization
+# Array strip: the array at its own target, with the register file and ring in a band across its top
+set strip_width [expr {([room $strip_area $strip_utilization_target] + [room $north_area $strip_utilization_target]) / $core_height}]
+
+# Hold buffers in front of each SRAM pin edge, at the core target
 set hold_buffer_area [master_area [$db findMaster $hold_buffer_master]]
 proc input_count {master} {
     set count 0
@@ -70,29 +93,34 @@ proc input_count {master} {
     }
     return $count
 }
-foreach kind {tile bank} {
-    set inputs [expr {2 * ([input_count [set ${kind}_master]] - 1)}]
-    set room [expr {$inputs * $hold_buffers_per_input * $hold_buffer_area / ($utilization_target * [set ${kind}_height])}]
-    set ${kind}_channel_need [expr {$room + 2 * $macro_halo_x}]
+foreach kind {tile pairlist bank} {
+    set master [set ${kind}_master]
+    set inputs [expr {[input_count $master] - 1}]
+    set ${kind}_hold_room [expr {$inputs * $hold_buffers_per_input * $hold_buffer_area / ($utilization_target * [set ${kind}_height])}]
 }
 
-# Share what is left between the two macro columns
+# Channels: the units that live there at the core target over the full height, both pin edges' hold room, both halos
+set west_logic [expr {[room $west_area $utilization_target] / $core_height}]
+set east_logic [expr {[room $east_area $utilization_target] / $core_height}]
+set west_need [expr {$west_logic + 2 * $tile_hold_room + 2 * $macro_halo_x}]
+set east_need [expr {$east_logic + 2 * $bank_hold_room + 2 * $macro_halo_x}]
+
+# Share what is left between the two channels by their logic
 set left_over [expr {$core_width - $strip_width - 2 * $tile_width - 2 * $bank_width}]
-set spare [expr {$left_over - $tile_channel_need - $bank_channel_need}]
+set spare [expr {$left_over - $west_need - $east_need}]
 if {$spare < 0} {
-    puts "outline: channels need [format %.1f [expr {-$spare}]] um more than the outline leaves, the strip is narrowed"
-    set spare 0.0
+    puts "outline: the channels need [format %.1f [expr {-$spare}]] um more than the outline leaves, the strip is narrowed"
 }
-set tile_channel [expr {$tile_channel_need + $spare / 2}]
-set bank_channel [expr {$bank_channel_need + $spare / 2}]
+set west_channel [expr {$west_need + $spare * $west_logic / ($west_logic + $east_logic)}]
+set east_channel [expr {$east_need + $spare * $east_logic / ($west_logic + $east_logic)}]
 
 # Macro origins in core coordinates
 set west_left 0.0
-set tile_right_x [snap_up [expr {$tile_width + $tile_channel}] $macro_grid_x]
+set tile_right_x [snap_up [expr {$tile_width + $west_channel}] $macro_grid_x]
 set pairlist_right_x [snap_down [expr {$tile_right_x + $tile_width - $pairlist_width}] $macro_grid_x]
 set west_edge [expr {max($tile_right_x + $tile_width, $pairlist_right_x + $pairlist_width)}]
 set bank_right_x [snap_down [expr {$core_width - $bank_width}] $macro_grid_x]
-set bank_left_x [snap_down [expr {$bank_right_x - $bank_channel - $bank_width}] $macro_grid_x]
+set bank_left_x [snap_down [expr {$bank_right_x - $east_channel - $bank_width}] $macro_grid_x]
 set east_edge $bank_left_x
 
 set tile_top_y [expr {$core_height - [snap_up $tile_height $macro_grid_y]}]
@@ -101,9 +129,13 @@ set pairlist_y [snap_down [expr {($core_height - $pairlist_height) / 2}] $macro_
 set bank_top_y [expr {$core_height - [snap_up $bank_height $macro_grid_y]}]
 set bank_bottom_y 0.0
 
+# Strip as placed, and the band for the register file and ring
 set strip_width [expr {$east_edge - $west_edge}]
+set north_height [snap_up [expr {[room $north_area $strip_utilization_target] / $strip_width}] $row_height]
+set strip_top [expr {$core_height - $north_height}]
+
 set utilization_start [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
-set strip_utilization_start [expr {($cell_area + $tap_area * $strip_width / $core_width) / ($strip_width * $core_height)}]
+set strip_utilization_start [expr {($strip_area + $tap_density * $strip_width * $strip_top) / ($strip_width * $strip_top)}]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -112,6 +144,10 @@ set report [open $::env(OUT_DIR)/outline.rpt w]
 foreach {label value} [list \
     "standard cells" $cell_count \
     "cell area, flops as scan twins (um2)" [format %.1f $cell_area] \
+    "array cell area (um2)" [format %.1f $strip_area] \
+    "north cell area (um2)" [format %.1f $north_area] \
+    "west channel cell area (um2)" [format %.1f $west_area] \
+    "east channel cell area (um2)" [format %.1f $east_area] \
     "macro area (um2)" [format %.1f $macro_area] \
     "tap area, estimate (um2)" [format %.1f $tap_area] \
     "core width (um)" [format %.3f $core_width] \
@@ -120,13 +156,18 @@ foreach {label value} [list \
     "die height (um)" [format %.3f $die_height] \
     "core utilization at start" [format %.3f $utilization_start] \
     "array strip x (um)" "[format %.3f $west_edge] to [format %.3f $east_edge]" \
+    "array strip y (um)" "0.000 to [format %.3f $strip_top]" \
     "array strip width (um)" [format %.3f $strip_width] \
+    "north band height (um)" [format %.3f $north_height] \
     "array strip utilization at start" [format %.3f $strip_utilization_start] \
     "tile channel (um)" [format %.3f [expr {$tile_right_x - $tile_width}]] \
     "pair-list channel (um)" [format %.3f [expr {$pairlist_right_x - $pairlist_width}]] \
     "bank channel (um)" [format %.3f [expr {$bank_right_x - $bank_left_x - $bank_width}]] \
-    "tile channel need (um)" [format %.3f $tile_channel_need] \
-    "bank channel need (um)" [format %.3f $bank_channel_need]] {
+    "tile channel need (um)" [format %.3f $west_need] \
+    "bank channel need (um)" [format %.3f $east_need] \
+    "tile hold room (um)" [format %.3f $tile_hold_room] \
+    "pair-list hold room (um)" [format %.3f $pairlist_hold_room] \
+    "bank hold room (um)" [format %.3f $bank_hold_room]] {
     puts "outline: $label: $value"
     puts $report "$label\t$value"
 }

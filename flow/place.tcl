@@ -14,6 +14,18 @@ global_placement -timing_driven -density $placement_density
 write_db $out/global.odb
 write_def $out/global.def
 
+# Drop the regions once their cells stand in them. Repair and clock buffers join no group, and the legalizer
+# kept them out of the regions, 30 to 40 um from their loads.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Scan chains by the global placement
+source $flow_dir/scan_stitch.tcl
+
+# A buffer at every port that switches, the scan ports included now that they are live
+buffer_ports -inputs -outputs
+
 # Electrical repair, then setup repair on placement wires
 estimate_parasitics -placement
 repair_design

@@ -6,6 +6,12 @@ set strip_utilization_target 0.46
 set aspect_ratio 1.3
 set core_margin 2.16
 
+# Units by region: the strip is sized by the array alone, the channels by the units they hold
+set strip_units {u_array}
+set north_units {u_regs u_ring}
+set west_units {u_fill u_rulebook u_gather}
+set east_units {u_flush u_readout}
+
 # Placement grid for macros: the site in x; rows (0.27) against the M4 tracks of the pins (0.048) in y
 set macro_grid_x 0.054
 set macro_grid_y 2.16
@@ -33,8 +39,22 @@ set bump_pad 16.0
 # Global placement
 set placement_density 0.50
 
-# Scan
+# Scan: chain count in the core domain (the ring has one), and the band of the serpentine order
 set scan_enable_port scan_en
+set scan_core_chains 8
+set scan_band_height 2.16
 
-# Global routing estimate
+# Clock tree: LVT buffers, wires priced on M5
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair after the tree and on extracted wires (ps)
+set setup_margin 10
+set hold_margin 10
+set routed_hold_margin 5
+
+# Routing: capacity held back on every signal layer, the setup slack (ps) below which detailed routing
+# is not started, and the fillers
 set routing_adjustment 0.25
+set route_setup_floor -30
+set filler_masters {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

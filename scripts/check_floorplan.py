@@ -24,6 +24,8 @@ MACRO_ORIENTATION = {
 }
 
 SCAN_CHAINS = 9
+# The placed strip may read this far below its start, since repair gives some rebuilt array cells new names
+STRIP_TOLERANCE = 0.03
 LAYER_ORDER = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9', 'Pad']
 TOP_SIGNAL_LAYER = 'M7'
 
@@ -99,9 +101,9 @@ def read_def(path):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r'\s*set\s+(\w+)\s+(\S+)', line)
+        match = re.match(r'\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)', line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip('{}')
     return settings
 
 
@@ -154,6 +156,8 @@ def main():
         grid_x = float(settings['macro_grid_x'])
         grid_y = float(settings['macro_grid_y'])
         strip_low, strip_high = [float(v) for v in outline['array strip x (um)'].split(' to ')]
+        strip_bottom, strip_top = [float(v) for v in outline['array strip y (um)'].split(' to ')]
+        strip_units = settings['strip_units'].split()
         start_utilization = float(outline['core utilization at start, measured'])
         start_strip = float(outline['array strip utilization at start'])
     except (OSError, KeyError, ValueError, AttributeError) as error:
@@ -181,10 +185,11 @@ def main():
     failures.check(abs(start_strip - strip_target) <= 0.02,
                    'array strip starts at %.3f utilization, target %.2f' % (start_strip, strip_target))
 
-    # Utilization of the placed design
+    # Utilization of the placed design, and of the array strip by the array's own cells
     macro_area = 0.0
     cell_area = 0.0
-    strip_area = 0.0
+    array_area = 0.0
+    array_inside = 0.0
     for name, (master, x, y, orientation) in components.items():
         width, height = sizes[master]
         if failures.check(x is not None, 'instance %s is not placed' % name) is False:
@@ -193,14 +198,22 @@ def main():
             macro_area += width * height
             continue
         cell_area += width * height
-        centre = x + width / 2
-        if core[0] + strip_low <= centre <= core[0] + strip_high:
-            strip_area += width * height
+        if name.split('.', 1)[0] not in strip_units:
+            continue
+        array_area += width * height
+        centre_x = x + width / 2 - core[0]
+        centre_y = y + height / 2 - core[1]
+        if strip_low <= centre_x <= strip_high and strip_bottom <= centre_y <= strip_top:
+            array_inside += width * height
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    strip_utilization = strip_area / ((strip_high - strip_low) * core_height)
-    print('check_floorplan: placed utilization %.3f of the core, %.3f of the array strip' % (utilization, strip_utilization))
+    strip_utilization = array_inside / ((strip_high - strip_low) * (strip_top - strip_bottom))
+    print('check_floorplan: placed utilization %.3f of the core' % utilization)
+    print('check_floorplan: array strip %.3f at start, %.3f placed by %s cells; %.1f%% of their area lies outside the strip'
+          % (start_strip, strip_utilization, ' '.join(strip_units), 100 * (1 - array_inside / array_area) if array_area else 100))
     failures.check(target - 0.01 <= utilization <= target + 0.06,
                    'placed utilization %.3f outside %.2f to %.2f' % (utilization, target - 0.01, target + 0.06))
+    failures.check(strip_utilization >= strip_target - STRIP_TOLERANCE,
+                   'array strip placed at %.3f utilization by its own cells, below %.2f' % (strip_utilization, strip_target - STRIP_TOLERANCE))
 
     # Macros: orientation, grid, inside the core, no overlap, and keep-outs free of cells
     macros = {}

@@ -13,6 +13,9 @@ LEFS = [os.path.join(LEF_DIR, name) for name in (
 
 FLOORPLAN_BAD = os.path.join(CASES, 'floorplan_bad')
 FLOW_BAD = os.path.join(CASES, 'flow_bad')
+CLOCK_BAD = os.path.join(CASES, 'clock_bad')
+SLVT_BAD = os.path.join(CASES, 'slvt_bad')
+FIGURES_BAD = os.path.join(CASES, 'figures_bad')
 
 TESTS = [
     ('floorplan: bad DEF and settings',
@@ -22,7 +25,8 @@ TESTS = [
       '--bumps', os.path.join(FLOORPLAN_BAD, 'bumps.csv'), '--lef'] + LEFS,
      ['is not on a VSS pin of the grid', 'off the 2.16 um grid', 'u_bank_1.u_sram is FN, planned N', 'inside the keep-out of u_feature_1.u_sram',
       'port fill_tvalid on the top edge, planned left', 'port grad_tvalid on M8', 'signal_layers reach M8',
-      '1 without scan', 'not fed from scan_en', 'chain port scan_in[0] missing', 'placed utilization']),
+      '1 without scan', 'not fed from scan_en', 'chain port scan_in[0] missing', 'placed utilization',
+      'array strip placed at 0.000 utilization by its own cells']),
     ('floorplan: missing DEF',
      ['check_floorplan.py', '--def', os.path.join(FLOORPLAN_BAD, 'missing.def'),
       '--outline', os.path.join(FLOORPLAN_BAD, 'outline.rpt'),
@@ -40,6 +44,30 @@ TESTS = [
       '--check-setup', os.path.join(FLOW_BAD, 'placed.check_setup.rpt'),
       '--logs', os.path.join(FLOW_BAD, 'report.log')],
      ['cannot read the reports']),
+    ('clock: late sink and missing macros',
+     ['check_clock.py', '--latency', os.path.join(CLOCK_BAD, 'latency.tsv'), '--clock', 'core_clk',
+      '--limit-ps', '350', '--macros', '10'],
+     ['2 macro clock pins on core_clk, expected 10', 'sum[1]$_SDFF_PP0_/CLK at 356.2 ps, over 350 ps']),
+    ('clock: unparsed line',
+     ['check_clock.py', '--latency', os.path.join(CLOCK_BAD, 'unparsed.tsv'), '--clock', 'core_clk',
+      '--limit-ps', '350', '--macros', '10'],
+     ['cannot read the latencies', 'unparsed.tsv:3: cannot parse']),
+    ('clock: missing table',
+     ['check_clock.py', '--latency', os.path.join(CLOCK_BAD, 'missing.tsv'), '--clock', 'core_clk',
+      '--limit-ps', '350', '--macros', '10'],
+     ['cannot read the latencies']),
+    ('slvt: share over the limit',
+     ['check_slvt.py', '--def', os.path.join(SLVT_BAD, 'final.def'), '--limit', '0.35'],
+     ['5 cells: LVT 1, RVT 1, SLVT 3', 'SLVT share 60.0%', 'FAIL SLVT share over the limit']),
+    ('slvt: missing DEF',
+     ['check_slvt.py', '--def', os.path.join(SLVT_BAD, 'missing.def'), '--limit', '0.35'],
+     ['cannot read the DEF']),
+    ('figures: overflow without free tracks',
+     ['layout_figures.py', '--summary', os.path.join(FIGURES_BAD, 'final.summary'),
+      '--shift-summary', os.path.join(FIGURES_BAD, 'final_shift.summary'),
+      '--route-log', os.path.join(FIGURES_BAD, 'route.log'), '--latency', os.path.join(CLOCK_BAD, 'latency.tsv'),
+      '--def', os.path.join(SLVT_BAD, 'final.def'), '--lef'] + LEFS,
+     ['global route overflow', '4 have no free track']),
 ]
 
 

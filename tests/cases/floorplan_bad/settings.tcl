@@ -3,6 +3,7 @@ set utilization_target 0.46
 set strip_utilization_target 0.46
 set aspect_ratio 1.3
 set core_margin 2.16
+set strip_units {u_array}
 set macro_grid_x 0.054
 set macro_grid_y 2.16
 set macro_halo_x 1.08
