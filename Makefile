@@ -311,6 +311,12 @@ clean-layout:
 ci:
 	bash scripts/ci.sh
 
+# Sign-off from a clean checkout: the layout to GDS with its own checks, the four-state and scan shift
+# simulations, then the sign-off command on every check
+.PHONY: signoff
+signoff: layout xcheck scan-shift
+	signoff run signoff/$(TOP).toml
+
 # Four-state check: no control output unknown after reset, from a defined and from an unknown start,
 # then the same bench on a copy of the RTL with a reset taken out, which must fail
 XCHECK_DIR := $(BUILD)/xcheck

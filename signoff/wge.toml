@@ -1,6 +1,17 @@
 include = "signoff/wge.limits.toml"
 design = "design.json"
 
+# Layout results
+[files]
+synth = "build/synth/wge.v"
+def = "build/layout/route/final.def"
+gds = "build/layout/route/wge.gds"
+
+# Bumps on a 50 um pitch, VDD and VSS alternating, on the M9 mesh (written by the floorplan stage)
+[power]
+sources.VDD = [["M9", 40.892, 41.800], ["M9", 40.892, 141.800], ["M9", 90.892, 91.800], ["M9", 140.892, 41.800], ["M9", 140.892, 141.800], ["M9", 190.892, 91.800]]
+sources.VSS = [["M9", 46.492, 91.800], ["M9", 96.492, 41.800], ["M9", 96.492, 141.800], ["M9", 146.492, 91.800], ["M9", 196.492, 41.800], ["M9", 196.492, 141.800]]
+
 # SRAMs: the kit's views, with the project's simulation models
 [[macro]]
 name = "fakeram_256x64"
@@ -67,12 +78,69 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# In shift mode the tester drives the resets through the synchronizer bypass, so they carry a
+# data budget that must reach the other domain's reset synchronizer within the 1.25 ns bound.
 [[timing.port]]
 name = "*_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 0.5]
+
+# Scan ports are live in the functional netlist once the chains are stitched. They take the
+# budgets of the streams in their own domain (the ring chain's port has the ring's 4.5 ns).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.62]
 
 # A gather that restarts late after a drain must fail the throughput checks.
 [[fault]]
 patch = "tests/faults/gather_restart_late.patch"
 fails = "bench"
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_request", "u_regs.access_acknowledge"]
+reason = "request and acknowledge of the register handshake, each taken into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address", "u_ring.access_command", "u_ring.access_write_data"]
+reason = "held by the ring side from before the request until the acknowledge; the core uses them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_status"]
+reason = "held by the core side from before the acknowledge until the next request; the ring captures them only after its acknowledge synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers, so the tester drives each reset straight to its flip-flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.reset_pipe"]
+reason = "asynchronous core reset port, synchronized in its own domain at assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.reset_pipe"]
+reason = "asynchronous ring reset port, synchronized in its own domain at assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.reset_pipe[2]", "u_ring_reset_sync.reset_pipe[2]"]
+reason = "each domain's synchronized reset, taken into the other domain through a two-stage synchronizer so that the side that stays up closes an open access"
