@@ -68,6 +68,12 @@ define four_state_netlist
 	    -f $(1) --top $(2) > $(3) 2>&1
 endef
 
+# Unit tests (tests/unit): each runner adds --top, --seed, -G parameters, the sources and the plusargs.
+# Two states from a random start drawn from the seed; four states for the reset test.
+export UNIT_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ps/1ps \
+    --two-state=random
+export UNIT_SIM_FOUR_STATE = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ps/1ps
+
 # Every tool that the flow calls must be installed
 .PHONY: tool-check
 tool-check:
