@@ -311,6 +311,23 @@ clean-layout:
 ci:
 	bash scripts/ci.sh
 
+# Unit tests of the arithmetic and the control, with the simulator command lines of tools.mk; either failing fails
+UNIT_ARITH_DIR := $(BUILD)/unit_arith
+UNIT_CTRL_DIR := $(BUILD)/unit_ctrl
+
+.PHONY: unit
+unit:
+	@status=0; \
+	$(PYTHON) tests/unit/arith_run.py --build $(UNIT_ARITH_DIR) || status=1; \
+	$(PYTHON) tests/unit/ctrl_run.py --build $(UNIT_CTRL_DIR) || status=1; \
+	exit $$status
+
+# One unit test alone, with its options: make unit-run UNIT_TEST="tests/unit/test_fp32_add.py --break-expectation"
+.PHONY: unit-run
+unit-run:
+	@test -n "$(UNIT_TEST)" || { echo "unit-run: give UNIT_TEST, a test script and its options"; exit 1; }
+	$(PYTHON) $(UNIT_TEST)
+
 # Sign-off from a clean checkout: the layout to GDS with its own checks, the four-state and scan shift
 # simulations, then the sign-off command on every check
 .PHONY: signoff

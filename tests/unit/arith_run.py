@@ -29,9 +29,8 @@ TESTS = [
 
 
 def lint(build, rtl):
-    gate_model = build / "ICGx2_ASAP7_75t_L.sv"
-    build.mkdir(parents=True, exist_ok=True)
-    gate_model.write_text(common.CLOCK_GATE_MODEL)
+    """Lint each unit in Verilator."""
+    gate_model = common.gate_model(build)
     failures = 0
     for top, files, columns in LINT_TARGETS:
         command = ["verilator", "--lint-only", "-Wall", "--top-module", top]
@@ -54,9 +53,17 @@ def lint(build, rtl):
 
 def main():
     parser = argparse.ArgumentParser(description="Lint and run the arithmetic unit tests")
-    parser.add_argument("--build", type=pathlib.Path, default=common.REPO / "build" / "unit_arith")
-    parser.add_argument("--rtl", type=pathlib.Path, default=common.RTL)
+    parser.add_argument("--build", type=common.absolute, default=common.REPO / "build" / "unit_arith")
+    parser.add_argument("--rtl", type=common.absolute, default=common.RTL)
     args = parser.parse_args()
+
+    # both simulator command lines must be set
+    missing = [variable for variable in (common.TWO_STATE_SIMULATOR, common.FOUR_STATE_SIMULATOR)
+               if common.simulator_command(variable) is None]
+    if missing:
+        for variable in missing:
+            common.log("unit", "FAIL: " + common.missing_simulator(variable))
+        sys.exit(1)
 
     results = []
     results.append(("lint", lint(args.build, args.rtl) == 0))

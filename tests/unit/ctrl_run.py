@@ -6,6 +6,8 @@ import pathlib
 import subprocess
 import sys
 
+import unit_common as common
+
 REPO = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
 RTL = REPO / "rtl"
@@ -40,30 +42,27 @@ def log(message):
     print(f"[ctrl] {message}", flush=True)
 
 
-def run(name, build, seed, break_expectation):
+def run(name, build, seed, break_expectation, simulator):
     folder = build / name
     folder.mkdir(parents=True, exist_ok=True)
     gate_model = build / "ICGx2_ASAP7_75t_L.sv"
     gate_model.write_text(CLOCK_GATE_MODEL)
     sources = [RTL / source for source in TESTS[name]] + sorted(MODELS.glob("*.sv"))
     sources += [gate_model, HERE / f"ctrl_tb_{name}.sv"]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", f"ctrl_tb_{name}", "--Mdir", str(folder / "obj"), "-o", name]
+    # compiled and run at once
+    command = simulator + ["--top", f"ctrl_tb_{name}", "--seed", str(seed)]
     command += [str(source) for source in sources]
-    log(f"{name}: compiling")
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-3000:] + result.stderr[-3000:])
-        log(f"{name}: FAIL, compile error")
-        return False
+    command += [f"+seed={seed}"] + (["+break"] if break_expectation else [])
     log(f"{name}: simulating, seed {seed}")
-    plusargs = [f"+verilator+seed+{seed}", f"+seed={seed}"] + (["+break"] if break_expectation else [])
     try:
-        result = subprocess.run([str(folder / "obj" / name)] + plusargs, capture_output=True, text=True,
-                                timeout=600)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=folder)
+    except FileNotFoundError:
+        log(f"{name}: FAIL, {simulator[0]} not found")
+        return False
     except subprocess.TimeoutExpired:
         log(f"{name}: FAIL, simulation timed out")
         return False
+    (folder / "sim.log").write_text(result.stdout + result.stderr)
     verdict = None
     for line in result.stdout.splitlines():
         if line.startswith("[tb]"):
@@ -83,7 +82,7 @@ def run(name, build, seed, break_expectation):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", default=list(TESTS), help="tests to run")
-    parser.add_argument("--build", type=pathlib.Path, default=REPO / "build" / "unit_ctrl")
+    parser.add_argument("--build", type=common.absolute, default=REPO / "build" / "unit_ctrl")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-expectation", action="store_true",
                         help="corrupt one expected value in each test, to see the checks fail")
@@ -91,10 +90,15 @@ def main():
     unknown = [name for name in args.tests if name not in TESTS]
     if unknown:
         parser.error(f"unknown tests: {', '.join(unknown)}")
+    simulator = common.simulator_command(common.TWO_STATE_SIMULATOR)
+    if simulator is None:
+        log("FAIL: " + common.missing_simulator(common.TWO_STATE_SIMULATOR))
+        print(f"0 passed, {len(args.tests)} failed", flush=True)
+        sys.exit(1)
     passed = 0
     failed = 0
     for name in args.tests:
-        if run(name, args.build, args.seed, args.break_expectation):
+        if run(name, args.build, args.seed, args.break_expectation, simulator):
             passed += 1
         else:
             failed += 1

@@ -338,14 +338,13 @@ def main():
         if path.exists():
             path.unlink()
 
-    binary = common.build(name, args.build, "tb_array_flush",
-                          [args.rtl / "wge_clock_gate.sv", args.rtl / "wge_mac.sv",
-                           args.rtl / "wge_array.sv", args.rtl / "wge_fix2fp.sv",
-                           args.rtl / "wge_fp32_add.sv", args.rtl / "wge_flush.sv",
-                           common.HERE / "tb_array_flush.sv"],
-                          parameters=[("COLUMNS", args.columns)])
-    common.simulate(name, binary, [f"+in={stimulus_file}", f"+banks={bank_file}",
-                                   f"+log={log_file}", f"+dump={dump_file}"], seed=args.seed)
+    common.simulate(name, args.build, "tb_array_flush",
+                    [args.rtl / "wge_clock_gate.sv", args.rtl / "wge_mac.sv",
+                     args.rtl / "wge_array.sv", args.rtl / "wge_fix2fp.sv",
+                     args.rtl / "wge_fp32_add.sv", args.rtl / "wge_flush.sv",
+                     common.HERE / "tb_array_flush.sv"],
+                    [f"+in={stimulus_file}", f"+banks={bank_file}", f"+log={log_file}", f"+dump={dump_file}"],
+                    seed=args.seed, parameters=[("COLUMNS", args.columns)])
 
     common.log(name, "checking drains, bank accesses, idle and bank contents")
     dumped = [row[0] for row in common.read_hex_lines(dump_file, 1)]

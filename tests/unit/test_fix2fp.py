@@ -133,9 +133,8 @@ def main():
     if responses.exists():
         responses.unlink()
 
-    binary = common.build(NAME, args.build, "tb_fix2fp",
-                          [args.rtl / "wge_fix2fp.sv", common.HERE / "tb_fix2fp.sv"])
-    common.simulate(NAME, binary, [f"+in={stimulus}", f"+out={responses}"], seed=args.seed)
+    common.simulate(NAME, args.build, "tb_fix2fp", [args.rtl / "wge_fix2fp.sv", common.HERE / "tb_fix2fp.sv"],
+                    [f"+in={stimulus}", f"+out={responses}"], seed=args.seed)
 
     results = [row[0] for row in common.read_hex_lines(responses, 1)]
     if len(results) != len(vectors):

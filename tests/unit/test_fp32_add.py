@@ -106,9 +106,8 @@ def main():
     if responses.exists():
         responses.unlink()
 
-    binary = common.build(NAME, args.build, "tb_fp32_add",
-                          [args.rtl / "wge_fp32_add.sv", common.HERE / "tb_fp32_add.sv"])
-    common.simulate(NAME, binary, [f"+in={stimulus}", f"+out={responses}"], seed=args.seed)
+    common.simulate(NAME, args.build, "tb_fp32_add", [args.rtl / "wge_fp32_add.sv", common.HERE / "tb_fp32_add.sv"],
+                    [f"+in={stimulus}", f"+out={responses}"], seed=args.seed)
 
     results = [row[0] for row in common.read_hex_lines(responses, 1)]
     if len(results) != len(pairs):

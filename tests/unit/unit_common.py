@@ -1,13 +1,19 @@
 """Build and run helpers for the unit tests"""
 
 import argparse
+import os
 import pathlib
+import shlex
 import subprocess
 import sys
 
 REPO = pathlib.Path(__file__).resolve().parents[2]
 RTL = REPO / "rtl"
 HERE = pathlib.Path(__file__).resolve().parent
+
+# Environment variables that hold the simulator command lines (set by make unit)
+TWO_STATE_SIMULATOR = "UNIT_SIM"
+FOUR_STATE_SIMULATOR = "UNIT_SIM_FOUR_STATE"
 
 # Simulation stand-in for the kit clock gate, whose model is not in the repository.
 # It is written into the build folder at run time. An unknown enable gives no
@@ -28,11 +34,15 @@ endmodule
 """
 
 
+def absolute(text):
+    """A path argument made absolute, since the simulator runs in the test's own folder."""
+    return pathlib.Path(text).absolute()
+
+
 def arguments(description):
     parser = argparse.ArgumentParser(description=description)
-    parser.add_argument("--build", type=pathlib.Path, default=REPO / "build" / "unit_arith",
-                        help="build folder")
-    parser.add_argument("--rtl", type=pathlib.Path, default=RTL, help="folder of the design sources")
+    parser.add_argument("--build", type=absolute, default=REPO / "build" / "unit_arith", help="build folder")
+    parser.add_argument("--rtl", type=absolute, default=RTL, help="folder of the design sources")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=None, help="random vectors")
     parser.add_argument("--break-expectation", action="store_true",
@@ -52,39 +62,49 @@ def finish(name, failures):
     sys.exit(0)
 
 
-def build(name, build_folder, top, sources, parameters=()):
-    """Compile a testbench with Verilator into build_folder/name and return the binary."""
+def simulator_command(variable):
+    """The simulator command line held in an environment variable, split into words, or None."""
+    text = os.environ.get(variable, "").strip()
+    return shlex.split(text) if text else None
+
+
+def missing_simulator(variable):
+    return f"{variable} is not set; it holds the simulator command line, set by make unit and make unit-run"
+
+
+def gate_model(build_folder):
+    """Write the clock gate stand-in into the build folder and return its path."""
+    build_folder.mkdir(parents=True, exist_ok=True)
+    path = build_folder / "ICGx2_ASAP7_75t_L.sv"
+    path.write_text(CLOCK_GATE_MODEL)
+    return path
+
+
+def simulate(name, build_folder, top, sources, plusargs, seed=1, parameters=(), four_state=False, timeout=300):
+    """Compile and run a testbench in build_folder/name, in two or four states, and return the finished
+    process. Any failure to run ends the test with FAIL."""
+    variable = FOUR_STATE_SIMULATOR if four_state else TWO_STATE_SIMULATOR
+    simulator = simulator_command(variable)
+    if simulator is None:
+        log(name, "FAIL: " + missing_simulator(variable))
+        sys.exit(1)
     folder = build_folder / name
     folder.mkdir(parents=True, exist_ok=True)
-    gate_model = build_folder / "ICGx2_ASAP7_75t_L.sv"
-    gate_model.write_text(CLOCK_GATE_MODEL)
-    command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-DECLFILENAME",
-        "--x-initial", "unique", "--x-assign", "unique",
-        "-j", "4", "--top-module", top, "--Mdir", str(folder / "obj"),
-        "-o", name, "-O2",
-    ]
+    command = simulator + ["--top", top, "--seed", str(seed)]
     command += [f"-G{key}={value}" for key, value in parameters]
-    command += [str(source) for source in sources] + [str(gate_model)]
-    log(name, "compiling " + " ".join(pathlib.Path(s).name for s in sources))
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
-        log(name, "FAIL: compile error")
-        sys.exit(1)
-    return folder / "obj" / name
-
-
-def simulate(name, binary, plusargs, seed=1, timeout=300):
-    log(name, "simulating")
+    command += [str(pathlib.Path(source).absolute()) for source in sources]
+    command += [str(gate_model(build_folder).absolute())] + plusargs
+    log(name, ("four-state" if four_state else "two-state") + " run of "
+        + " ".join(pathlib.Path(s).name for s in sources))
     try:
-        result = subprocess.run([str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + plusargs,
-                                capture_output=True, text=True,
-                                timeout=timeout)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=folder)
+    except FileNotFoundError:
+        log(name, f"FAIL: {simulator[0]} not found ({variable})")
+        sys.exit(1)
     except subprocess.TimeoutExpired:
         log(name, f"FAIL: simulation timed out after {timeout} s")
         sys.exit(1)
+    (folder / "sim.log").write_text(result.stdout + result.stderr)
     for line in result.stdout.splitlines():
         if line.startswith("[tb]"):
             print(line, flush=True)
@@ -93,7 +113,7 @@ def simulate(name, binary, plusargs, seed=1, timeout=300):
         print(result.stderr[-4000:])
         log(name, f"FAIL: simulation exit code {result.returncode}")
         sys.exit(1)
-    return result.stdout
+    return result
 
 
 def read_hex_lines(path, fields):
