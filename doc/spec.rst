@@ -361,12 +361,12 @@ At about 179 um of height, the west edge needs a pin every 0.53 um, and the east
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating, and not at every strap.
 
-The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The macros are clocked 20 to 30 ps early. Their inputs need about 55 ps of hold after derating, and the early clock meets most of it. Hold repair alone would need buffers on up to 1,440 macro inputs, so the early clock saves far more cells than it costs. The early clock also gives the SRAM-to-array paths the same 20 to 30 ps, and takes it from the paths into the macros, which are short register-to-pin paths in the facing channels.
+The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The macros are to be clocked 20 to 30 ps early. The routed design of the first full pass clocks them 12 to 20 ps early (runs/, routed design record), and hold repair covers the rest. Their inputs need about 55 ps of hold after derating, and the early clock meets most of it. Hold repair alone would need buffers on up to 1,440 macro inputs, so the early clock saves far more cells than it costs. The early clock also gives the SRAM-to-array paths the same 20 to 30 ps, and takes it from the paths into the macros, which are short register-to-pin paths in the facing channels.
 
 Sizes and margins
 -----------------
 
-The sizes below are derived from the kit's views and from estimates. None of them has been measured yet, except where a run is named.
+The sizes below are derived from the kit's views. The estimates by unit came first, and the measured figures of the trial synthesis and the floorplan now stand beside them, each with its run.
 
 Macro area
 ~~~~~~~~~~
@@ -432,6 +432,8 @@ The counts below are estimates from the planned registers and datapaths, priced 
 
 The estimated cell area is therefore A_cells = 11,840 x 0.3645 + 47,060 x 0.1, about 9,020 um2.
 
+The trial synthesis (runs/, trial synthesis record) measured 66,307 cells and 9,218 flip-flops, of which the array holds 49,103 cells and 5,567 flip-flops and the flush 9,711 cells and 2,068 flip-flops. With every flip-flop priced as its scan twin, the cells take 9,044.6 um2. The array is larger than estimated (about 770 cells an element against about 710), and the flush has fewer flip-flops than estimated because its adders need fewer stages than the 7-cycle bound allows.
+
 Outline
 ~~~~~~~
 
@@ -441,9 +443,9 @@ The core is sized so that cells, macros and tap cells fill 46% of it at the star
   height = sqrt(A_core / 1.3)
   width  = 1.3 x height
 
-A_taps is an allowance of 265 um2 (about 9,000 tap cells of 0.029 um2) until the floorplan's tap insertion gives the real count. With the estimated 9,020 um2 of cells, A_core is about 41,450 um2 and the core about 232 x 179 um (estimate). The height is rounded up to whole 0.27 um rows. When the trial synthesis area is known, you put it in as A_cells, and the lines above give the outline. The outline is then fixed at RTL freeze.
+A_taps is an allowance of 265 um2 (about 9,000 tap cells of 0.029 um2) until the floorplan's tap insertion gives the real count. With the estimated 9,020 um2 of cells, A_core is about 41,450 um2 and the core about 232 x 179 um (estimate). The height is rounded up to whole 0.27 um rows. With the measured 9,044.6 um2 of cells and 166 um2 of taps (estimate), A_core is about 41,290 um2. The floorplan stage computes the outline from the synthesized netlist and rounds it up to the placement grid, which gives a core of 233.064 x 179.280 um and a die of 237.384 x 183.600 um, and a measured start utilization of 45.4% with the 4,992 taps that it places. This outline is fixed at RTL freeze.
 
-The array strip is sized to 46% on its own, because the macro columns stay nearly empty of cells and a whole-core figure would hide a crowded centre. The strip holds the array and the converters, about 6,360 + 650 = 7,000 um2 (estimate), so its width is 7,000 / (0.46 x 179), about 85 um. That leaves about 47 um of the width for the west and east channels and the macro halos beside 33.4 um of tile macros and 66.5 um of bank macros.
+The array strip is sized to 46% on its own, so that a whole-core figure does not hide a crowded centre. The trial placement showed that the macro columns do not stay empty: the flush and readout settle between the bank pairs and the fill, rulebook and gather in the west channels. The strip is therefore sized by the array's own cells, 6,341.1 um2 with scan twins, which gives a strip 80.534 um wide beside a north band of 6.75 um for the register file and ring node. The channels get the area of the units that live there: the bank channel 41.864 um for 1,951 um2 of flush and readout, and the west channels 10.712 um (tile) and 26.278 um (pair list) for 367 um2 of fill, rulebook and gather. The array held to its strip fills it to 44.7% after placement (runs/, routed design record).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -533,7 +535,7 @@ Sizing
 
 ``ARRAY_COLUMNS`` may be 6 to 8, and the block is built at 8. The throughput requirement needs 64 multiply-accumulates a cycle, and only 8 columns give that. With 6 or 7 columns each pair would need two passes for its 8 gradient channels, which halves the pair rate, so removing about 5,700 cells a column cannot close a gap in size without breaking the throughput requirement.
 
-The customer's estimate of 52,000 cells is therefore corrected to the count measured at trial synthesis, not met by shrinking the array. The trial synthesis run recorded in runs/ measured N cells at 8 columns, and that count replaces the estimate as this specification's size.
+The customer's estimate of 52,000 cells is therefore corrected to the count measured at trial synthesis, not met by shrinking the array. The trial synthesis run recorded in runs/ measured 66,307 cells at 8 columns, and that count replaces the estimate as this specification's size. The routed design holds about 72,000 cells once scan, clock-tree, port and repair buffers are in.
 
 ECO provisions
 --------------

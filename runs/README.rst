@@ -33,3 +33,21 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 17 edges, with free tracks
      - not run
      - 9,170.3
+   * - `Floorplan by unit <03-floorplan-by-unit.rst>`_
+     - f18b145
+     - placement
+     - +18.4
+     - 0
+     - -13.8
+     - not judged
+     - not run
+     - 9,189.8
+   * - `Routed design <04-routed-design.rst>`_
+     - be0f4a7
+     - GDS
+     - +43.2
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 9,569.7
