@@ -6,17 +6,12 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Bumps on a square pitch centred on the die, VDD and VSS alternating like a checkerboard
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+# Bumps fill the die at their pitch, each pad wholly inside it, so that no corner is more than about half a
+# pitch from a bump of either net
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-
-# Straps under each bump column: a VDD and a VSS strap side by side, both inside the pad
-set m9_width 1.6
-set m9_spacing 4.0
-if {2 * $m9_width + $m9_spacing > $bump_pad} { error "grid: the M9 strap pair is wider than a bump pad" }
-# The offset places the centre line of the first strap of a pair
-set m9_offset [expr {$bump_x0 - $core_margin - ($m9_width + $m9_spacing) / 2}]
 
 define_pdn_grid -name core -voltage_domains Core -starts_with POWER -pins M9
 
@@ -28,10 +23,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh to the bumps
+# Mesh to the bumps. M8 and M9 carry no signals, so they are dense: a bump feeds a single point of a
+# sparse mesh, and the spreading from that point set most of the static drop.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 25.0 -offset 12.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 25.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -50,22 +46,47 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen -failed_via_report $::env(OUT_DIR)/grid_failed_vias.rpt
 
-# Bump feed points, on the M9 strap of each bump's own net
+# Bump feed points: every stretch of the bump's own net on M9 under its pad, one point every 1.6 um
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set bumps [open $::env(OUT_DIR)/bumps.csv w]
 puts $bumps "net,layer,x_um,y_um"
+set half_pad [expr {$bump_pad / 2}]
+set point_step 1.6
+set bump_count 0
 for {set i 0} {$i < $bump_columns} {incr i} {
     for {set j 0} {$j < $bump_rows} {incr j} {
         set x [expr {$bump_x0 + $i * $bump_pitch}]
         set y [expr {$bump_y0 + $j * $bump_pitch}]
-        if {($i + $j) % 2 == 0} {
-            set net VDD
-            set strap_x [expr {$x - $m9_spacing / 2 - $m9_width / 2}]
-        } else {
-            set net VSS
-            set strap_x [expr {$x + $m9_spacing / 2 + $m9_width / 2}]
+        set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+        set points 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                set x_low [expr {max([$box xMin] / double($dbu), $x - $half_pad)}]
+                set x_high [expr {min([$box xMax] / double($dbu), $x + $half_pad)}]
+                set y_low [expr {max([$box yMin] / double($dbu), $y - $half_pad)}]
+                set y_high [expr {min([$box yMax] / double($dbu), $y + $half_pad)}]
+                if {min($x_high - $x_low, $y_high - $y_low) < $mesh_width - 0.01 || max($x_high - $x_low, $y_high - $y_low) < $point_step} continue
+                # Step along the strap's long side, on its centre line
+                if {$x_high - $x_low <= $y_high - $y_low} {
+                    set centre [expr {($x_low + $x_high) / 2}]
+                    for {set along [expr {$y_low + $point_step / 2}]} {$along <= $y_high - $point_step / 2 + 0.001} {set along [expr {$along + $point_step}]} {
+                        puts $bumps [format "%s,M9,%.3f,%.3f" $net_name $centre $along]
+                        incr points
+                    }
+                } else {
+                    set centre [expr {($y_low + $y_high) / 2}]
+                    for {set along [expr {$x_low + $point_step / 2}]} {$along <= $x_high - $point_step / 2 + 0.001} {set along [expr {$along + $point_step}]} {
+                        puts $bumps [format "%s,M9,%.3f,%.3f" $net_name $along $centre]
+                        incr points
+                    }
+                }
+            }
         }
-        puts $bumps [format "%s,M9,%.3f,%.3f" $net $strap_x $y]
+        if {$points == 0} { error "grid: no $net_name strap on M9 under the bump at $x $y" }
+        incr bump_count
     }
 }
 close $bumps
-puts "grid: $bump_columns x $bump_rows bumps at a $bump_pitch um pitch, feed points in [file tail $::env(OUT_DIR)]/bumps.csv"
+puts "grid: $bump_columns x $bump_rows bumps at a $bump_pitch um pitch, $bump_count fed, feed points in [file tail $::env(OUT_DIR)]/bumps.csv"

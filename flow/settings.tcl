@@ -35,6 +35,9 @@ set clock_layers M4-M7
 # Power grid
 set bump_pitch 50.0
 set bump_pad 16.0
+# M8 and M9 mesh: strap width, and the pitch of a VDD and VSS pair
+set mesh_width 1.6
+set mesh_pitch 6.0
 
 # Global placement
 set placement_density 0.50

@@ -16,6 +16,7 @@ FLOW_BAD = os.path.join(CASES, 'flow_bad')
 CLOCK_BAD = os.path.join(CASES, 'clock_bad')
 SLVT_BAD = os.path.join(CASES, 'slvt_bad')
 FIGURES_BAD = os.path.join(CASES, 'figures_bad')
+POWER_BAD = os.path.join(CASES, 'power_bad')
 
 TESTS = [
     ('floorplan: bad DEF and settings',
@@ -68,6 +69,12 @@ TESTS = [
       '--route-log', os.path.join(FIGURES_BAD, 'route.log'), '--latency', os.path.join(CLOCK_BAD, 'latency.tsv'),
       '--def', os.path.join(SLVT_BAD, 'final.def'), '--lef'] + LEFS,
      ['global route overflow', '4 have no free track']),
+    ('power sources: committed file older than the feed points',
+     ['power_sources.py', '--bumps', os.path.join(POWER_BAD, 'bumps.csv'), '--check', os.path.join(ROOT, 'signoff', 'wge.power.toml')],
+     ['2 VDD and 1 VSS feed points', 'differs from the feed points']),
+    ('power sources: unparsed line',
+     ['power_sources.py', '--bumps', os.path.join(POWER_BAD, 'unparsed.csv'), '--check', os.path.join(ROOT, 'signoff', 'wge.power.toml')],
+     ['line 2: cannot parse']),
 ]
 
 

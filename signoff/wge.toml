@@ -1,4 +1,4 @@
-include = "signoff/wge.limits.toml"
+include = ["signoff/wge.limits.toml", "signoff/wge.power.toml"]
 design = "design.json"
 
 # Layout results
@@ -7,10 +7,6 @@ synth = "build/synth/wge.v"
 def = "build/layout/route/final.def"
 gds = "build/layout/route/wge.gds"
 
-# Bumps on a 50 um pitch, VDD and VSS alternating, on the M9 mesh (written by the floorplan stage)
-[power]
-sources.VDD = [["M9", 40.892, 41.800], ["M9", 40.892, 141.800], ["M9", 90.892, 91.800], ["M9", 140.892, 41.800], ["M9", 140.892, 141.800], ["M9", 190.892, 91.800]]
-sources.VSS = [["M9", 46.492, 91.800], ["M9", 96.492, 41.800], ["M9", 96.492, 141.800], ["M9", 146.492, 91.800], ["M9", 196.492, 41.800], ["M9", 196.492, 141.800]]
 
 # SRAMs: the kit's views, with the project's simulation models
 [[macro]]
