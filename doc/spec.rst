@@ -359,7 +359,7 @@ The outline is a rectangle 1.3 times as wide as it is tall. The macros are place
 
 At about 179 um of height, the west edge needs a pin every 0.53 um, and the east edge, with about 80 um between the bank pairs, one every 0.31 um. Both fit on the horizontal layers M4 and M6 (pitch 0.048 um and 0.064 um).
 
-Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating, and not at every strap.
+Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating like a checkerboard, 5 x 4 bumps that fill the die with each 16 um pad inside it. M8 and M9 carry no signals, so they form a dense mesh of 1.6 um straps with a VDD and VSS pair every 6 um, and each bump feeds the straps of its own net under its pad.
 
 The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The macros are to be clocked 20 to 30 ps early. The routed design of the first full pass clocks them 12 to 20 ps early (runs/, routed design record), and hold repair covers the rest. Their inputs need about 55 ps of hold after derating, and the early clock meets most of it. Hold repair alone would need buffers on up to 1,440 macro inputs, so the early clock saves far more cells than it costs. The early clock also gives the SRAM-to-array paths the same 20 to 30 ps, and takes it from the paths into the macros, which are short register-to-pin paths in the facing channels.
 
@@ -452,6 +452,8 @@ Static IR drop
 
 The limit is 3% of 0.63 V, 18.9 mV on each rail. The block is one flat level, so the whole of that limit belongs to it. The macros draw 4 x 3 + 4 x 5 + 2 x 1.5 = 35 mW, which is 55.6 mA at 0.63 V. If all of it flowed through one common path from the bumps, that path could have at most 18.9 / 55.6 = 0.34 ohm. The bumps alternate VDD and VSS on a 50 um pitch, so no point of the core is farther than about 50 um from a bump of each rail. A single bank macro (5 mW, 7.9 mA) fed mainly from its nearest bump may see up to 18.9 / 7.9 = 2.4 ohm on that path. Cell current is not in the customer's figures and is taken from the workload run's activity when the drop is checked at sign-off.
 
+The sign-off command checks the drop at the typical corner (0.7 V), with the workload's activity and the macro powers above, and takes 3% of that supply as the limit. The first mesh, with one M9 strap pair under each bump column, M8 straps every 25 um and 4 x 3 bumps each feeding one point, dropped 21.1% on VDD and 9.9% on VSS, worst at the southwest tile SRAM. The spreading from a single feed point through a sparse top mesh set most of that, and the die corners lay 40 to 60 um from a bump of one net. With the dense mesh and the full bump array the drop is 1.63% on VDD and 1.96% on VSS at 75.2 mW (runs/, first sign-off record). Both figures rest on the macros' stated powers, so they are estimates.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -536,6 +538,11 @@ Sizing
 ``ARRAY_COLUMNS`` may be 6 to 8, and the block is built at 8. The throughput requirement needs 64 multiply-accumulates a cycle, and only 8 columns give that. With 6 or 7 columns each pair would need two passes for its 8 gradient channels, which halves the pair rate, so removing about 5,700 cells a column cannot close a gap in size without breaking the throughput requirement.
 
 The customer's estimate of 52,000 cells is therefore corrected to the count measured at trial synthesis, not met by shrinking the array. The trial synthesis run recorded in runs/ measured 66,307 cells at 8 columns, and that count replaces the estimate as this specification's size. The routed design holds about 72,000 cells once scan, clock-tree, port and repair buffers are in.
+
+RTL freeze
+----------
+
+The RTL (rtl/ and the SRAM models in models/) is frozen at commit 66f2c92, its last change, and the freeze was declared after the first pass to GDS and sign-off. The outline is fixed with it: a die of 237.384 x 183.600 um and a core of 233.064 x 179.280 um, 2.16 um inside the die. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
 ECO provisions
 --------------

@@ -51,3 +51,21 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0 (router)
      - 9,569.7
+   * - `First whole sign-off <05-first-signoff.rst>`_
+     - be0f4a7
+     - sign-off, FAIL on IR drop
+     - +46.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,569.7
+   * - `Sign-off pass <06-signoff-pass.rst>`_
+     - 2202a5d
+     - sign-off, PASS
+     - +46.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,569.8

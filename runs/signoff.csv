@@ -1,0 +1,19 @@
+name,figure,value
+wge,array_excess_cycles,-1605
+wge,bench_busy_cycles,11231
+wge,bench_offset_stall_max,20
+wge,bench_offsets,230
+wge,bench_pairs,7316
+wge,cell_area_um2,9569.8
+wge,core_area_um2,41783.7
+wge,die_area_um2,43583.7
+wge,excepted_endpoints,428
+wge,exceptions,28
+wge,hold_slack_ns,0.007614
+wge,max_delays_ns,1.25
+wge,period_ns,1.25
+wge,power_mw,75.2462
+wge,setup_slack_ns,0.046383
+wge,synth_cells,66307
+wge,timed_endpoints,40322
+wge,wire_length_um,485457
