@@ -44,3 +44,16 @@ Commit 2202a5d, cloned into an empty folder and rebuilt with ``make layout xchec
      - 3.9%
 
 The hold margin of 7.6 ps is thin and the SRAM clock leads (12 to 20 ps) are below the planned 20 to 30 ps. The power and drop rest on the SRAMs' stated powers and their typical-only views, so they are estimates. The ECOs, spare cells and hand-off views are not built yet.
+
+Repeat on a new machine
+-----------------------
+
+On 2026-12-22 the machine was replaced and ``build`` started empty. ``make signoff`` at commit 4464acd (whose design files are those of 2202a5d) rebuilt synthesis, the layout to GDS, the equivalence proof, the four-state check and the scan shift, then ran the whole sign-off. It ended in SIGNOFF PASS with 30 checks passed; ``record`` compared the 20 figures of runs/signoff.csv and all matched, so the layout repeats exactly with the pinned thread counts. ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` had nothing to judge. A clean clone then ran ``.ci/run`` with an empty HOME: 9 passed, 0 failed.
+
+::
+
+  check_clock: core_clk, 9119 sinks, insertion delay 199.9 to 234.0 ps (limit 350)
+  check_slvt: SLVT share 3.9%, limit 35%
+  SCAN SHIFT PASS: 9 chains, 9218 flops, 4812 shifts each
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
