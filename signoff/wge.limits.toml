@@ -84,3 +84,9 @@ max = 24
 figure = "array_excess_cycles"
 value = "bench_busy_cycles - bench_pairs - 24 * bench_offsets"
 max = 0
+
+# outline fixed at RTL freeze: die 237.384 x 183.600 um (aspect 1.3, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 43500
+max = 43600
