@@ -78,3 +78,54 @@ export UNIT_SIM_FOUR_STATE = poppy sim --threads $(SIM_THREADS) --build-threads 
 .PHONY: tool-check
 tool-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# ECO checks (eco/Makefile)
+
+# Synthesis of one module, or of the whole block, from a patched copy of the RTL with the settings of
+# synth.tcl: $(1) folder, $(2) top module, $(3) sources, $(4) constraints
+define synthesize_unit
+	@mkdir -p $(1)
+	SYNTH_DIR=$(abspath $(1)) TOP=$(2) RTL_FILES="$(abspath $(3))" SDC_FILE=$(abspath $(4)) \
+	    gatesyn --run-record $(abspath $(1))/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# Proofs of mutated units (tests/mutants), on the LVT cells alone, which every unit under proof maps to
+MUTANT_THREADS ?= 4
+MUTANT_WALL_S ?= 900
+MUTANT_LIBS = $(foreach lib,$(SS_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib)))
+
+# Reference of a unit: $(1) top, $(2) output, $(3) log, $(4) sources
+define unit_reference
+	gatesyn ref --top $(1) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) -o $(2) $(4) > $(3) 2>&1
+endef
+
+# Netlist of a unit, with the stages that guide its proof: $(1) top, $(2) netlist, $(3) stages, $(4) log, $(5) sources
+define unit_netlist
+	gatesyn --top $(1) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --threads $(MUTANT_THREADS) --same-polarity \
+	    --stages $(3) -o $(2) $(5) > $(4) 2>&1
+endef
+
+# Proof job of a unit against a netlist, both in in/: $(1) job file, $(2) top, $(3) clock, $(4) reset port.
+# With a reset port, both sides start from 4 ticks of reset. Without one, the pipeline is compared once
+# 4 ticks have filled it.
+define unit_equivalence_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(MUTANT_LIBS)))]"; \
+	  $(if $(4),echo "mode: reset"; echo "reset: {$(4): 0}"; echo "reset_cycles: 4";,echo "mode: settled";) \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(3)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(MUTANT_THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_WALL_S)"; } > $(1)
+endef
+
+# Proof that must find a difference (exit 1). Equal, no answer or a refused input fails: $(1) folder, $(2) job, $(3) log
+define equivalence_differs
+	cd $(1) && { eqcheck --config $(2) > $(3) 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { echo "equivalence: $(1) ended with exit $$status, not 1 (different)"; exit 1; }; }
+endef
