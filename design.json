@@ -66,7 +66,9 @@
       "+test=registers +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
-      "+test=counters +seed=10"
+      "+test=counters +seed=10",
+      "+test=access_core_reset +seed=11",
+      "+test=access_ring_reset +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

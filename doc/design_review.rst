@@ -48,7 +48,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The core resets between the ring side's sample of the acknowledge and its capture of the read data, and the ring captures 0 or a mix of bits.
      - medium
      - The crossing's hold registers have no reset. Each domain's reset is synchronized into the other side, which closes an open access with a defined reply.
-     - ``test=core_reset`` (status 1 for an access across a core reset) and ``test=ring_reset`` (no reply for an access cut by a ring reset). A core reset that lands between the request and the acknowledge is not reached.
+     - ``test=core_reset`` and ``test=ring_reset`` (an access across each reset), and ``test=access_core_reset`` and ``test=access_ring_reset``, which aim each reset at one phase of a register access (request raised, request crossing, acknowledge pending, reply being sent) and access the block in the first ring cycle after it ends. ``make access-probe`` shows that every reset lands in its phase.
    * - R8
      - With ECO A as read-and-clear, a ring reset that drops the reply loses the overflow, and a set in the clearing cycle is lost as well.
      - medium

@@ -31,6 +31,9 @@ run_step "flow through placement and its checks" make ci-flow
 run_step "sign-off power sources match the floorplan" python3 scripts/power_sources.py --bumps build/layout/floorplan/bumps.csv --check signoff/wge.power.toml
 run_step "equivalence of the placed netlist" make equiv
 run_step "four-state reset check" make xcheck
+run_step "aimed resets of the register-access tests" make access-probe
+run_step "counter carry into every upper bit" make counter-carry
+run_step "proofs of the two equivalent mutants" make mutant-proof
 run_step "scan shift through every chain of the placed netlist" make scan-shift SCAN_ODB=build/layout/place/placed.odb SCAN_NETLIST=build/layout/place/placed.v SCAN_CHAINS=build/layout/place/scan_chains.tsv
 run_step "early sign-off of the placed design" make early
 

@@ -906,6 +906,194 @@ module wge_tb;
     check_set_registers();
   endtask
 
+  // register accesses cut by a reset
+
+  // Aim points, read from the RTL. The node raises the request two ring edges after the edge that drives
+  // the frame's last byte. The core takes it at the second core edge after the rise and acknowledges at the
+  // third. A reset reaches the registers of its domain at the fourth edge of its clock after the port falls.
+  localparam int REQUEST_RISE_EDGES = 2;
+  localparam int RESET_REACH_EDGES = 4;
+  localparam int ACCESS_RESET_RING_CYCLES = 5;
+  localparam int LATE_REPLAY_CYCLES = 40;
+
+  real aim_shift_ns = 0.0;
+  real last_core_edge_ns = 0.0;
+  string access_case = "";
+
+  always @(posedge core_clk) begin : core_edge_time
+    last_core_edge_ns = $realtime;
+  end
+
+  task automatic check_cut_reply(input string label, input logic [55:0] frame, input logic [55:0] reply,
+                                 input logic [1:0] want_status, input logic [31:0] want_value);
+    logic [1:0] status;
+    logic [31:0] value;
+    status = reply[1:0];
+    value = reply[55:24];
+    $display("access %0s: reply status %0d, data %08x", label, status, value);
+    if (reply[7:2] !== 6'b100000 || reply[15:8] !== frame[15:8] || reply[23:16] !== frame[23:16]) begin
+      error($sformatf("%s: reply %014x does not match request %014x", label, reply, frame));
+    end
+    if (status !== want_status) begin
+      error($sformatf("%s: reply status %0d, want %0d", label, status, want_status));
+    end
+    if (frame[8] && value !== frame[55:24]) begin
+      error($sformatf("%s: write reply carries %08x, written %08x", label, value, frame[55:24]));
+    end
+    if (!frame[8] && value !== (status == STATUS_DONE ? want_value : 32'd0)) begin
+      error($sformatf("%s: read reply carries %08x with status %0d", label, value, status));
+    end
+  endtask
+
+  // Write SCRATCH after a cut access and read it back at once and after a pause, so that a late replay
+  // of the cut write would show.
+  task automatic check_no_replay(input string label, input logic [31:0] value);
+    write_register(ADDRESS_SCRATCH, value);
+    expect_register(ADDRESS_SCRATCH, value, {"SCRATCH written after ", label});
+    repeat (LATE_REPLAY_CYCLES) @(posedge ring_clk);
+    expect_register(ADDRESS_SCRATCH, value, {"SCRATCH a while after ", label});
+    expect_no_reply(8, {"after ", label});
+  endtask
+
+  // Send an access to SCRATCH and pull core_rst_n so that the core's registers reset at core edge
+  // core_edge, edge 1 being the first after the request rises. Edge 0 aims at the reply, two bytes in.
+  // The reset is held until the reply is in, and the next access starts in the first ring cycle after it.
+  task automatic access_core_cut(input string label, input int core_edge, input bit write,
+                                 input logic [31:0] data, input logic [1:0] want_status,
+                                 input logic [31:0] previous);
+    logic [55:0] frame;
+    logic [55:0] reply;
+    bit got;
+    real rise_ns;
+    real first_edge_ns;
+    real fall_ns;
+
+    $display("access core reset, %0s: %0s of SCRATCH, reset at core edge %0d", label,
+             write ? "write" : "read", core_edge);
+    write_register(ADDRESS_SCRATCH, previous);
+    frame = request(write, ADDRESS_SCRATCH, data);
+    ring_frames.delete();
+    access_case = label;
+    ring_send(frame);
+
+    // aim the fall
+    if (core_edge > 0) begin
+      rise_ns = $realtime + REQUEST_RISE_EDGES * RING_PERIOD_NS;
+      first_edge_ns = last_core_edge_ns
+                      + core_period_ns * ($floor((rise_ns - last_core_edge_ns) / core_period_ns) + 1.0);
+      #(first_edge_ns + (real'(core_edge - RESET_REACH_EDGES) - 0.5) * core_period_ns + aim_shift_ns
+        - $realtime);
+    end else begin
+      wait (tx_count >= 2);
+      @(posedge core_clk);
+      #(core_period_ns / 2.0 + aim_shift_ns);
+    end
+    core_rst_n = 1'b0;
+    fall_ns = $realtime;
+    $display("access %0s: core_rst_n falls at %0.3f ns, streams at fill beat %0d, rulebook beat %0d, gradient beat %0d",
+             label, fall_ns, fill_index, rb_index, grad_index);
+
+    // restart the streams once the ports have closed
+    repeat (RESET_ENTRY_CYCLES) @(posedge core_clk);
+    load_set("reset_traffic");
+    grad_index = 0;
+    readout_span_total = 0;
+
+    // hold the reset until the reply is in
+    wait_reply(got, reply);
+    if (!got) begin
+      error({label, ": no reply to an access cut by a core reset"});
+    end else begin
+      check_cut_reply(label, frame, reply, want_status, previous);
+    end
+    while ($realtime - fall_ns < ACCESS_RESET_RING_CYCLES * RING_PERIOD_NS) @(posedge ring_clk);
+    #(0.41);
+    core_rst_n = 1'b1;
+    last_progress_cycle = core_cycle();
+    access_case = "";
+
+    expect_register(ADDRESS_SCRATCH, 32'd0, {"SCRATCH in the first ring cycle after the core reset, ", label});
+    check_no_replay(label, ~data);
+  endtask
+
+  // Send an access to SCRATCH and pull ring_rst_n so that the node's registers reset at ring edge
+  // ring_edge after the one that samples the frame's last byte. The reset reaches the core's synchronizer
+  // one edge earlier. Edge 0 aims at the reply, two bytes in.
+  task automatic access_ring_cut(input string label, input int ring_edge, input bit write,
+                                 input logic [31:0] data, input logic [31:0] previous);
+    logic [55:0] frame;
+    logic [31:0] value;
+
+    $display("access ring reset, %0s: %0s of SCRATCH, node reset at ring edge %0d", label,
+             write ? "write" : "read", ring_edge);
+    write_register(ADDRESS_SCRATCH, previous);
+    frame = request(write, ADDRESS_SCRATCH, data);
+    ring_frames.delete();
+    access_case = label;
+
+    // aim the fall, which the node samples at the next edge
+    if (ring_edge > 0) begin
+      ring_send(frame, 6);
+      ring_queue.push_back({1'b1, frame[55:48]});
+      repeat (ring_edge - 2) @(posedge ring_clk);
+      #(2.9 + aim_shift_ns);
+    end else begin
+      ring_send(frame);
+      wait (tx_count >= 2);
+      #(2.9 + aim_shift_ns);
+    end
+    ring_rst_n = 1'b0;
+    $display("access %0s: ring_rst_n falls at %0.3f ns, streams at fill beat %0d, rulebook beat %0d, gradient beat %0d",
+             label, $realtime, fill_index, rb_index, grad_index);
+    repeat (ACCESS_RESET_RING_CYCLES) @(posedge ring_clk);
+    #(1.7);
+    ring_rst_n = 1'b1;
+    access_case = "";
+
+    // the cut access is never answered, and the next frame starts as early as allowed
+    wait_ring_frame_start();
+    if (ring_frames.size() != 0 || tx_count != 0) begin
+      error({label, ": a reply of an access cut by a ring reset was sent"});
+      ring_frames.delete();
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, {"ID in the first frame after the ring reset, ", label});
+    read_register(ADDRESS_SCRATCH, value);
+    if (value !== previous && !(write && value === data)) begin
+      error($sformatf("%s: SCRATCH reads %08x after the cut access, want %08x%s", label, value, previous,
+                      write ? $sformatf(" or %08x", data) : ""));
+    end
+    if (write) begin
+      if (value === data) $display("access %0s: the cut write was performed", label);
+      else $display("access %0s: the cut write was not performed", label);
+    end
+    check_no_replay(label, ~data);
+  endtask
+
+  task automatic test_access_core_reset();
+    start_set("reset_traffic", 0, 0, 100);
+    access_core_cut("request raised", 1, 1'b1, 32'hC0DE_0001, STATUS_CORE_RESET, 32'h5C00_0001);
+    access_core_cut("request in the core synchronizer", 2, 1'b1, 32'hC0DE_0002, STATUS_CORE_RESET,
+                    32'h5C00_0002);
+    access_core_cut("request taken", 3, 1'b0, 32'd0, STATUS_CORE_RESET, 32'h5C00_0003);
+    access_core_cut("acknowledge pending", 5, 1'b1, 32'hC0DE_0005, STATUS_CORE_RESET, 32'h5C00_0005);
+    access_core_cut("acknowledge sampled with the reset", 9, 1'b0, 32'd0, STATUS_DONE, 32'h5C00_0009);
+    access_core_cut("acknowledge sampled before the reset", 12, 1'b1, 32'hC0DE_000C, STATUS_DONE,
+                    32'h5C00_000C);
+    access_core_cut("reply being sent", 0, 1'b0, 32'd0, STATUS_DONE, 32'h5C00_0000);
+    wait_set_done();
+    check_set_registers();
+  endtask
+
+  task automatic test_access_ring_reset();
+    start_set("scales", 5, 5, 80);
+    access_ring_cut("request raised", 2, 1'b1, 32'hD1CE_0002, 32'h5D00_0002);
+    access_ring_cut("acknowledge pending", 3, 1'b0, 32'd0, 32'h5D00_0003);
+    access_ring_cut("acknowledge seen", 4, 1'b1, 32'hD1CE_0004, 32'h5D00_0004);
+    access_ring_cut("reply being sent", 0, 1'b0, 32'd0, 32'h5D00_0000);
+    wait_set_done(8000);
+    check_set_registers();
+  endtask
+
   // test selection
   string test_name = "workload";
   int seed = 1;
@@ -913,6 +1101,7 @@ module wge_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("aim_shift_ns=%f", aim_shift_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, core_period_ns,
@@ -927,6 +1116,8 @@ module wge_tb;
       "counters": test_counters(10);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "access_core_reset": test_access_core_reset();
+      "access_ring_reset": test_access_ring_reset();
       default: fail_now({"unknown test ", test_name});
     endcase
     finish_bench();
