@@ -3,6 +3,8 @@
 TOP := wge
 BUILD ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The same list, fixed here: a stage's own RTL_FILES is made absolute, and its prerequisites inherit that
+RTL_LIST := $(RTL_FILES)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PYTHON ?= python3
@@ -59,24 +61,34 @@ CTS_DIR := $(BUILD)/layout/cts
 ROUTE_DIR := $(BUILD)/layout/route
 EQUIV_FINAL_DIR := $(ROUTE_DIR)/equiv
 EQUIV_DIR := $(BUILD)/equiv
-FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl grid_check.tcl)
 
 .PHONY: all synth floorplan place cts route gds units layout final test-scan-trace equiv-final report picture ci ci-flow test-checks equiv early clean-layout FORCE
 all: place report picture
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
-# so make restarts from the first stage whose inputs changed in content
+# so make restarts from the first stage whose inputs changed in content. Only the files' content and
+# the settings go into the hash, never a path of the checkout, so a checkout at another path that
+# shares the build folder reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ for f in $(1); do sha256sum < $$f || exit 1; done; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
 endef
+
+# Content stamp of one source file: a target that reads a script or a constraint file depends on
+# $(call content,FILE), which changes only when the file's content does, not its date
+content = $(addprefix $(BUILD)/content/,$(addsuffix .sha,$(1)))
+$(BUILD)/content/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/units.rpt
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(RTL_FILES) $(SS_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+	$(call stamp,$(RTL_LIST) $(FUNC_SDC) tools/synth.tcl,$(RTL_LIST) $(SS_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
 $(SYNTH_DIR)/$(TOP).v: export SYNTH_DIR = $(abspath $(BUILD))/synth
 $(SYNTH_DIR)/$(TOP).v: export RTL_FILES := $(abspath $(RTL_FILES))
@@ -87,7 +99,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR)/synth.log)
 	@grep -h "cells\|area\|slack" $(SYNTH_DIR)/results.rpt
 
-$(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/$(TOP).v scripts/unit_counts.py
+$(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/$(TOP).v $(call content,scripts/unit_counts.py)
 	$(PYTHON) scripts/unit_counts.py --netlist $< --top $(TOP) --liberty $(SS_LIBS) $(MACRO_LIBS) > $@.new
 	@mv $@.new $@
 	@cat $@
@@ -110,7 +122,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 place: $(PLACE_DIR)/placed.odb
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spares_keep.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE))
 
 $(PLACE_DIR)/placed.odb: export OUT_DIR = $(abspath $(PLACE_DIR))
 $(PLACE_DIR)/placed.odb: export FLOORPLAN_ODB = $(abspath $(FLOORPLAN_DIR)/floorplan.odb)
@@ -123,7 +135,7 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/modes.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE) $(CLOCK_TREE_OPTIONS))
+	$(call stamp,$(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/spares_keep.tcl flow/scan_restitch.tcl flow/scan_trace.tcl flow/modes.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE) $(CLOCK_TREE_OPTIONS))
 
 $(CTS_DIR)/cts.odb: export OUT_DIR = $(abspath $(CTS_DIR))
 $(CTS_DIR)/cts.odb: export PLACED_ODB = $(abspath $(PLACE_DIR)/placed.odb)
@@ -138,7 +150,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 route: $(ROUTE_DIR)/final.odb
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/modes.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl tools/routed_repair.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(CTS_DIR)/cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/spares_keep.tcl flow/modes.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl tools/routed_repair.tcl,$(LAYOUT_DONT_USE))
 
 $(ROUTE_DIR)/final.odb: export OUT_DIR = $(abspath $(ROUTE_DIR))
 $(ROUTE_DIR)/final.odb: export CTS_ODB = $(abspath $(CTS_DIR)/cts.odb)
@@ -156,7 +168,7 @@ $(PLACE_DIR)/placed.summary: export OUT_DIR = $(abspath $(PLACE_DIR))
 $(PLACE_DIR)/placed.summary: export REPORT_ODB = $(abspath $(PLACE_DIR)/placed.odb)
 $(PLACE_DIR)/placed.summary: export REPORT_STAGE = placed
 $(PLACE_DIR)/placed.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
-$(PLACE_DIR)/placed.summary: $(PLACE_DIR)/placed.odb flow/report.tcl
+$(PLACE_DIR)/placed.summary: $(PLACE_DIR)/placed.odb $(call content,flow/report.tcl $(FUNC_SDC))
 	$(call layout,flow/report.tcl,$(PLACE_DIR)/report.log) || { tail -20 $(PLACE_DIR)/report.log; exit 1; }
 	@cat $@
 
@@ -165,7 +177,7 @@ $(PLACE_DIR)/shift.summary: export OUT_DIR = $(abspath $(PLACE_DIR))
 $(PLACE_DIR)/shift.summary: export REPORT_ODB = $(abspath $(PLACE_DIR)/placed.odb)
 $(PLACE_DIR)/shift.summary: export REPORT_STAGE = shift
 $(PLACE_DIR)/shift.summary: export SDC_FILE = $(abspath $(SHIFT_SDC))
-$(PLACE_DIR)/shift.summary: $(PLACE_DIR)/placed.odb $(SHIFT_SDC) flow/report.tcl
+$(PLACE_DIR)/shift.summary: $(PLACE_DIR)/placed.odb $(call content,$(SHIFT_SDC) flow/report.tcl)
 	$(call layout,flow/report.tcl,$(PLACE_DIR)/shift.log) || { tail -20 $(PLACE_DIR)/shift.log; exit 1; }
 
 # Picture of the placed design
@@ -174,7 +186,7 @@ picture: $(PLACE_DIR)/placed.png
 $(PLACE_DIR)/placed.png: export PICTURE_DEF = $(abspath $(PLACE_DIR)/placed.def)
 $(PLACE_DIR)/placed.png: export PICTURE_PNG = $(abspath $@)
 $(PLACE_DIR)/placed.png: export PICTURE_RESOLUTION = 0.25
-$(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
+$(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.odb $(call content,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	@echo "picture: $@"
 
@@ -184,7 +196,7 @@ $(CTS_DIR)/cts.summary: export REPORT_ODB = $(abspath $(CTS_DIR)/cts.odb)
 $(CTS_DIR)/cts.summary: export REPORT_STAGE = cts
 $(CTS_DIR)/cts.summary: export REPORT_CLOCKS = propagated
 $(CTS_DIR)/cts.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
-$(CTS_DIR)/cts.summary: $(CTS_DIR)/cts.odb flow/report.tcl
+$(CTS_DIR)/cts.summary: $(CTS_DIR)/cts.odb $(call content,flow/report.tcl $(FUNC_SDC))
 	$(call layout,flow/report.tcl,$(CTS_DIR)/report.log) || { tail -20 $(CTS_DIR)/report.log; exit 1; }
 
 # Timing of the routed design on extracted wires, in both modes
@@ -194,7 +206,7 @@ $(ROUTE_DIR)/final.summary: export REPORT_STAGE = final
 $(ROUTE_DIR)/final.summary: export REPORT_CLOCKS = propagated
 $(ROUTE_DIR)/final.summary: export REPORT_PARASITICS = extracted
 $(ROUTE_DIR)/final.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
-$(ROUTE_DIR)/final.summary: $(ROUTE_DIR)/final.odb flow/report.tcl
+$(ROUTE_DIR)/final.summary: $(ROUTE_DIR)/final.odb $(call content,flow/report.tcl $(FUNC_SDC))
 	$(call layout,flow/report.tcl,$(ROUTE_DIR)/report.log) || { tail -20 $(ROUTE_DIR)/report.log; exit 1; }
 
 $(ROUTE_DIR)/final_shift.summary: export OUT_DIR = $(abspath $(ROUTE_DIR))
@@ -203,13 +215,23 @@ $(ROUTE_DIR)/final_shift.summary: export REPORT_STAGE = final_shift
 $(ROUTE_DIR)/final_shift.summary: export REPORT_CLOCKS = propagated
 $(ROUTE_DIR)/final_shift.summary: export REPORT_PARASITICS = extracted
 $(ROUTE_DIR)/final_shift.summary: export SDC_FILE = $(abspath $(SHIFT_SDC))
-$(ROUTE_DIR)/final_shift.summary: $(ROUTE_DIR)/final.odb $(SHIFT_SDC) flow/report.tcl
+$(ROUTE_DIR)/final_shift.summary: $(ROUTE_DIR)/final.odb $(call content,$(SHIFT_SDC) flow/report.tcl)
 	$(call layout,flow/report.tcl,$(ROUTE_DIR)/report_shift.log) || { tail -20 $(ROUTE_DIR)/report_shift.log; exit 1; }
+
+# Hold buffers of the routed design by endpoint class, and the ten worst setup and hold paths of each mode
+$(ROUTE_DIR)/hold_classes.rpt: export OUT_DIR = $(abspath $(ROUTE_DIR))
+$(ROUTE_DIR)/hold_classes.rpt: export REPORT_ODB = $(abspath $(ROUTE_DIR)/final.odb)
+$(ROUTE_DIR)/hold_classes.rpt: export REPORT_SPEF = $(abspath $(ROUTE_DIR)/final.spef)
+$(ROUTE_DIR)/hold_classes.rpt: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(ROUTE_DIR)/hold_classes.rpt: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
+$(ROUTE_DIR)/hold_classes.rpt: $(ROUTE_DIR)/final.summary $(call content,flow/hold_report.tcl flow/modes.tcl)
+	$(call layout,flow/hold_report.tcl,$(ROUTE_DIR)/hold_report.log) || { tail -20 $(ROUTE_DIR)/hold_report.log; exit 1; }
+	@cat $@
 
 # GDS: the routed DEF with the cells' own layouts; the SRAMs have none and stay abstracts
 gds: $(ROUTE_DIR)/$(TOP).gds
 
-$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/final.odb scripts/merge_gds.py
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/final.odb $(call content,scripts/merge_gds.py)
 	$(PYTHON) scripts/merge_gds.py --def $(ROUTE_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cell-gds $(CELL_GDS) --top $(TOP) --allow-abstract fakeram --gds $@
 
@@ -218,7 +240,7 @@ $(ROUTE_DIR)/final.png: export PICTURE_DEF = $(abspath $(ROUTE_DIR)/final.def)
 $(ROUTE_DIR)/final.png: export PICTURE_PNG = $(abspath $@)
 $(ROUTE_DIR)/final.png: export PICTURE_RESOLUTION = 0.125
 $(ROUTE_DIR)/final.png: export PICTURE_LAYERS = routed
-$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.odb flow/picture.tcl
+$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.odb $(call content,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
 	@echo "picture: $@"
 
@@ -226,20 +248,21 @@ $(ROUTE_DIR)/final_small.png: export PICTURE_DEF = $(abspath $(ROUTE_DIR)/final.
 $(ROUTE_DIR)/final_small.png: export PICTURE_PNG = $(abspath $@)
 $(ROUTE_DIR)/final_small.png: export PICTURE_RESOLUTION = 0.4
 $(ROUTE_DIR)/final_small.png: export PICTURE_LAYERS = routed
-$(ROUTE_DIR)/final_small.png: $(ROUTE_DIR)/final.odb flow/picture.tcl
+$(ROUTE_DIR)/final_small.png: $(ROUTE_DIR)/final.odb $(call content,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture_small.log 2>&1
 	@echo "picture: $@"
 
 # Units of the placed design by colour, with the array strip
 units: $(PLACE_DIR)/units.png
 
-$(PLACE_DIR)/units.png: $(PLACE_DIR)/placed.odb scripts/unit_map.py
+$(PLACE_DIR)/units.png: $(PLACE_DIR)/placed.odb $(call content,scripts/unit_map.py)
 	$(PYTHON) scripts/unit_map.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
 	    --lef $(SC_LEFS) $(MACRO_LEFS) --png $@
 
 # The whole layout, synthesis to GDS, with the routed design's reports, pictures and own checks
 layout: $(ROUTE_DIR)/$(TOP).gds $(ROUTE_DIR)/final.summary $(ROUTE_DIR)/final_shift.summary $(ROUTE_DIR)/final.png \
-        $(ROUTE_DIR)/final_small.png $(PLACE_DIR)/units.png $(CTS_DIR)/cts.summary $(EQUIV_FINAL_DIR)/report.json
+        $(ROUTE_DIR)/final_small.png $(PLACE_DIR)/units.png $(CTS_DIR)/cts.summary $(EQUIV_FINAL_DIR)/report.json \
+        $(ROUTE_DIR)/hold_classes.rpt
 	$(PYTHON) scripts/check_flow.py --summary $(ROUTE_DIR)/final.summary --check-setup $(ROUTE_DIR)/final.check_setup.rpt \
 	    --logs $(ROUTE_DIR)/route.log $(ROUTE_DIR)/report.log
 	$(PYTHON) scripts/check_clock.py --latency $(ROUTE_DIR)/final.latency.tsv --clock core_clk --limit-ps $(INSERTION_LIMIT_PS) \
@@ -279,7 +302,7 @@ test-scan-trace: $(FLOORPLAN_DIR)/floorplan.odb
 # Equivalence of the placed netlist with the RTL, scan enable held at 0
 equiv: $(EQUIV_DIR)/report.json
 
-$(EQUIV_DIR)/report.json: $(PLACE_DIR)/placed.odb $(RTL_FILES) tools/tools.mk scripts/drop_ports.py
+$(EQUIV_DIR)/report.json: $(PLACE_DIR)/placed.odb $(call content,$(RTL_LIST) tools/tools.mk scripts/drop_ports.py)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(EQUIV_DIR)/reference.log)
 	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(PLACE_DIR)/placed.v > $(EQUIV_DIR)/in/net.v
@@ -291,7 +314,7 @@ $(EQUIV_DIR)/report.json: $(PLACE_DIR)/placed.odb $(RTL_FILES) tools/tools.mk sc
 # Equivalence of the routed netlist with the RTL, as above
 equiv-final: $(EQUIV_FINAL_DIR)/report.json
 
-$(EQUIV_FINAL_DIR)/report.json: $(ROUTE_DIR)/final.odb $(RTL_FILES) tools/tools.mk scripts/drop_ports.py
+$(EQUIV_FINAL_DIR)/report.json: $(ROUTE_DIR)/final.odb $(call content,$(RTL_LIST) tools/tools.mk scripts/drop_ports.py)
 	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
 	$(call equivalence_reference,$(EQUIV_FINAL_DIR)/in/ref.v,$(EQUIV_FINAL_DIR)/reference.log)
 	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(ROUTE_DIR)/final.v > $(EQUIV_FINAL_DIR)/in/net.v
@@ -413,3 +436,105 @@ scan-shift: $(SCAN_ODB)
 	@cat $(SCAN_DIR)/malformed/check.log
 	@grep -q "line 3: cannot parse" $(SCAN_DIR)/malformed/check.log || { echo "scan shift: the malformed chain file failed for another reason"; exit 1; }
 	@echo "SCAN SHIFT PASS: every chain shifts as its chain file says, and the three bad inputs fail"
+
+# Checks of the testbench's mutants and aimed resets (tests/mutants)
+MUTANT_DIR ?= $(BUILD)/mutants
+FP32_ADD_SOURCES := rtl/wge_fp32_add.sv
+RING_SIDE_SOURCES := rtl/wge_reset_sync.sv rtl/wge_sync.sv rtl/wge_clock_gate.sv rtl/wge_ring.sv \
+    tests/mutants/ring_side.sv
+COUNTER_SOURCES := rtl/wge_regs.sv rtl/wge_sync.sv tests/mutants/counter_carry_tb.sv
+BENCH_SOURCES := $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv tb/wge_tb.sv
+
+# Copy of some sources with a patch applied: $(1) folder, $(2) sources, $(3) patch
+define patched_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@tar -cf - $(2) | tar -xf - -C $(1)
+	@patch -s -p1 -d $(1) < $(3)
+endef
+
+# Proof of a patched unit against the original, through a netlist of the patched copy, which must also
+# equal the copy's own reference. With differs, the original and the copy must be found different.
+# $(1) name, $(2) top, $(3) clock, $(4) reset port or empty, $(5) sources, $(6) patch, $(7) equal or differs
+define mutant_proof
+	@echo "mutant proof: $(1), $(6) applied to $(2), want $(7)"
+	@rm -rf $(MUTANT_DIR)/$(1)
+	$(call patched_copy,$(MUTANT_DIR)/$(1)/copy,$(5),$(6))
+	@mkdir -p $(MUTANT_DIR)/$(1)/original/in $(MUTANT_DIR)/$(1)/copy_ref/in
+	$(call unit_netlist,$(2),$(MUTANT_DIR)/$(1)/original/in/net.v,$(MUTANT_DIR)/$(1)/original/in/stages,$(MUTANT_DIR)/$(1)/netlist.log,$(addprefix $(MUTANT_DIR)/$(1)/copy/,$(5)))
+	$(call unit_reference,$(2),$(MUTANT_DIR)/$(1)/original/in/ref.v,$(MUTANT_DIR)/$(1)/original/reference.log,$(5))
+	$(call unit_equivalence_job,$(MUTANT_DIR)/$(1)/original/job.yaml,$(2),$(3),$(4))
+	$(if $(filter equal,$(7)),\
+	    $(call equivalence,$$(realpath $(MUTANT_DIR)/$(1)/original),job.yaml,equiv.log) || { tail -5 $(MUTANT_DIR)/$(1)/original/equiv.log; exit 1; },\
+	    $(call equivalence_differs,$$(realpath $(MUTANT_DIR)/$(1)/original),job.yaml,equiv.log))
+	@tail -1 $(MUTANT_DIR)/$(1)/original/equiv.log
+	$(if $(filter equal,$(7)),\
+	    @cp -r $(MUTANT_DIR)/$(1)/original/in/net.v $(MUTANT_DIR)/$(1)/original/in/stages $(MUTANT_DIR)/$(1)/copy_ref/in/)
+	$(if $(filter equal,$(7)),\
+	    $(call unit_reference,$(2),$(MUTANT_DIR)/$(1)/copy_ref/in/ref.v,$(MUTANT_DIR)/$(1)/copy_ref/reference.log,$(addprefix $(MUTANT_DIR)/$(1)/copy/,$(5))))
+	$(if $(filter equal,$(7)),\
+	    $(call unit_equivalence_job,$(MUTANT_DIR)/$(1)/copy_ref/job.yaml,$(2),$(3),$(4)))
+	$(if $(filter equal,$(7)),\
+	    $(call equivalence,$$(realpath $(MUTANT_DIR)/$(1)/copy_ref),job.yaml,equiv.log) || { tail -5 $(MUTANT_DIR)/$(1)/copy_ref/equiv.log; exit 1; })
+	$(if $(filter equal,$(7)),@tail -1 $(MUTANT_DIR)/$(1)/copy_ref/equiv.log)
+endef
+
+.PHONY: mutant-proof
+mutant-proof:
+	$(call mutant_proof,fp32_add_borrow,wge_fp32_add,clk,,$(FP32_ADD_SOURCES),tests/mutants/fp32_add_borrow.patch,equal)
+	$(call mutant_proof,fp32_add_bit26,wge_fp32_add,clk,,$(FP32_ADD_SOURCES),tests/mutants/fp32_add_bit26.patch,differs)
+	$(call mutant_proof,ring_acknowledge_reset,ring_side,ring_clk,ring_rst_n,$(RING_SIDE_SOURCES),tests/mutants/ring_acknowledge_reset.patch,equal)
+	$(call mutant_proof,ring_acknowledge_held,ring_side,ring_clk,ring_rst_n,$(RING_SIDE_SOURCES),tests/mutants/ring_acknowledge_held.patch,differs)
+	@echo "MUTANT PROOF PASS: both mutants equal their units, and both bad patches differ"
+
+# Carry into the upper half of every register-file counter, from a preset placed by force and release,
+# on the original and on the stall counter mutant, which must fail at bit 29
+.PHONY: counter-carry
+counter-carry:
+	@rm -rf $(MUTANT_DIR)/counter_carry && mkdir -p $(MUTANT_DIR)/counter_carry
+	@printf '%s\n' $(abspath $(COUNTER_SOURCES)) > $(MUTANT_DIR)/counter_carry/original.f
+	@echo "counter carry: original, log in $(MUTANT_DIR)/counter_carry/original.log"
+	$(call four_state,$(MUTANT_DIR)/counter_carry/original.f,counter_carry_tb,,$(MUTANT_DIR)/counter_carry/original.log) || { tail -20 $(MUTANT_DIR)/counter_carry/original.log; exit 1; }
+	@grep "^counter carry:\|^COUNTER CARRY" $(MUTANT_DIR)/counter_carry/original.log
+	@grep -q "^COUNTER CARRY PASS" $(MUTANT_DIR)/counter_carry/original.log || { echo "counter carry: no PASS line"; exit 1; }
+	$(call patched_copy,$(MUTANT_DIR)/counter_carry/copy,$(COUNTER_SOURCES),tests/mutants/stall_count_bit29.patch)
+	@printf '%s\n' $(abspath $(addprefix $(MUTANT_DIR)/counter_carry/copy/,$(COUNTER_SOURCES))) > $(MUTANT_DIR)/counter_carry/mutant.f
+	@echo "counter carry: stall counter mutant, log in $(MUTANT_DIR)/counter_carry/mutant.log"
+	@if $(call four_state,$(MUTANT_DIR)/counter_carry/mutant.f,counter_carry_tb,,$(MUTANT_DIR)/counter_carry/mutant.log); then echo "counter carry: the mutant passed"; exit 1; fi
+	@grep "^ERROR\|^COUNTER CARRY" $(MUTANT_DIR)/counter_carry/mutant.log
+	@grep -q "PERF_STALL_MAX reads .* across bit 29" $(MUTANT_DIR)/counter_carry/mutant.log || { echo "counter carry: the mutant failed for another reason"; exit 1; }
+	@echo "COUNTER CARRY PASS: every counter carries into each upper bit, and the mutant fails at bit 29"
+
+# Aimed resets of the register-access tests: the phase probe reads the internal handshake at each reset.
+# Resets aimed one core cycle or one ring cycle late must miss, and two faulty copies must fail the bench.
+# $(1) name, $(2) file list, $(3) plusargs
+define access_run
+	@echo "access probe: $(1), log in $(MUTANT_DIR)/access_probe/$(1).log"
+	$(call four_state,$(2),wge_tb,$(3),$(MUTANT_DIR)/access_probe/$(1).log) || { tail -20 $(MUTANT_DIR)/access_probe/$(1).log; exit 1; }
+	@grep "^PROBE\|^BENCH" $(MUTANT_DIR)/access_probe/$(1).log
+	@tail -1 $(MUTANT_DIR)/access_probe/$(1).log | grep -q "^PROBE PASS" || { echo "access probe: $(1) did not pass"; exit 1; }
+	@grep -q "^BENCH PASS" $(MUTANT_DIR)/access_probe/$(1).log || { echo "access probe: $(1), the bench did not pass"; exit 1; }
+endef
+
+# $(1) name, $(2) file list, $(3) plusargs, $(4) line that the failure must print
+define access_must_fail
+	@echo "access probe: bad input $(1), log in $(MUTANT_DIR)/access_probe/$(1).log"
+	@$(call four_state,$(2),wge_tb,$(3),$(MUTANT_DIR)/access_probe/$(1).log); true
+	@grep "^PROBE [PF]\|^BENCH\|^ERROR" $(MUTANT_DIR)/access_probe/$(1).log | head -4
+	@grep -q "$(4)" $(MUTANT_DIR)/access_probe/$(1).log || { echo "access probe: the bad input $(1) did not fail as it must"; exit 1; }
+endef
+
+.PHONY: access-probe
+access-probe:
+	@rm -rf $(MUTANT_DIR)/access_probe && mkdir -p $(MUTANT_DIR)/access_probe
+	@printf '%s\n' $(abspath $(BENCH_SOURCES) tb/access_phase_probe.sv) > $(MUTANT_DIR)/access_probe/probe.f
+	$(call access_run,core,$(MUTANT_DIR)/access_probe/probe.f,+test=access_core_reset +seed=11)
+	$(call access_run,ring,$(MUTANT_DIR)/access_probe/probe.f,+test=access_ring_reset +seed=12)
+	$(call access_must_fail,core_late,$(MUTANT_DIR)/access_probe/probe.f,+test=access_core_reset +seed=11 +aim_shift_ns=1.25,PROBE FAIL)
+	$(call access_must_fail,ring_late,$(MUTANT_DIR)/access_probe/probe.f,+test=access_ring_reset +seed=12 +aim_shift_ns=10,PROBE FAIL)
+	$(call patched_copy,$(MUTANT_DIR)/access_probe/request_kept,$(BENCH_SOURCES),tests/mutants/ring_request_kept.patch)
+	@printf '%s\n' $(abspath $(addprefix $(MUTANT_DIR)/access_probe/request_kept/,$(BENCH_SOURCES))) > $(MUTANT_DIR)/access_probe/request_kept.f
+	$(call access_must_fail,request_kept,$(MUTANT_DIR)/access_probe/request_kept.f,+test=access_ring_reset +seed=12,^BENCH FAIL)
+	$(call patched_copy,$(MUTANT_DIR)/access_probe/acknowledge_kept,$(BENCH_SOURCES),tests/mutants/core_acknowledge_kept.patch)
+	@printf '%s\n' $(abspath $(addprefix $(MUTANT_DIR)/access_probe/acknowledge_kept/,$(BENCH_SOURCES))) > $(MUTANT_DIR)/access_probe/acknowledge_kept.f
+	$(call access_must_fail,acknowledge_kept,$(MUTANT_DIR)/access_probe/acknowledge_kept.f,+test=access_core_reset +seed=11,^BENCH FAIL)
+	@echo "ACCESS PROBE PASS: every aimed reset in its phase, late aims miss, and both faulty copies fail the bench"

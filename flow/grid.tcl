@@ -19,8 +19,10 @@ define_pdn_grid -name core -voltage_domains Core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps over logic and macros
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Straps over logic and macros. The M5 offset keeps every strap clear of the ends of the SRAMs' M4 supply
+# bars: at 0.3 a VSS strap overlapped the bar ends of the two west 256x64 SRAMs by only 40 nm, too little
+# for a via, and 110 vias failed. Offsets from 1.31 to 2.59 um leave no strap across a bar end.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.95
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh to the bumps. M8 and M9 carry no signals, so they are dense: a bump feeds a single point of a
@@ -44,7 +46,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -macro -default -voltage_domains Core -halo [list $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The report is written only when a via fails, so an old one must go first
+file delete -force $::env(OUT_DIR)/grid_failed_vias.rpt
 pdngen -failed_via_report $::env(OUT_DIR)/grid_failed_vias.rpt
+source [file join [file dirname [info script]] grid_check.tcl]
 
 # Bump feed points: every stretch of the bump's own net on M9 under its pad, one point every 1.6 um
 set block [ord::get_db_block]

@@ -20,6 +20,10 @@ set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# ECO spares near the cells that the ECOs change, then the chains, which take in the spare flops
+source $flow_dir/spares.tcl
+source $flow_dir/spares_keep.tcl
+
 # Scan chains by the global placement
 source $flow_dir/scan_stitch.tcl
 
@@ -37,6 +41,8 @@ write_def $out/repaired.def
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+
+report_spare_sites $out/spare_sites.rpt $spare_region_margin
 
 write_db $out/placed.odb
 write_def $out/placed.def

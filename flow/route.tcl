@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set out $::env(OUT_DIR)
 
+# Free sites beside the ECO spares in this stage's legalizations
+source $flow_dir/spares_keep.tcl
+pad_spares $spare_padding_sites
+
 # Global route; an overflow stops the stage here, with the congestion report
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $out/congestion.rpt
@@ -45,6 +49,7 @@ puts "route: $antenna_violations antenna violations"
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
+report_spare_sites $out/spare_sites.rpt $spare_region_margin
 
 write_db $out/final.odb
 write_def $out/final.def

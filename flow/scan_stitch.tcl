@@ -1,5 +1,7 @@
 # Scan chains by location
 
+source [file join [file dirname [info script]] scan_trace.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -36,19 +38,6 @@ proc chain_order {flops band} {
     set sorted [by_x $flops]
     set half [expr {[llength $sorted] / 2}]
     concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] $band 1] [serpentine [lrange $sorted $half end] $band 0]
-}
-
-proc is_synchronizer {name} {
-    expr {[string match *first_stage* $name] || [string match u_*reset_sync*reset_pipe* $name]}
-}
-
-# The stage that a synchronizer stage feeds, by name
-proc next_stage {name} {
-    if {[string match *first_stage* $name]} { return [string map {first_stage sync_out} $name] }
-    if {[regexp {^(u_\w*reset_sync\.reset_pipe\\?\[)(\d+)(\\?\].*)$} $name -> head index tail]} {
-        return "$head[expr {$index + 1}]$tail"
-    }
-    return ""
 }
 
 # Put each synchronizer stage's own next stage right behind it in the chain, so that no first stage
@@ -205,5 +194,4 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
     puts "scan: chain $i, [llength $chain] flops, head [[lindex $chain 0] getName], tail [[lindex $chain end] getName]"
 }
 
-source [file join [file dirname [info script]] scan_trace.tcl]
 trace_scan_chains $::env(OUT_DIR)/scan_chains.tsv

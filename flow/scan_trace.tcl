@@ -1,5 +1,17 @@
 # Scan chain record
 
+# Synchronizer stages, and the stage that each one feeds, by name
+proc is_synchronizer {name} {
+    expr {[string match *first_stage* $name] || [string match u_*reset_sync*reset_pipe* $name]}
+}
+proc next_stage {name} {
+    if {[string match *first_stage* $name]} { return [string map {first_stage sync_out} $name] }
+    if {[regexp {^(u_\w*reset_sync\.reset_pipe\\?\[)(\d+)(\\?\].*)$} $name -> head index tail]} {
+        return "$head[expr {$index + 1}]$tail"
+    }
+    return ""
+}
+
 # Scan inputs reached from a net through buffers and inverters: {SI-iterm-or-port inversions} pairs
 proc scan_targets {net port_name} {
     set found {}

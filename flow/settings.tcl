@@ -47,6 +47,47 @@ set scan_enable_port scan_en
 set scan_core_chains 8
 set scan_band_height 2.16
 
+# ECO spares: each group stands at the centre of the cells whose names match its patterns, and takes one
+# of the sets below (masters and counts). ECO A changes the four flush lanes and the register file, ECO B
+# the gather's marker decode and the register file; the drain group covers the array's drain and stall
+# control. The sizes are derived in the specification (ECO provisions).
+set spare_groups {
+    flush_lane_0 {u_flush.g_convert[0].* u_flush.g_add[0].*}
+    flush_lane_1 {u_flush.g_convert[1].* u_flush.g_add[1].*}
+    flush_lane_2 {u_flush.g_convert[2].* u_flush.g_add[2].*}
+    flush_lane_3 {u_flush.g_convert[3].* u_flush.g_add[3].*}
+    registers {u_regs.*}
+    gather {u_gather.*}
+    drain {u_array.drain_* u_array.decoded_* u_array.product_valid* u_array.shift_half*}
+}
+set spare_group_set {
+    flush_lane_0 lane flush_lane_1 lane flush_lane_2 lane flush_lane_3 lane
+    registers registers gather gather drain drain
+}
+set spare_sets {
+    lane {
+        INVx1_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 3
+        AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 AO331x1_ASAP7_75t_R 2 OA331x1_ASAP7_75t_R 2
+        XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 2
+    }
+    registers {
+        INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 3
+        AO21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 4
+    }
+    gather {
+        INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 4
+        AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 OR3x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1
+        SDFHx1_ASAP7_75t_L 1
+    }
+    drain {
+        INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
+        AO21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_L 1
+    }
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_padding_sites 2
+set spare_region_margin 3.0
+
 # Clock tree: LVT buffers, wires priced on M5
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -54,7 +95,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 # Repair after the tree and on extracted wires (ps)
 set setup_margin 10
 set hold_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10
 
 # Routing: capacity held back on every signal layer, the setup slack (ps) below which detailed routing
 # is not started, and the fillers
