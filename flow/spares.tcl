@@ -91,7 +91,7 @@ foreach {group patterns} $spare_groups {
                     $tie setLocation $x $y
                     $tie setPlacementStatus PLACED
                     lappend spare_ties $tie
-                    set tie_net [odb::dbNet_create $block "spare_${group}_tie_$placed"]
+                    set tie_net [odb::dbNet_create $block "spare_${group}_tie_net_$placed"]
                     [$tie findITerm L] connect $tie_net
                     set tie_loads 0
                 }
