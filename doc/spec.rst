@@ -296,7 +296,7 @@ Every clock-gate enable is ORed with its domain's reset. A gate that is closed a
 Scan
 ----
 
-Scan is full. There are eight chains in the core domain (``scan_in[7:0]``, ``scan_out[7:0]``) and one in the ring domain (``scan_in[8]``, ``scan_out[8]``). No chain crosses a domain, so no lockup latch is needed. The chains are built in the layout. Every flip-flop is replaced by its scan equivalent after the floorplan and stitched in placement order, so the RTL leaves ``scan_out`` at 0 and ``scan_in`` unconnected.
+Scan is full. There are eight chains in the core domain (``scan_in[7:0]``, ``scan_out[7:0]``) and one in the ring domain (``scan_in[8]``, ``scan_out[8]``). No chain crosses a domain, so no lockup latch is needed. The chains are built in the layout. Every flip-flop is replaced by its scan equivalent after the floorplan and stitched in placement order, so the RTL leaves ``scan_out`` at 0 and ``scan_in`` unconnected. Once the clock tree is built, the inner flip-flops of each chain are put in order leaf by leaf, because a link has no logic between QN and SI and sees the whole skew between two leaves. This cut the links between leaves from about 2,700 to about 450 and the hold buffers on scan links from 1,991 to about 600 (runs/, closure record).
 
 With about 11,700 core flip-flops (estimate), each core chain is about 1,460 flip-flops long, and one load takes about 14.6 us at the 100 MHz shift clock. The ring chain holds the flip-flops of the ring domain, about 150 (estimate). The chains are balanced in length within each domain.
 
@@ -359,9 +359,9 @@ The outline is a rectangle 1.3 times as wide as it is tall. The macros are place
 
 At about 179 um of height, the west edge needs a pin every 0.53 um, and the east edge, with about 80 um between the bank pairs, one every 0.31 um. Both fit on the horizontal layers M4 and M6 (pitch 0.048 um and 0.064 um).
 
-Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating like a checkerboard, 5 x 4 bumps that fill the die with each 16 um pad inside it. M8 and M9 carry no signals, so they form a dense mesh of 1.6 um straps with a VDD and VSS pair every 6 um, and each bump feeds the straps of its own net under its pad.
+Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The M5 straps start 1.95 um into the core, so that no strap lies across the end of a macro's supply bar, where the overlap is too narrow for a via. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating like a checkerboard, 5 x 4 bumps that fill the die with each 16 um pad inside it. M8 and M9 carry no signals, so they form a dense mesh of 1.6 um straps with a VDD and VSS pair every 6 um, and each bump feeds the straps of its own net under its pad.
 
-The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The macros are to be clocked 20 to 30 ps early. The routed design of the first full pass clocks them 12 to 20 ps early (runs/, routed design record), and hold repair covers the rest. Their inputs need about 55 ps of hold after derating, and the early clock meets most of it. Hold repair alone would need buffers on up to 1,440 macro inputs, so the early clock saves far more cells than it costs. The early clock also gives the SRAM-to-array paths the same 20 to 30 ps, and takes it from the paths into the macros, which are short register-to-pin paths in the facing channels.
+The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The tree builder gives the SRAM clock pins leaves of their own and clocks them 10 to 20 ps before the mean register arrival. The plan asked for 20 to 30 ps, and it is not reached, for the reason below. Their inputs need about 55 ps of hold after derating. The early clock meets part of it, and hold repair covers the rest with about 600 buffers on SRAM inputs, most of them on the write data of the tile and pair-list macros (runs/, closure record). The only coarser step, each SRAM clock pin moved one level up the tree, clocked the SRAMs 0.5 to 45 ps early once routed, delayed the other registers by 9 ps on average, and raised the hold buffers on the bank inputs from 577 to 931, because the extra 25 fF pin loads slowed the upper level. The setup slack of the paths into the macros (over 500 ps at SS) would allow an earlier clock, but the tree gives no finer step, so the lead stays as the tree builder sets it.
 
 Sizes and margins
 -----------------
@@ -552,6 +552,42 @@ Two functional changes follow the netlist freeze (the customer's requirements, E
 - Register address 0x04 (``OVERFLOW``) is reserved for the FP32 overflow flag and reads as 0.
 - Marker code 2 (continue) is reserved and acts as offset start, so a run split across pair-list buffers is converted and added once for each part.
 - Spare cells and free sites are left near the flush and near the gather.
+
+Spare cells
+~~~~~~~~~~~
+
+Each ECO's changed units were synthesized alone, before and after the change, with the block's synthesis settings (runs/, closure record). ECO A changes about 225 cells by a count of its cones (eight saturating rounding points of about 26 cells, the overflow event and the flag's register logic), and the per-type increases of the resynthesized units, an upper bound, sum to 480. It adds three flip-flops, one in the flush and two in the register file. ECO B changes about 26 cells (upper bound 61) in the gather and the register file and adds one flip-flop. An ECO places most new cells on free sites next to the change. The spares serve a metal-only repair and the new flip-flops, and are sized with this margin:
+
+- each flush lane holds 30 logic cells, about half of that lane's share of ECO A's cones, and two flip-flops against the one that ECO A adds in the flush
+- the register file holds 24 logic cells, 1.5 times the 16 cells that both ECOs add there, and four flip-flops against the three that they add
+- the gather holds 30 logic cells, 1.5 times ECO B's cones there, and one flip-flop
+- the array's drain and stall control holds 12 logic cells and one flip-flop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placed at the centre of
+     - Logic cells (RVT)
+     - Flip-flops
+   * - ``flush_lane_0`` to ``flush_lane_3``
+     - the lane's converter and adder (``u_flush.g_convert[N]``, ``u_flush.g_add[N]``)
+     - INVx1 5, NAND2x1 4, NOR2x1 3, AND2x2 3, OR2x2 3, AO21x1 2, OA21x2 2, AO22x1 2, AO331x1 2, OA331x1 2, XOR2x1 1, BUFx2 1
+     - 2 SDFHx1 (LVT), on the flush's gated clock
+   * - ``registers``
+     - the register file (``u_regs``)
+     - INVx1 4, NAND2x1 4, NOR2x1 3, AND2x2 3, OR2x2 3, AO21x1 2, OAI21x1 2, AO22x1 2, BUFx2 1
+     - 4 SDFHx1 (LVT), on ``core_clk``
+   * - ``gather``
+     - the gather and its marker decode (``u_gather``)
+     - INVx1 4, NAND2x1 4, NOR2x1 4, AND2x2 4, OR2x2 4, AO21x1 2, OA21x2 2, OR3x1 2, XOR2x1 3, BUFx2 1
+     - 1 SDFHx1 (LVT), on ``core_clk``
+   * - ``drain``
+     - the array's drain and stall control (``u_array.drain_*``, ``decoded_*``, ``product_valid``, ``shift_half``)
+     - INVx1 2, NAND2x1 2, NOR2x1 2, AND2x2 2, OR2x2 2, AO21x1 1, XOR2x1 1
+     - 1 SDFHx1 (LVT), on ``core_clk``
+
+That is 186 logic cells and 14 flip-flops, named ``spare_GROUP_N``. Their inputs are tied low and their outputs are open. The flip-flops sit on leaves of the clock tree and in the scan chains, so a new register of an ECO can take one with no new clock buffer. Every spare keeps two free sites on each side, and the box 3 um around each group had 2,219 to 4,705 free sites after fill in the closure run (runs/, closure record).
 
 ECO A saturates an FP32 overflow at the flush to the largest finite value instead of infinity, and sets a sticky flag. You read the flag and then clear it by writing one to it at the same address, and a set in the same cycle as the clear wins, so an overflow is never lost with a dropped reply. The flag sits on a clock leaf that runs during reset and during ring accesses. ECO B decodes the continue code in the gather and holds the flush trigger, so a split run accumulates once. It changes the array's stall term, because a continue marker no longer costs a drain.
 

@@ -69,3 +69,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,569.8
+   * - `Closure of the base <07-closure.rst>`_
+     - a975e08
+     - sign-off, PASS
+     - +54.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,493.4

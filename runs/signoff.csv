@@ -4,16 +4,16 @@ wge,bench_busy_cycles,11231
 wge,bench_offset_stall_max,20
 wge,bench_offsets,230
 wge,bench_pairs,7316
-wge,cell_area_um2,9569.8
+wge,cell_area_um2,9493.36
 wge,core_area_um2,41783.7
 wge,die_area_um2,43583.7
 wge,excepted_endpoints,428
 wge,exceptions,28
-wge,hold_slack_ns,0.007614
+wge,hold_slack_ns,0.012005
 wge,max_delays_ns,1.25
 wge,period_ns,1.25
-wge,power_mw,75.2462
-wge,setup_slack_ns,0.046383
+wge,power_mw,75.2437
+wge,setup_slack_ns,0.05463
 wge,synth_cells,66307
-wge,timed_endpoints,40322
-wge,wire_length_um,485457
+wge,timed_endpoints,40350
+wge,wire_length_um,483534
