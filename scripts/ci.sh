@@ -28,6 +28,7 @@ run_step "model self-test" python3 model/test_model.py
 run_step "unit tests of the arithmetic and the control" make unit
 run_step "sign-off of RTL and testbench" signoff run signoff/wge.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 run_step "flow through placement and its checks" make ci-flow
+run_step "pin order table against the floorplan" make pin-check
 run_step "sign-off power sources match the floorplan" python3 scripts/power_sources.py --bumps build/layout/floorplan/bumps.csv --check signoff/wge.power.toml
 run_step "equivalence of the placed netlist" make equiv
 run_step "four-state reset check" make xcheck

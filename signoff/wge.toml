@@ -8,6 +8,23 @@ def = "build/layout/route/final.def"
 gds = "build/layout/route/wge.gds"
 
 
+# Hand-off views of the base (make handoff): each committed copy must equal the one just built
+[[rebuilt]]
+committed = "handoff/base/wge.lef"
+built = "build/handoff/base/wge.lef"
+
+[[rebuilt]]
+committed = "handoff/base/wge_SS.lib"
+built = "build/handoff/base/wge_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/base/wge_TT.lib"
+built = "build/handoff/base/wge_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/base/wge_FF.lib"
+built = "build/handoff/base/wge_FF.lib"
+
 # SRAMs: the kit's views, with the project's simulation models
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,298 @@
+Integration
+===========
+
+Bromoform-WGE (level ``wge``) is placed in the accelerator as a hard block, one copy for each of the 64 engines. It is one flat ASAP7 level of 237.384 x 183.600 um with ten SRAM macros inside, and it runs ``core_clk`` at 800 MHz at the slow corner. This guide gives what you need to place, clock, reset, power and time the block at the top. What the block does at its ports and registers is given in the Interface document, and the design behind it in the Specification.
+
+Views
+-----
+
+``make handoff`` writes the views of a routed revision into ``build/handoff/NAME/``. The base is built by default. A later revision gives its own database, netlist and name, for example ``make handoff HANDOFF_NAME=eco_b HANDOFF_ODB=build/eco_b/final.odb HANDOFF_NETLIST=build/eco_b/final.v``. The LEF abstract and the three Liberty files of the base are also kept in ``handoff/base/``, and sign-off holds those copies equal to a fresh build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``wge.gds``
+     - Layout of the routed block. The SRAMs stand as abstracts, because the kit has no layout for them.
+   * - ``wge.lef``
+     - Abstract: outline, signal pins, the VDD and VSS straps on M9, and an obstruction on every metal layer over the whole outline
+   * - ``wge.v``
+     - Routed netlist, with scan stitched
+   * - ``wge_SS.lib``, ``wge_TT.lib``, ``wge_FF.lib``
+     - Timing model of the block, one cell ``wge`` at each corner
+   * - ``wge_SS.spef``, ``wge_TT.spef``, ``wge_FF.spef``
+     - Parasitics of the routed block, extracted in each corner's own session
+   * - ``wge_func.sdc``, ``wge_shift.sdc``
+     - The block's constraints of the functional and the scan shift mode, as sign-off reads them
+   * - ``pin_table.rst``
+     - The pin table at the end of this guide
+
+.. list-table:: Corners of the timing views
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - Supply and temperature
+   * - ``wge_SS.lib``
+     - SS
+     - 0.63 V, 100 C
+   * - ``wge_TT.lib``
+     - TT
+     - 0.70 V, 25 C
+   * - ``wge_FF.lib``
+     - FF
+     - 0.77 V, 0 C
+
+Each view was written in a session that loaded its own corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The views are timed from the functional constraints without their ``set_driving_cell`` line. A driving cell on the ports would be counted into every arc, and your own drivers would then be counted twice. The SRAMs have a typical view only, so every corner's view times them with that view. Both constraint files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which picks the port registers' reference pin, so you need it to read them.
+
+Note the following before you time the block with these views:
+
+- The block's derates of 5% on cells and wires (10% on the SRAM cells) are in the setup and hold arcs of the inputs and in the period and pulse-width checks of the clock pins, but not in the clock-to-output arcs or the clock-tree arcs. A TT view written without the derates differed from the hand-off view in the first group only. Derate the output and clock-tree arcs with your own figures, and do not derate the input checks again.
+- The views leave out the constraints' path exceptions, so each reset port carries ordinary setup and hold arcs to its own clock. Constrain the resets as given under Resets.
+- The views are written in the functional mode, so ``scan_en`` and ``scan_mode`` have no arcs. Time the shift mode at the top with the netlist, the parasitics and the shift-mode constraints.
+- The views hold no power data.
+- The kit's extraction rules hold a single RC model, so the three parasitics files come from the same model. Of their 2.97 million lines, the TT file differs from the SS file in 69 and the FF file in 365, in the fifth or sixth digit of a value or the numbering of a coupling node.
+
+Placement and pins
+------------------
+
+The abstract's outline is the die of the block, 237.384 x 183.600 um, with its origin at the lower left corner. Every signal pin is a shape 0.024 um wide and 0.084 um deep at the die edge, on M4 on the left and right edges and on M5 on the top and bottom edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - Left
+     - M4
+     - Fill stream and rulebook stream, beside the tile and pair-list SRAMs
+   * - Right
+     - M4
+     - Gradient stream, between the bank SRAMs
+   * - Top
+     - M5
+     - Ring clock, reset and bytes, over the middle of the array
+   * - Bottom
+     - M5
+     - Core clock, core reset, scan enable, scan mode and the nine scan chains
+
+Every pin's edge, layer and position are listed in the pin table at the end of this guide. ``make pin-check`` compares that table with the floorplan's pin placement and fails on any difference.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - Everything except the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - The ring node and its side of the crossing
+
+The block's port budgets count from the mean clock arrival at its port registers, not from the clock pin. To balance the block at the top, make the clock reach the top registers that face a stream port at the same time as it reaches the block's port registers, that is, one core insertion delay after it reaches the ``core_clk`` pin. A tree builder that reads the clock-tree arcs of the views does this by itself.
+
+The routed base, timed at SS on extracted wires with the reference driver (BUFx4_ASAP7_75t_L) at the pin, gives the insertion delays below (route stage latency report of the base from which these views were written).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion delay at SS
+   * - ``core_clk``, every register (9,123)
+     - 216.7 to 238.4 ps, mean 226.5 ps
+   * - ``core_clk``, port registers (931)
+     - 216.7 to 233.9 ps, mean 225.8 ps
+   * - ``core_clk``, SRAM clock pins (10)
+     - 206.4 to 216.3 ps
+   * - ``ring_clk``, every register (109)
+     - 82.4 to 92.6 ps, mean 90.7 ps
+
+The core tree stays 111.6 ps under the cap of 350 ps at every sink (Specification, section Targets), so your tree does not need to make up for the block. The views count from the pin itself, without the reference driver, and give the earliest and latest register clock arrival as clock-tree arcs. At a rising input transition of 20 ps they read as follows (hand-off views of the base).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, earliest and latest
+     - ``ring_clk``, earliest and latest
+   * - SS
+     - 171.2, 209.6 ps
+     - 69.5, 81.2 ps
+   * - TT
+     - 127.8, 157.3 ps
+     - 51.9, 60.5 ps
+   * - FF
+     - 102.8, 130.1 ps
+     - 41.2, 48.4 ps
+
+The ring clock has no insertion target, because its ports have 4.5 ns each way. ``core_clk`` and ``ring_clk`` have no phase relation, and the block needs none. Every path between them inside the block goes through a synchronizer or is held stable while one carries its qualifier.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their ports. Each is synchronized in its own domain at assertion and at release, so it acts only while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Port
+     - Hold low for at least
+     - After release
+   * - ``core_rst_n``
+     - 4 ``ring_clk`` cycles and 16 ``core_clk`` cycles, with both clocks running
+     - ``fill_tready`` or ``rb_tready`` rises after 68 or 69 ``core_clk`` cycles, once the bank clear is done
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The first byte of a frame may be sampled at the fifth rising edge of ``ring_clk`` after release, or later
+
+The core reset is counted in ring cycles too, because the ring side must see every core reset to close an open access (Interface, section Clocks and resets). In the functional mode, give each reset port a delay bound of 1.25 ns to its synchronizer and no hold check, as the block's constraints do. In the shift mode ``scan_mode`` bypasses the synchronizers, and the tester drives both resets like scan inputs, with at most 500 ps from the clock edge.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, counted from the mean clock arrival at the block's port registers. Every minimum is 0 ps, so an input must not change before that arrival and an output may change from it on. The block was signed off with BUFx4_ASAP7_75t_L driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 15 15
+
+   * - Ports
+     - Direction
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``fill_tvalid``, ``fill_tdata``, ``fill_tlast``, ``fill_tuser``
+     - in
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``rb_tvalid``, ``rb_tdata``, ``rb_tuser``, ``rb_tlast``
+     - in
+     - ``core_clk``
+     - 560 ps
+     - 560 ps
+   * - ``grad_tready``
+     - in
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``fill_tready``, ``rb_tready``
+     - out
+     - ``core_clk``
+     - 620 ps
+     - 620 ps
+   * - ``grad_tvalid``, ``grad_tdata``, ``grad_tlast``
+     - out
+     - ``core_clk``
+     - 620 ps
+     - 620 ps
+   * - ``ring_rx_valid``, ``ring_rx_data``
+     - in
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``ring_tx_valid``, ``ring_tx_data``
+     - out
+     - ``ring_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in[7:0]``
+     - in
+     - ``core_clk``
+     - 500 ps
+     - 2.5 ns
+   * - ``scan_out[7:0]``
+     - out
+     - ``core_clk``
+     - 620 ps
+     - 2.5 ns
+   * - ``scan_in[8]``
+     - in
+     - ``ring_clk``
+     - 4.5 ns
+     - 2.5 ns
+   * - ``scan_out[8]``
+     - out
+     - ``ring_clk``
+     - 4.5 ns
+     - 2.5 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - own clock
+     - asynchronous
+     - 500 ps
+   * - ``scan_en``, ``scan_mode``
+     - in
+     -
+     - held at 0
+     - held at 1
+
+Stream outputs come straight from flip-flops (Interface, section Ports). Clock uncertainty in the block is 40 ps for setup and 10 ps for hold.
+
+Register ring
+-------------
+
+The ring is a daisy chain of the engines on ``ring_clk``, without flow control. Only one access may be outstanding on the whole ring. Your host must send its next request only after it has received the reply to the previous one. A node that has an access open, or is sending its reply, discards every byte that reaches it, so a second frame sent early is lost and is not forwarded. Each node forwards a frame one ``ring_clk`` cycle later, and a reply starts in the sixth ``ring_clk`` cycle after the last byte of its request (Interface, section Register ring).
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. Its pins are the straps of its M9 mesh, and the top connects to these straps alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps, vertical, 1.6 um wide
+     - Extent
+   * - VDD
+     - 39, left edges at x = 2.36 + 6k um (k = 0 to 38)
+     - y = 2.151 to 181.449 um
+   * - VSS
+     - 39, left edges at x = 5.36 + 6k um (k = 0 to 38)
+     - y = 2.151 to 181.449 um
+
+Below the M9 straps, horizontal M8 straps of the same width and pitch, M7 straps every 25 um, M5 and M6 straps every 5.4 um and the M1 and M2 rails carry the supply down to the cells. The SRAMs are joined by the M5 straps across their M4 supply pins.
+
+The block's drop was analysed with bumps placed over it as follows, and you must feed it the same way. Twenty bumps with 16 um pads stand on a 50 um pitch, five across and four up, with centres at x = 18.692 + 50i um and y = 16.8 + 50j um (i = 0 to 4, j = 0 to 3). A bump is VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net under its pad. Feed it no more sparsely. A first grid of the block, with a sparse M8 and M9 mesh fed at a single point under each of 4 x 3 bumps, dropped 21.1% on VDD (Specification, section Static IR drop).
+
+With those bumps as ideal sources, the base drops 1.67% (11.7 mV) on VDD and 1.72% (12.1 mV) on VSS at the typical corner (0.7 V, 75.2 mW with the workload's activity), worst at the west SRAMs (runs/, closure record). That leaves at least 1.28% of the 3% budget to the package and the top's own grid down to the bumps. The figures rest on the SRAMs' stated powers, so they are estimates.
+
+Layers above the block
+----------------------
+
+No metal layer is free over the block. Signals and the clock use M1 to M7, and the supply uses M1, M2 and M5 to M9, with the M8 and M9 mesh covering the whole outline. The abstract therefore obstructs M1 to M9 over the whole outline, and only the pins and the M9 straps are open. Route your signals around the block. The bump layer above M9 holds the bumps that feed the block.
+
+Base and ECO revision
+---------------------
+
+Two functional ECOs follow the netlist freeze (Specification, section ECO provisions). They change no port of the block, and they leave the macros, the power grid and the clock tree as they are.
+
+- ECO A saturates an FP32 overflow at the flush to the largest finite value of its sign instead of infinity, and sets a sticky flag in bit 0 of register 0x04 (``OVERFLOW``), which you read and then clear by writing 1. The register reads as 0 in the base.
+- ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``).
+
+**Placeholder, to be filled once the revision with both ECOs is routed:** its views, built by the same target into ``build/handoff/eco_b/``, and the differences from the base in pins, clock insertion delay, port timing and drop.
+
+Open items
+----------
+
+- The views of the revision with both ECOs are not built, because that revision is not routed yet.
+- The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
+- The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
+
+Pin table
+---------
+
+.. include:: pin_table.rst
