@@ -263,3 +263,11 @@ Sign-off
      - 0, 0 of 76,037 and 0, 0
 
 The worst hold path at FF in sign-off is a scan link in the lane-3 adder, ``u_flush.g_add[3].u_add.a_over_b[5]`` to the SI of ``a_over_b[6]`` (+12.0 ps), and the mutants check still counts the three survivors, since it runs only the testbench: their answers (two proofs and a carry test) are in tb/README.rst.
+
+Repeat from a clean checkout
+----------------------------
+
+A clone of commit 2f406b0 into an empty folder, with an empty build folder, ran ``make signoff``: synthesis, the layout to GDS with its own checks, the four-state check and the scan shift with their bad inputs, then ``signoff run signoff/wge.toml``. Every stage came out as above (route stage: setup WNS 39.1 ps and hold WNS 9.8 ps at global routing, as in the run before), and the run ended in SIGNOFF PASS with all 20 recorded figures equal::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
