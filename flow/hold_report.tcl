@@ -9,13 +9,15 @@ set block [ord::get_db_block]
 
 # Both modes on the routed wires
 source $flow_dir/modes.tcl
-foreach corner {ss ff} { read_spef -corner $corner $spef }
+# One read for every scene: read for a named corner, the shift scenes would keep no wires
+read_spef $spef
 
-# Ten worst setup paths at SS and hold paths at FF, by start and end, in each mode
-proc path_table {channel mode kind corner} {
-    set_mode $mode
+# Ten worst setup paths at SS and hold paths at FF, by start and end, in each mode. Each mode is timed by
+# its own scenes: a corner name alone picks the functional scene in both modes.
+set mode_scenes {func {ss ff} shift {shift_ss shift_ff}}
+proc path_table {channel mode kind scene} {
     set delay [expr {$kind eq "setup" ? "max" : "min"}]
-    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -path_delay $delay -scene $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
     foreach path_end [lrange $ends 0 9] {
         set start [get_full_name [get_property $path_end startpoint]]
         set end [get_full_name [get_property $path_end endpoint]]
@@ -23,17 +25,17 @@ proc path_table {channel mode kind corner} {
         set end_clock [get_property $path_end endpoint_clock]
         set start_clock [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}]
         set end_clock [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]
-        puts $channel [format "%s\t%s\t%s\t%.1f\t%s\t%s\t%s\t%s" $mode $kind $corner [expr {[get_property $path_end slack] * 1.0}] $start $end $start_clock $end_clock]
+        puts $channel [format "%s\t%s\t%s\t%.1f\t%s\t%s\t%s\t%s" $mode $kind $scene [expr {[get_property $path_end slack] * 1.0}] $start $end $start_clock $end_clock]
     }
 }
 set paths [open $out/worst_paths.tsv w]
-puts $paths "mode\tcheck\tcorner\tslack_ps\tstartpoint\tendpoint\tstart_clock\tend_clock"
-foreach mode {func shift} {
-    path_table $paths $mode setup ss
-    path_table $paths $mode hold ff
+puts $paths "mode\tcheck\tscene\tslack_ps\tstartpoint\tendpoint\tstart_clock\tend_clock"
+dict for {mode scenes} $mode_scenes {
+    lassign $scenes slow fast
+    path_table $paths $mode setup $slow
+    path_table $paths $mode hold $fast
 }
 close $paths
-set_mode func
 
 # Classify each hold buffer by the worst hold path through it: the SRAM inputs, the scan links, the ports,
 # the crossings between clocks, and the rest
@@ -54,11 +56,9 @@ foreach inst [$block getInsts] {
     set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     set pin [get_pins [string map {\[ \\\[ \] \\\]} "[$inst getName]/[[$output getMTerm] getName]"]]
     # A buffer that only a shift path needs has no functional hold path
-    set path_ends [find_timing_paths -through $pin -path_delay min -corner ff -group_path_count 1]
+    set path_ends [find_timing_paths -through $pin -path_delay min -scene ff -group_path_count 1]
     if {![llength $path_ends]} {
-        set_mode shift
-        set path_ends [find_timing_paths -through $pin -path_delay min -corner ff -group_path_count 1]
-        set_mode func
+        set path_ends [find_timing_paths -through $pin -path_delay min -scene shift_ff -group_path_count 1]
     }
     if {![llength $path_ends]} {
         dict incr classes untimed

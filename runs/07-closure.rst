@@ -35,7 +35,7 @@ The floorplan stage now fails on any failed via, and checks by query on the data
 Hold
 ----
 
-The hold report of the routed design (``flow/hold_report.tcl``) groups the hold buffers by the worst hold path through each one. Before the change, 3,248 buffers were inserted:
+The hold report of the routed design (``flow/hold_report.tcl``) groups the hold buffers by the worst hold path through each one, in the functional mode, or in the shift mode where a buffer has no functional path. Before the change, 3,248 buffers were inserted. The first two columns were counted by an earlier form of the report, which timed the shift mode without its wires and so found no shift path for the last row's buffers; the closure column is from the report as committed, which gives those three buffers to the ports.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ The hold report of the routed design (``flow/hold_report.tcl``) groups the hold 
    * - Ports (input or output port at an end)
      - 638
      - 637
-     - 758
+     - 761
    * - SRAM inputs
      - 537
      - 577
@@ -64,10 +64,10 @@ The hold report of the routed design (``flow/hold_report.tcl``) groups the hold 
      - 1
      - 0
      - 2
-   * - No timed path left (shift-mode reset bypass)
+   * - No functional hold path, and none found in shift mode
      - 2
      - 1
-     - 3
+     - 0
    * - All
      - 3,248
      - 1,535
@@ -88,7 +88,7 @@ The SRAM clock pins sit on leaves of their own and are clocked 10.2 to 20.2 ps b
 Worst paths
 -----------
 
-The ten worst setup paths at SS and hold paths at FF are the same in both modes (``worst_paths.tsv``):
+The ten worst hold paths at FF are the same in both modes, and so are the functional setup paths at SS (``worst_paths.tsv``, each mode timed by its own scenes):
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,16 @@ The ten worst setup paths at SS and hold paths at FF are the same in both modes 
      - ``u_mac.product[0]``, ``sum[41]``, ``product[6]``, ``product[3]``, ``sum[9]``, ``sum[45]``, ``sum[21]`` of seven elements, ``u_fill.tile_enable[1]``, ``u_readout.skid_data[183]``
      - the SI of the next flop in the chain, on the same leaf
      - a direct QN to SI link: clock-to-output against hold time and uncertainty
+   * - setup, shift mode
+     - +251.4
+     - ``core_rst_n``
+     - ``u_ring.u_core_reset_to_ring.first_stage``
+     - the reset port's data budget in shift mode, which must reach the other domain's synchronizer within 1.25 ns
+   * - setup, shift mode
+     - +508.1 to +564.2 (nine paths)
+     - ``u_ring.access_address[6]``
+     - ``u_regs.access_read_data[24]``, ``[3]``, ``[8]``, ``[14]``, ``[27]``, ``[31]``, ``[0]``, ``[21]``, and ``ring_rst_n`` to ``u_regs.u_ring_reset_to_core.first_stage`` (+522.0)
+     - the register read mux from the ring's held address, timed as a single-cycle path when both clocks run at 10 ns in shift
 
 ECO spares
 ----------
