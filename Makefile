@@ -646,10 +646,12 @@ eco-a: $(BUILD)/eco_a/$(TOP).gds $(BUILD)/eco_a/equiv/report.json $(BUILD)/eco_a
 eco-b: $(BUILD)/eco_b/$(TOP).gds $(BUILD)/eco_b/equiv/report.json $(BUILD)/eco_b/scan_shift.log
 	@cat $(BUILD)/eco_b/eco.summary
 
-# Patched copies of the RTL and the synthesis of each, by the rules of eco/Makefile
-$(ECO_PATCH_DIR)/synth/a/$(TOP).v $(ECO_PATCH_DIR)/synth/b/$(TOP).v: $(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch \
-        $(FUNC_SDC) tools/synth.tcl
-	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) $@
+# Patched copies of the RTL and the synthesis of each, by the rules of eco/Makefile. The stamp stands for
+# both netlists: eco/Makefile includes this file, and a rule here for the netlists themselves would take
+# the place of its own and call it again without end.
+$(ECO_PATCH_DIR)/synth.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch $(FUNC_SDC) tools/synth.tcl)
+	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy eco-synth
+	@touch $@
 
 # One ECO: $(1) patch (a or b), $(2) folder of the revision it starts from
 define eco_layout
@@ -657,7 +659,7 @@ ECO_$(1)_DIR := $(BUILD)/eco_$(1)
 ECO_$(1)_RTL := $(addprefix $(ECO_PATCH_DIR)/$(1)/,$(RTL_LIST))
 
 # Changed cones and new flops, found against the routed netlist and proved
-$$(ECO_$(1)_DIR)/edits.tsv: $(2)/final.odb $(ECO_PATCH_DIR)/synth/$(1)/$(TOP).v $$(call content,scripts/eco_cones.py)
+$$(ECO_$(1)_DIR)/edits.tsv: $(2)/final.odb $(ECO_PATCH_DIR)/synth.stamp $$(call content,scripts/eco_cones.py)
 	@mkdir -p $$(@D)
 	@echo "eco $(1): cones, log in $$(@D)/cones.log"
 	$(PYTHON) scripts/eco_cones.py --old $(2)/final.v --new $(ECO_PATCH_DIR)/synth/$(1)/$(TOP).v \
