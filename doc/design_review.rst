@@ -1,7 +1,7 @@
 Design review
 =============
 
-The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
+The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
 
 The covering tests are runs of the top-level testbench, selected by ``+test=NAME``, and run records in runs/.
 
@@ -53,7 +53,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - With ECO A as read-and-clear, a ring reset that drops the reply loses the overflow, and a set in the clearing cycle is lost as well.
      - medium
      - The flag is read and then cleared by writing one to it at the same address, and a set wins over a clear in the same cycle. The flag sits on a clock leaf that runs during reset and ring accesses.
-     - ECO A's own testbench, which is not built yet
+     - ECO A's testbench, ``test=overflow_flag`` (see E4)
    * - R9
      - An outline sized for 7,000 um2 of cells has too little room for about 12,000 scan flip-flops and the logic. It starts at 50 to 53% utilization, and the array strip at about 54%.
      - high
@@ -89,6 +89,36 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - medium
      - A stall runs between boundaries, a boundary being a pair entering the array or the start of an empty run's drain.
      - ``test=workload`` (empty offsets)
+   * - E1
+     - Each flush lane rounds twice, at the conversion of the accumulator and at the bank addition. A saturation tested at the conversion alone lets two finite conversions (1.5 x 2^127 from each of two tiles at scale 127) reach the bank as infinity, and a lane whose saturation is left out of the flag sets nothing.
+     - high
+     - All eight rounding points (four lanes, two points each) give the largest finite value of the result's sign, 0x7F7FFFFF or 0xFF7FFFFF, and set ``OVERFLOW``. An infinity or NaN that comes from the inputs keeps its IEEE result and sets nothing.
+     - ``test=overflow``: the largest finite sum and the first sum past it at each point, both signs, one row a set so that every lane overflows alone in each half, a bank word at the largest finite value a quarter unit off and a half unit off, and E5M2 infinities and NaN, with the flag read after each set. ``test=directed`` (the revised hand values of the rounding case) and the model self-test
+   * - E2
+     - The lanes keep rounding stale operands while the flush clock runs. After a run at scale 127, the next run's sums reach the converter at the old scale before their own drain, and the adder adds them to the last bank word read. An infinity in a bank word also gives the adder an exponent past the limit. An event that is not qualified sets a false flag.
+     - medium
+     - An overflow counts only from a finite rounding, in a cycle in which its flush stage holds a drained value.
+     - ``test=overflow``: two runs at scale 127 that leave 2^105 in a bank word, followed at once by a tile at scale 0 with large sums, and an infinity in a bank word plus a finite addend, each with the flag clear afterwards
+   * - E3
+     - A flag that a ring reset clears loses an overflow that the host has not read, and a flag on a gated clock misses a set while its gate is closed.
+     - medium
+     - The flag is a ``core_clk`` register on the ungated clock. A core reset clears it and a ring reset does not.
+     - ``test=overflow_flag``: the flag across a core reset alone (0 in the first access after it) and a ring reset alone (1 in the first frame after it), and an overflow during a ring reset, read after it
+   * - E4
+     - With the flag cleared by a write of one (R8), a set in the cycle of the clear is lost, and a clear written after an overflow that came between the host's read and its write drops an overflow that the host never saw.
+     - medium
+     - A set wins over a clear in the same cycle. A write of one clears the flag only if the register was read since the flag was last set. A read never clears it.
+     - ``test=overflow_flag``: reads aimed at 13 delays find the delay at which the overflow meets the access's cycle, then clears aimed one cycle before it, in it and one cycle after it must leave the flag set. Also an overflow between the read and the clear, a clear with no read since the overflow, and a read whose reply a ring reset drops, followed by a read that returns 1
+   * - E5
+     - A run split across pair-list buffers is converted and added once for each part, so its sum is rounded once per part and ``PERF_RUNS`` counts each part. At scale -128, two parts of 8 units each round to +0.0, where the whole run gives 0x00000001.
+     - medium
+     - A continue marker (code 2) of the open run's offset is skipped with no flush, so the run is rounded once and counted once. A continue with no open run or of another offset acts as offset start and sets ``ERROR`` bit 2 (``CONTINUE_MISMATCH``), which is sticky and cleared by writing 1. An end of tile still closes the open run.
+     - ``test=continue``: a run split once and over several buffers with empty parts, a continue at each position of a buffer and before each kind of entry, a continue of another offset, one with no run open, one after a readout, one after an end of tile and one after a core reset, with ``ERROR`` and ``PERF_RUNS`` read after each set. ``test=workload`` (14 split runs, 216 runs counted) and ``test=registers`` (``ERROR`` bit 2 cleared on its own)
+   * - E6
+     - The frozen comparison of an ECO revision against its start database finds flip-flops that the start lacks and start cells that were removed or moved. ECO A adds three flip-flops (the overflow event in the flush, on the flush's gated clock, and the flag and its read mark in the register file, on ``core_clk``), and ECO B adds one (``ERROR`` bit 2).
+     - medium
+     - Each new flip-flop sits on an existing clock leaf and scan chain and is listed in the comparison as added, with its reason. Fillers removed for new cells, spares that an ECO takes and any start cell that it moves are listed with their reasons.
+     - The ECO revision's own sign-off (frozen comparison, clocks and scan shift)
 
 Budgets
 -------
