@@ -351,11 +351,21 @@ unit-run:
 	@test -n "$(UNIT_TEST)" || { echo "unit-run: give UNIT_TEST, a test script and its options"; exit 1; }
 	$(PYTHON) $(UNIT_TEST)
 
-# Sign-off from a clean checkout: the layout to GDS with its own checks, the four-state and scan shift
-# simulations, the hand-off views, then the sign-off command on every check
-.PHONY: signoff
-signoff: layout xcheck scan-shift handoff
+# Sign-off from a clean checkout: the base, ECO A on the base and ECO B on ECO A, each to GDS with its own
+# checks, the four-state and scan shift simulations, the hand-off views of the base and of the revision with
+# both ECOs, the ECO benches' patched trees, then the sign-off command on each revision
+.PHONY: signoff handoff-eco-b eco-trees
+signoff: layout xcheck scan-shift handoff eco-a eco-b handoff-eco-b eco-trees
 	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP)_eco_a.toml
+	signoff run signoff/$(TOP)_eco_b.toml
+
+handoff-eco-b: eco-b
+	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_b/final.v
+
+eco-trees:
+	$(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(BUILD)/eco eco-model
 
 # Four-state check: no control output unknown after reset, from a defined and from an unknown start,
 # then the same bench on a copy of the RTL with a reset taken out, which must fail

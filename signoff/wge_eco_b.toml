@@ -346,3 +346,21 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset_sync.reset_pipe[2]", "u_ring_reset_sync.reset_pipe[2]"]
 reason = "each domain's synchronized reset, taken into the other domain through a two-stage synchronizer so that the side that stays up closes an open access"
+
+# Hand-off views of the revision with both ECOs (make handoff HANDOFF_NAME=eco_b ...): each committed copy
+# must equal the one just built
+[[rebuilt]]
+committed = "handoff/eco_b/wge.lef"
+built = "$build/handoff/eco_b/wge.lef"
+
+[[rebuilt]]
+committed = "handoff/eco_b/wge_SS.lib"
+built = "$build/handoff/eco_b/wge_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/eco_b/wge_TT.lib"
+built = "$build/handoff/eco_b/wge_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/eco_b/wge_FF.lib"
+built = "$build/handoff/eco_b/wge_FF.lib"
