@@ -120,5 +120,8 @@ puts "spares: $spare_count cells"
 # Ties are kept from repair once all their inputs hang on them
 foreach tie $spare_ties { $tie setDoNotTouch 1 }
 
+# Supply pins of the new cells, which came after the grid's connections
+global_connect
+
 # Free sites on both sides of every spare, kept through each legalization
 set_placement_padding -instances $spare_names -left $spare_padding_sites -right $spare_padding_sites

@@ -302,6 +302,8 @@ output_ns = [0.0, 0.62]
 # A gather that restarts late after a drain must fail the throughput checks.
 [[fault]]
 patch = "tests/faults/gather_restart_late.patch"
+# The ECO bench reads the patched copies of the RTL, so they are made again from the faulty RTL
+build = "rm -rf build/eco/base build/eco/a build/eco/b && make -f eco/Makefile ECO_DIR=build/eco eco-copy"
 fails = "bench"
 
 # Crossings between core_clk and ring_clk
