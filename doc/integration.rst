@@ -283,12 +283,12 @@ Two functional ECOs follow the netlist freeze (Specification, section ECO provis
 - ECO A saturates an FP32 overflow at the flush to the largest finite value of its sign instead of infinity, and sets a sticky flag in bit 0 of register 0x04 (``OVERFLOW``), which you read and then clear by writing 1. The register reads as 0 in the base.
 - ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``).
 
-**Placeholder, to be filled once the revision with both ECOs is routed:** its views, built by the same target into ``build/handoff/eco_b/``, and the differences from the base in pins, clock insertion delay, port timing and drop.
+The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. The ECOs add 486 cells and remove 196 in all, inside the block. Its internal setup slack at SS is lower (+17.2 ps in the view's own session, against +47.9 ps for the base), on the new gather logic, and hold at FF is +12.3 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
 
 Open items
 ----------
 
-- The views of the revision with both ECOs are not built, because that revision is not routed yet.
+- The revision with both ECOs is signed off, but ECO A alone is not yet, and no release run has been made (runs/, ECO record).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
 

@@ -78,3 +78,21 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4
+   * - `ECO A and ECO B <08-ecos.rst>`_, ECO A
+     - 1faeef8
+     - sign-off, FAIL on the planted fault and the record row
+     - +54.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,517.3
+   * - `ECO A and ECO B <08-ecos.rst>`_, both ECOs
+     - 01b90ad
+     - sign-off, PASS
+     - +42.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,521.2
