@@ -301,7 +301,6 @@ proc unlock_cells {held} {
 }
 
 # Timing of both modes: setup at SS, hold at FF, by the scenes of modes.tcl
-set mode_scenes {func {ss ff} shift {shift_ss shift_ff}}
 proc mode_slacks {} {
     set slacks {}
     dict for {mode scenes} $::mode_scenes {

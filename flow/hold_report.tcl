@@ -14,7 +14,6 @@ read_spef $spef
 
 # Ten worst setup paths at SS and hold paths at FF, by start and end, in each mode. Each mode is timed by
 # its own scenes: a corner name alone picks the functional scene in both modes.
-set mode_scenes {func {ss ff} shift {shift_ss shift_ff}}
 proc path_table {channel mode kind scene} {
     set delay [expr {$kind eq "setup" ? "max" : "min"}]
     set ends [find_timing_paths -path_delay $delay -scene $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]

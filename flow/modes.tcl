@@ -11,3 +11,6 @@ set_propagated_clock [all_clocks]
 define_scene shift_ss -mode shift -liberty [concat $::env(SS_LIBS) $::env(MACRO_LIBS)]
 define_scene shift_ff -mode shift -liberty [concat $::env(FF_LIBS) $::env(MACRO_LIBS)]
 set_mode func
+
+# The slow and fast scene of each mode
+set ::mode_scenes {func {ss ff} shift {shift_ss shift_ff}}

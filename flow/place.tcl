@@ -23,6 +23,7 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # ECO spares near the cells that the ECOs change, then the chains, which take in the spare flops
 source $flow_dir/spares.tcl
 source $flow_dir/spares_keep.tcl
+pad_spares $spare_padding_sites
 
 # Scan chains by the global placement
 source $flow_dir/scan_stitch.tcl

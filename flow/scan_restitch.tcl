@@ -71,18 +71,7 @@ dict for {chain flops} $chains {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend inner [lindex $item 2] }
 
     # Each synchronizer stage right ahead of the stage it feeds
-    set names [lmap inst $inner { $inst getName }]
-    for {set i 0} {$i < [llength $inner]} {incr i} {
-        set next [next_stage [lindex $names $i]]
-        set at [lsearch -exact $names $next]
-        if {$next eq "" || $at < 0 || $at == $i + 1} continue
-        set moved [lindex $inner $at]
-        set inner [lreplace $inner $at $at]
-        set names [lreplace $names $at $at]
-        if {$at < $i} { incr i -1 }
-        set inner [linsert $inner [expr {$i + 1}] $moved]
-        set names [linsert $names [expr {$i + 1}] $next]
-    }
+    set inner [follow_synchronizers $inner]
     set order [concat [list $head] $inner [list $tail]]
     if {[llength $order] != [llength $flops]} { error "scan restitch: chain $chain lost flops" }
 

@@ -43,19 +43,8 @@ proc chain_order {flops band} {
 # Put each synchronizer stage's own next stage right behind it in the chain, so that no first stage
 # drives the scan input of a stranger, and end no chain on a synchronizer stage
 proc keep_synchronizers {chain} {
-    set names {}
-    foreach inst $chain { lappend names [$inst getName] }
-    for {set i 0} {$i < [llength $chain]} {incr i} {
-        set next [next_stage [lindex $names $i]]
-        set at [lsearch -exact $names $next]
-        if {$next eq "" || $at < 0 || $at == $i + 1} continue
-        set inst [lindex $chain $at]
-        set chain [lreplace $chain $at $at]
-        set names [lreplace $names $at $at]
-        if {$at < $i} { incr i -1 }
-        set chain [linsert $chain [expr {$i + 1}] $inst]
-        set names [linsert $names [expr {$i + 1}] $next]
-    }
+    set chain [follow_synchronizers $chain]
+    set names [lmap inst $chain { $inst getName }]
     set last [expr {[llength $chain] - 1}]
     set keep $last
     while {$keep >= 0 && [is_synchronizer [lindex $names $keep]]} { incr keep -1 }

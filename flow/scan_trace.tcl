@@ -12,6 +12,23 @@ proc next_stage {name} {
     return ""
 }
 
+# Move each synchronizer stage's next stage right behind it in a list of flops
+proc follow_synchronizers {chain} {
+    set names [lmap inst $chain { $inst getName }]
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+        set next [next_stage [lindex $names $i]]
+        set at [lsearch -exact $names $next]
+        if {$next eq "" || $at < 0 || $at == $i + 1} continue
+        set inst [lindex $chain $at]
+        set chain [lreplace $chain $at $at]
+        set names [lreplace $names $at $at]
+        if {$at < $i} { incr i -1 }
+        set chain [linsert $chain [expr {$i + 1}] $inst]
+        set names [linsert $names [expr {$i + 1}] $next]
+    }
+    return $chain
+}
+
 # Scan inputs reached from a net through buffers and inverters: {SI-iterm-or-port inversions} pairs
 proc scan_targets {net port_name} {
     set found {}

@@ -46,7 +46,6 @@ proc group_centre {patterns} {
 set spare_report [open $::env(OUT_DIR)/spares.rpt w]
 puts $spare_report "group\tcells\tflops\tcentre_x_um\tcentre_y_um\tmatched_cells\tclock_net"
 set spare_count 0
-set spare_names {}
 set spare_ties {}
 foreach {group patterns} $spare_groups {
     lassign [group_centre $patterns] centre_x centre_y matched clock_net
@@ -72,7 +71,6 @@ foreach {group patterns} $spare_groups {
             incr column
             if {$column == 8} { set column 0; incr row }
             incr placed
-            lappend spare_names $name
 
             # Inputs to a tie cell of the group, eight inputs a tie
             set is_flop [string match SDFH* $master_name]
@@ -122,6 +120,3 @@ foreach tie $spare_ties { $tie setDoNotTouch 1 }
 
 # Supply pins of the new cells, which came after the grid's connections
 global_connect
-
-# Free sites on both sides of every spare, kept through each legalization
-set_placement_padding -instances $spare_names -left $spare_padding_sites -right $spare_padding_sites
