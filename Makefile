@@ -353,12 +353,23 @@ unit-run:
 
 # Sign-off from a clean checkout: the base, ECO A on the base and ECO B on ECO A, each to GDS with its own
 # checks, the four-state and scan shift simulations, the hand-off views of the base and of the revision with
-# both ECOs, the ECO benches' patched trees, then the sign-off command on each revision
-.PHONY: signoff handoff-eco-b eco-trees
+# both ECOs, the ECO benches' patched trees, then the sign-off command on each revision. All three run even
+# when one fails, and the target fails if any did; each verdict is kept in $(BUILD)/signoff-NAME.log.
+# SIGNOFF_ARGS=--release (make release) applies the release bars, under which nothing may be open.
+SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b
+.PHONY: signoff release handoff-eco-b eco-trees
 signoff: layout xcheck scan-shift handoff eco-a eco-b handoff-eco-b eco-trees
-	signoff run signoff/$(TOP).toml
-	signoff run signoff/$(TOP)_eco_a.toml
-	signoff run signoff/$(TOP)_eco_b.toml
+	@status=0; \
+	for c in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$c.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
+	    tail -1 $(BUILD)/signoff-$$c.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	for c in $(SIGNOFF_CONFIGS); do printf '%s: %s\n' "$$c" "$$(tail -1 $(BUILD)/signoff-$$c.log)"; done; \
+	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 handoff-eco-b: eco-b
 	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
