@@ -374,5 +374,5 @@ Not covered
 
 - A set of ``ERROR`` bit 2 in the cycle of its clear is not aimed, as for bits 0 and 1 (Testbench, section Not covered).
 - A core reset that cuts an access to ``OVERFLOW`` is not tried. The aimed core resets of ``test=access_core_reset`` still cut SCRATCH accesses.
-- The sign-off command's mutant check was not run for either ECO, and its coverage check for ECO B only. Its other checks need the ECO's layout.
+- The tables above are from runs on the benches alone. The whole sign-off runs of both ECOs (runs/, ECO record) also ran the sign-off command's mutant and coverage checks on the patched copies: both passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks).
 - The unit tests in ``tests/unit`` are not patched, so their overflow vectors still fail on the ECO A copy (see Expected differences).
