@@ -62,12 +62,30 @@ Sign-off of ECO A
           error run: runs/signoff.csv has no row for wge-eco-a: run once with --record, and commit it
   SIGNOFF FAIL wge-eco-a (not signed off): 29 passed; failed: faults, record
 
-The planted gather fault patches ``rtl/``, but the ECO bench reads the patched copies in ``build/eco``, so the fault never reached it. The fault entry now remakes the copies from the faulty RTL (commit 01b90ad), and ``signoff run signoff/wge_eco_a.toml --only faults`` then passed (1 of 1, 290 s). The record check needs one run with ``--record``, which was not made for ECO A in this session, so ECO A is not signed off yet.
+The planted gather fault patches ``rtl/``, but the ECO bench reads the patched copies in ``build/eco``, so the fault never reached it. The fault entry now remakes the copies from the faulty RTL (commit 01b90ad), and ``signoff run signoff/wge_eco_a.toml --only faults`` then passed (1 of 1, 290 s).
+
+``signoff run signoff/wge_eco_a.toml --record`` at commit a04c4e5, on ECO A rebuilt by ``make eco-a`` from that commit, ended in SIGNOFF PASS and wrote ECO A's 19 figures into runs/signoff.csv (commit 2872c3d)::
+
+  PASS  mutants      2 of 2 items passed, 457 s
+  PASS  coverage     3 of 3 items passed, 479 s
+  PASS  equiv        6 of 6 items passed, 502 s
+  PASS  frozen       7 of 7 items passed, 901 s
+          note: clock_tree: frozen.except allows 3 changes
+          note: placement: frozen.except allows 8 changes
+  PASS  slack        36 of 36 items passed, 1173 s
+  PASS  drc          3 of 3 items passed, 1962 s
+  PASS  ir           2 of 2 items passed, 2373 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 251 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS wge-eco-a: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures equal those of the run at 1faeef8 in the table below, apart from the mutant and coverage figures, which that table did not give: mutants 93.3% of all and 95.0% of the control logic caught, with the base's three survivors; lines 99.6%, branches 98.3%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off of ECO A)
+   * - Figure (sign-off of ECO A at 1faeef8; the same at a04c4e5)
      - Value
    * - Frozen against the base: ports, pins, pin order, outline, clock tree, placement
      - 0 changes each; every listed exception matched

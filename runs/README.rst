@@ -96,3 +96,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,521.2
+   * - `ECO A and ECO B <08-ecos.rst>`_, ECO A with ``--record``
+     - a04c4e5
+     - sign-off, PASS
+     - +54.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,517.3
