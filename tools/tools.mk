@@ -68,6 +68,12 @@ define four_state_netlist
 	    -f $(1) --top $(2) > $(3) 2>&1
 endef
 
+# The same with plusargs of the bench: $(1) file list, $(2) top, $(3) plusargs, $(4) log
+define four_state_netlist_plusargs
+	poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+	    -f $(1) --top $(2) $(3) > $(4) 2>&1
+endef
+
 # Unit tests (tests/unit): each runner adds --top, --seed, -G parameters, the sources and the plusargs.
 # Two states from a random start drawn from the seed; four states for the reset test.
 export UNIT_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ps/1ps \
