@@ -359,7 +359,7 @@ unit-run:
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b
 .PHONY: signoff release handoff-eco-b eco-trees
-signoff: layout xcheck scan-shift handoff eco-a eco-b handoff-eco-b eco-trees
+signoff: layout xcheck xcheck-netlist scan-shift handoff eco-a eco-b handoff-eco-b eco-trees
 	@status=0; \
 	for c in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$c.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
@@ -380,10 +380,10 @@ eco-trees:
 
 # Four-state check: no control output unknown after reset, from a defined and from an unknown start,
 # then the same bench on a copy of the RTL with a reset taken out, which must fail
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_SOURCES := $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv tests/xcheck/xcheck_tb.sv
 XCHECK_BAD_PATCH := tests/cases/xcheck_bad/fill_buffer_no_reset.patch
-XCHECK_BAD_FILE := rtl/wge_fill.sv
+XCHECK_BAD_FILE ?= rtl/wge_fill.sv
 
 .PHONY: xcheck
 xcheck:
@@ -405,6 +405,33 @@ xcheck:
 	@grep "^XCHECK" $(XCHECK_DIR)/bad.log
 	@grep -q "^XCHECK FAIL.*fill_tready is x" $(XCHECK_DIR)/bad.log || { echo "xcheck: the bad input did not fail on fill_tready"; tail -20 $(XCHECK_DIR)/bad.log; exit 1; }
 	@echo "XCHECK PASS: both starts clean, and the bad input fails on fill_tready"
+
+# The same four-state check on a laid-out netlist, with the kit's cell models and without scan_out, which
+# is the last flop of each chain there. Bad input: a copy of the netlist in which the flop behind fill_tready
+# holds its own output in place of its reset value (scripts/netlist_xcheck.py).
+XNET_NETLIST ?= $(ROUTE_DIR)/final.v
+XNET_DIR ?= $(BUILD)/xcheck_netlist
+XNET_PREPARE = $(PYTHON) scripts/netlist_xcheck.py --netlist $(XNET_NETLIST) --platform-dir $(PLATFORM_DIR) \
+    --models $(sort $(wildcard models/*.sv)) --bench tests/xcheck/xcheck_tb.sv
+
+.PHONY: xcheck-netlist
+xcheck-netlist: $(XNET_NETLIST)
+	@rm -rf $(XNET_DIR) && mkdir -p $(XNET_DIR)
+	$(XNET_PREPARE) --out $(XNET_DIR)/good
+	@echo "xcheck netlist: defined start, log in $(XNET_DIR)/defined.log"
+	$(call four_state_netlist_plusargs,$(XNET_DIR)/good/files.f,xcheck_tb,+netlist,$(XNET_DIR)/defined.log) || { tail -20 $(XNET_DIR)/defined.log; exit 1; }
+	@grep "^XCHECK" $(XNET_DIR)/defined.log
+	@grep -q "^XCHECK PASS" $(XNET_DIR)/defined.log || { echo "xcheck netlist: no PASS line in defined.log"; exit 1; }
+	@echo "xcheck netlist: unknown start, log in $(XNET_DIR)/unknown.log"
+	$(call four_state_netlist_plusargs,$(XNET_DIR)/good/files.f,xcheck_tb,+netlist +unknown_start,$(XNET_DIR)/unknown.log) || { tail -20 $(XNET_DIR)/unknown.log; exit 1; }
+	@grep "^XCHECK" $(XNET_DIR)/unknown.log
+	@grep -q "^XCHECK PASS" $(XNET_DIR)/unknown.log || { echo "xcheck netlist: no PASS line in unknown.log"; exit 1; }
+	$(XNET_PREPARE) --out $(XNET_DIR)/bad --break-port fill_tready
+	@echo "xcheck netlist: bad input, log in $(XNET_DIR)/bad.log"
+	@if $(call four_state_netlist_plusargs,$(XNET_DIR)/bad/files.f,xcheck_tb,+netlist,$(XNET_DIR)/bad.log); then echo "xcheck netlist: the bad input passed"; exit 1; fi
+	@grep "^XCHECK" $(XNET_DIR)/bad.log
+	@grep -q "^XCHECK FAIL.*fill_tready is x" $(XNET_DIR)/bad.log || { echo "xcheck netlist: the bad input did not fail on fill_tready"; tail -20 $(XNET_DIR)/bad.log; exit 1; }
+	@echo "XCHECK NETLIST PASS: both starts clean on $(XNET_NETLIST), and the bad input fails on fill_tready"
 
 # Scan shift simulation through every chain of the routed netlist, checked against the chain file of the
 # routing stage, then three bad inputs that must fail: a netlist copy with the scan inputs of two flops swapped,
@@ -662,9 +689,11 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_edits.tcl flow/scan_trace.tcl flow/spares_k
     flow/load.tcl flow/settings.tcl tools/routed_repair.tcl
 
 .PHONY: eco-a eco-b
-eco-a: $(BUILD)/eco_a/$(TOP).gds $(BUILD)/eco_a/equiv/report.json $(BUILD)/eco_a/scan_shift.log
+eco-a: $(BUILD)/eco_a/$(TOP).gds $(BUILD)/eco_a/equiv/report.json $(BUILD)/eco_a/scan_shift.log \
+       $(BUILD)/eco_a/xcheck.log
 	@cat $(BUILD)/eco_a/eco.summary
-eco-b: $(BUILD)/eco_b/$(TOP).gds $(BUILD)/eco_b/equiv/report.json $(BUILD)/eco_b/scan_shift.log
+eco-b: $(BUILD)/eco_b/$(TOP).gds $(BUILD)/eco_b/equiv/report.json $(BUILD)/eco_b/scan_shift.log \
+       $(BUILD)/eco_b/xcheck.log
 	@cat $(BUILD)/eco_b/eco.summary
 
 # Patched copies of the RTL and the synthesis of each, by the rules of eco/Makefile. The stamp stands for
@@ -725,6 +754,17 @@ $$(ECO_$(1)_DIR)/scan_shift.log: $$(ECO_$(1)_DIR)/final.odb $$(call content,scri
 	    SCAN_CHAINS=$$(ECO_$(1)_DIR)/scan_chains.tsv > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep "^SCAN SHIFT PASS" $$@
+
+# Four-state reset check on the patched RTL and on the routed ECO netlist, each with its bad input
+$$(ECO_$(1)_DIR)/xcheck.log: $$(ECO_$(1)_DIR)/final.odb $(ECO_PATCH_DIR)/synth.stamp \
+    $$(call content,tests/xcheck/xcheck_tb.sv scripts/netlist_xcheck.py $(XCHECK_BAD_PATCH))
+	@echo "eco $(1): four-state checks, log in $$@"
+	{ $(MAKE) --no-print-directory xcheck BUILD=$(BUILD) XCHECK_DIR=$$(ECO_$(1)_DIR)/xcheck \
+	      RTL_FILES="$$(ECO_$(1)_RTL)" XCHECK_BAD_FILE=$(ECO_PATCH_DIR)/$(1)/rtl/wge_fill.sv && \
+	  $(MAKE) --no-print-directory xcheck-netlist BUILD=$(BUILD) XNET_DIR=$$(ECO_$(1)_DIR)/xcheck_netlist \
+	      XNET_NETLIST=$$(ECO_$(1)_DIR)/final.v; } > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep "^XCHECK PASS\|^XCHECK NETLIST PASS" $$@
 endef
 $(eval $(call eco_layout,a,$(ECO_BASE_DIR)))
 $(eval $(call eco_layout,b,$(BUILD)/eco_a))

@@ -40,6 +40,9 @@ module xcheck_tb;
   logic core_rst_n = 1'bx;
   logic ring_rst_n = 1'bx;
   bit unknown_start;
+  // With +netlist scan_out is not checked: in a laid-out netlist each scan_out is the last flip-flop of its
+  // chain, a data register that no reset reaches, and it carries a value only in shift mode
+  bit netlist_run = 1'b0;
   string start_name;
 
   // ports
@@ -89,6 +92,7 @@ module xcheck_tb;
   // start the clocks
   initial begin
     unknown_start = $test$plusargs("unknown_start");
+    netlist_run = $test$plusargs("netlist");
     if (unknown_start) begin
       #(UNKNOWN_CLOCK_NS);
     end
@@ -114,7 +118,7 @@ module xcheck_tb;
       if ($isunknown(grad_tvalid)) fail($sformatf("grad_tvalid is %b", grad_tvalid));
       if ($isunknown(grad_tlast)) fail($sformatf("grad_tlast is %b", grad_tlast));
       if ($isunknown(ring_tx_valid)) fail($sformatf("ring_tx_valid is %b", ring_tx_valid));
-      if ($isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
+      if (!netlist_run && $isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
       if (grad_tvalid === 1'b1 && $isunknown(grad_tdata)) fail($sformatf("grad_tdata is %h while valid", grad_tdata));
       if (ring_tx_valid === 1'b1 && $isunknown(ring_tx_data)) fail($sformatf("ring_tx_data is %b while valid", ring_tx_data));
     end
