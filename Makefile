@@ -690,10 +690,10 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_edits.tcl flow/scan_trace.tcl flow/spares_k
 
 .PHONY: eco-a eco-b
 eco-a: $(BUILD)/eco_a/$(TOP).gds $(BUILD)/eco_a/equiv/report.json $(BUILD)/eco_a/scan_shift.log \
-       $(BUILD)/eco_a/xcheck.log
+       $(BUILD)/eco_a/xcheck.log $(BUILD)/eco_a/own_checks.log
 	@cat $(BUILD)/eco_a/eco.summary
 eco-b: $(BUILD)/eco_b/$(TOP).gds $(BUILD)/eco_b/equiv/report.json $(BUILD)/eco_b/scan_shift.log \
-       $(BUILD)/eco_b/xcheck.log
+       $(BUILD)/eco_b/xcheck.log $(BUILD)/eco_b/own_checks.log
 	@cat $(BUILD)/eco_b/eco.summary
 
 # Patched copies of the RTL and the synthesis of each, by the rules of eco/Makefile. The stamp stands for
@@ -765,6 +765,26 @@ $$(ECO_$(1)_DIR)/xcheck.log: $$(ECO_$(1)_DIR)/final.odb $(ECO_PATCH_DIR)/synth.s
 	      XNET_NETLIST=$$(ECO_$(1)_DIR)/final.v; } > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep "^XCHECK PASS\|^XCHECK NETLIST PASS" $$@
+
+# The routed ECO revision's timing report on extracted wires, and the base's own checks on it: insertion
+# delay of every core clock sink against the cap, and the SLVT share
+$$(ECO_$(1)_DIR)/report/final.summary: export OUT_DIR = $$(abspath $$(ECO_$(1)_DIR)/report)
+$$(ECO_$(1)_DIR)/report/final.summary: export REPORT_ODB = $$(abspath $$(ECO_$(1)_DIR)/final.odb)
+$$(ECO_$(1)_DIR)/report/final.summary: export REPORT_STAGE = final
+$$(ECO_$(1)_DIR)/report/final.summary: export REPORT_CLOCKS = propagated
+$$(ECO_$(1)_DIR)/report/final.summary: export REPORT_PARASITICS = extracted
+$$(ECO_$(1)_DIR)/report/final.summary: export SDC_FILE = $(abspath $(FUNC_SDC))
+$$(ECO_$(1)_DIR)/report/final.summary: $$(ECO_$(1)_DIR)/final.odb $$(call content,flow/report.tcl $(FUNC_SDC))
+	@mkdir -p $$(@D)
+	$$(call layout,flow/report.tcl,$$(@D)/report.log) || { tail -20 $$(@D)/report.log; exit 1; }
+
+$$(ECO_$(1)_DIR)/own_checks.log: $$(ECO_$(1)_DIR)/report/final.summary $$(call content,scripts/check_clock.py scripts/check_slvt.py)
+	{ $(PYTHON) scripts/check_clock.py --latency $$(ECO_$(1)_DIR)/report/final.latency.tsv --clock core_clk \
+	      --limit-ps $(INSERTION_LIMIT_PS) --macros $(SRAM_COUNT) && \
+	  $(PYTHON) scripts/check_slvt.py --def $$(ECO_$(1)_DIR)/final.def --limit $(SLVT_LIMIT); } > $$@.new 2>&1 \
+	    || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
 endef
 $(eval $(call eco_layout,a,$(ECO_BASE_DIR)))
 $(eval $(call eco_layout,b,$(BUILD)/eco_a))

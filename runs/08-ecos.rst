@@ -41,6 +41,9 @@ The picture is the routed revision with both ECOs.
    * - Scan shift through all nine chains, with the three bad inputs
      - pass, 9,235 flops
      - pass, 9,236 flops
+   * - Four-state reset check of the patched RTL and of the routed netlist, both starts, with a bad input each (added at commit b113ab4)
+     - pass; both bad inputs fail on ``fill_tready``
+     - pass; both bad inputs fail on ``fill_tready``
 
 Copying each cone whole gave ECO A 498 new cells. The script instead shares one saturation term for each rounding point and adds one gate for each result bit, which kept it at 266. ECO B's old cones of the fill addresses, the gather's queue and the register file's read bit 2 were removed whole, 188 cells with the repair buffers on them. None of the new flip-flops took a spare flip-flop: each went next to the flop whose chain and leaf it joins. ECO B's worst setup path is in its new gather-to-fill-address logic.
 
