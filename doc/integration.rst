@@ -288,7 +288,7 @@ The revision with both ECOs is routed, and its views are built by the same targe
 Open items
 ----------
 
-- The revision with both ECOs is signed off, but ECO A alone is not yet, and no release run has been made (runs/, ECO record).
+- Nothing is open in sign-off: the base, ECO A and the revision with both ECOs each passed the release sign-off from a clean checkout (runs/, Release 1.0). The items below are limits of the views and of what was run, not failures.
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
 

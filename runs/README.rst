@@ -105,3 +105,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,517.3
+   * - `Release 1.0 <09-release.rst>`_, base, ECO A, both ECOs
+     - 223190c
+     - release sign-off from a clean checkout, PASS on all three
+     - +54.6, +54.7, +42.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,493.4, 9,517.3, 9,521.2
