@@ -64,8 +64,7 @@ endef
 
 # Four-state netlist simulation with the cell models' specify blocks off: $(1) file list, $(2) top, $(3) log
 define four_state_netlist
-	poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
-	    -f $(1) --top $(2) > $(3) 2>&1
+	$(call four_state_netlist_plusargs,$(1),$(2),,$(3))
 endef
 
 # The same with plusargs of the bench: $(1) file list, $(2) top, $(3) plusargs, $(4) log
