@@ -259,15 +259,18 @@ $(PLACE_DIR)/units.png: $(PLACE_DIR)/placed.odb $(call content,scripts/unit_map.
 	$(PYTHON) scripts/unit_map.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
 	    --lef $(SC_LEFS) $(MACRO_LEFS) --png $@
 
+# The routed design's own clock and threshold checks: insertion delay of every core clock sink against the
+# cap, and the SLVT share. $(1) latency table of the routed report, $(2) routed DEF
+clock_slvt_checks = $(PYTHON) scripts/check_clock.py --latency $(1) --clock core_clk --limit-ps $(INSERTION_LIMIT_PS) \
+    --macros $(SRAM_COUNT) && $(PYTHON) scripts/check_slvt.py --def $(2) --limit $(SLVT_LIMIT)
+
 # The whole layout, synthesis to GDS, with the routed design's reports, pictures and own checks
 layout: $(ROUTE_DIR)/$(TOP).gds $(ROUTE_DIR)/final.summary $(ROUTE_DIR)/final_shift.summary $(ROUTE_DIR)/final.png \
         $(ROUTE_DIR)/final_small.png $(PLACE_DIR)/units.png $(CTS_DIR)/cts.summary $(EQUIV_FINAL_DIR)/report.json \
         $(ROUTE_DIR)/hold_classes.rpt
 	$(PYTHON) scripts/check_flow.py --summary $(ROUTE_DIR)/final.summary --check-setup $(ROUTE_DIR)/final.check_setup.rpt \
 	    --logs $(ROUTE_DIR)/route.log $(ROUTE_DIR)/report.log
-	$(PYTHON) scripts/check_clock.py --latency $(ROUTE_DIR)/final.latency.tsv --clock core_clk --limit-ps $(INSERTION_LIMIT_PS) \
-	    --macros $(SRAM_COUNT)
-	$(PYTHON) scripts/check_slvt.py --def $(ROUTE_DIR)/final.def --limit $(SLVT_LIMIT)
+	$(call clock_slvt_checks,$(ROUTE_DIR)/final.latency.tsv,$(ROUTE_DIR)/final.def)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
 	    --settings flow/settings.tcl --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
 	$(PYTHON) scripts/layout_figures.py --summary $(ROUTE_DIR)/final.summary \
@@ -779,10 +782,8 @@ $$(ECO_$(1)_DIR)/report/final.summary: $$(ECO_$(1)_DIR)/final.odb $$(call conten
 	$$(call layout,flow/report.tcl,$$(@D)/report.log) || { tail -20 $$(@D)/report.log; exit 1; }
 
 $$(ECO_$(1)_DIR)/own_checks.log: $$(ECO_$(1)_DIR)/report/final.summary $$(call content,scripts/check_clock.py scripts/check_slvt.py)
-	{ $(PYTHON) scripts/check_clock.py --latency $$(ECO_$(1)_DIR)/report/final.latency.tsv --clock core_clk \
-	      --limit-ps $(INSERTION_LIMIT_PS) --macros $(SRAM_COUNT) && \
-	  $(PYTHON) scripts/check_slvt.py --def $$(ECO_$(1)_DIR)/final.def --limit $(SLVT_LIMIT); } > $$@.new 2>&1 \
-	    || { cat $$@.new; exit 1; }
+	{ $$(call clock_slvt_checks,$$(ECO_$(1)_DIR)/report/final.latency.tsv,$$(ECO_$(1)_DIR)/final.def); } \
+	    > $$@.new 2>&1 || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
 endef

@@ -14,8 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import (CheckError, KIT_SUFFIX, OTHER_SUFFIXES, kit_modules,  # noqa: E402
-                        read_netlist, write_wrappers)
+from scan_shift import CheckError, KIT_SUFFIX, OTHER_SUFFIXES, cell_models, read_netlist  # noqa: E402
 
 PASS_THROUGH = re.compile(r'^(BUF|INV|HB)')
 FLOP = re.compile(r'^SDFH')
@@ -85,12 +84,7 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         text, top, ports, instances = read_netlist(args.netlist)
         log('netlist %s: top %s, %d instances' % (args.netlist, top, len(instances)))
-        modules, model_paths = kit_modules(args.platform_dir)
-        wrappers = os.path.abspath(os.path.join(args.out, 'cells.v'))
-        missing = write_wrappers(wrappers, {master for master, _, _, _ in instances}, modules)
-        unknown = [master for master in missing if not master.startswith('fakeram')]
-        if unknown:
-            raise CheckError('no cell model for %s' % ', '.join(sorted(unknown)[:10]))
+        modules, model_paths = cell_models(args.platform_dir, args.out, {master for master, _, _, _ in instances})
         netlist = os.path.abspath(args.netlist)
         if args.break_port:
             if args.break_port not in {name for direction, _, name in ports if direction == 'output'}:
@@ -108,7 +102,7 @@ def main():
             log('bad input: %s reaches port %s through %d cells; its D now takes its own QN (%s), in %s' % (
                 flop, args.break_port, len(path) - 1, block['QN'][0], netlist))
         with open(os.path.join(args.out, 'files.f'), 'w') as out:
-            out.write('\n'.join(model_paths + [wrappers] + [os.path.abspath(path) for path in args.models]
+            out.write('\n'.join(model_paths + [os.path.abspath(path) for path in args.models]
                                 + [netlist, os.path.abspath(args.bench)]) + '\n')
         log('file list written to %s' % os.path.join(args.out, 'files.f'))
         return 0

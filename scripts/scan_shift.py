@@ -157,6 +157,18 @@ def write_wrappers(path, masters, modules):
     return missing
 
 
+def cell_models(platform_dir, out_dir, masters):
+    """The kit's cell modules, and the model files for a netlist of these masters: the kit's RVT models and
+    a file of shells in out_dir for the other thresholds. Only the SRAMs may lack a model."""
+    modules, model_paths = kit_modules(platform_dir)
+    wrappers = os.path.abspath(os.path.join(out_dir, 'cells.v'))
+    missing = write_wrappers(wrappers, masters, modules)
+    unknown = [master for master in missing if not master.startswith('fakeram')]
+    if unknown:
+        raise CheckError('no cell model for %s' % ', '.join(sorted(unknown)[:10]))
+    return modules, model_paths + [wrappers]
+
+
 def swap_scan_inputs(text, instances, first, second):
     """Netlist text with the SI nets of two scan flops exchanged."""
     spans = {}
@@ -307,14 +319,7 @@ def prepare(args):
             out.write(text)
         log('netlist copy with the scan inputs of %s and %s swapped' % (first, second))
 
-    modules, model_paths = kit_modules(args.platform_dir)
-    masters = {master for master, _, _, _ in instances}
-    wrappers = os.path.abspath(os.path.join(args.out, 'cells.v'))
-    missing = write_wrappers(wrappers, masters, modules)
-    macros = [master for master in missing if master.startswith('fakeram')]
-    unknown = [master for master in missing if master not in macros]
-    if unknown:
-        raise CheckError('no cell model for %s' % ', '.join(sorted(unknown)[:10]))
+    _, model_paths = cell_models(args.platform_dir, args.out, {master for master, _, _, _ in instances})
 
     segment, bits = streams(chains, args.margin, args.seed)
     shifts = 4 * segment
@@ -327,7 +332,7 @@ def prepare(args):
     write_bench(bench, top, ports, chains, stimulus, os.path.abspath(os.path.join(args.out, 'outputs.txt')),
                 os.path.abspath(os.path.join(args.out, 'snapshot.txt')), shifts, 3 * segment)
     with open(os.path.join(args.out, 'files.f'), 'w') as out:
-        out.write('\n'.join(model_paths + [wrappers] + [os.path.abspath(path) for path in args.models]
+        out.write('\n'.join(model_paths + [os.path.abspath(path) for path in args.models]
                             + [netlist, bench]) + '\n')
     with open(os.path.join(args.out, 'plan.json'), 'w') as out:
         json.dump({'margin': args.margin, 'seed': args.seed, 'segment': segment, 'shifts': shifts,
