@@ -20,6 +20,8 @@ Each ``report.json`` has ``release`` true and no check left unrun. The routed DE
 .. image:: 08-ecos.png
    :width: 600
 
+Commits 0fc2699 and 99cd6f5 followed this run. They give the scan shift check and the netlist reset check one helper for the cell models, and the base and ECO clock and SLVT checks one make macro. ``make scan-shift``, ``make xcheck-netlist``, ``make layout`` and ``make eco-a eco-b`` were rerun on them and passed, with byte-identical file lists, cell shells, bad netlist and ECO check logs; the whole ``make signoff`` was not run again.
+
 Own checks
 ----------
 
