@@ -598,8 +598,10 @@ HANDOFF_NETLIST ?= $(ROUTE_DIR)/final.v
 HANDOFF_GDS ?= $(dir $(HANDOFF_ODB))$(TOP).gds
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_NAME)
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_DIR)/pin_table.rst
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+    $(HANDOFF_DIR)/pin_table.rst
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
@@ -621,13 +623,27 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/inputs.sha
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/inputs.sha
 	cp $(HANDOFF_NETLIST) $@
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(call content,$(FUNC_SDC))
-	@mkdir -p $(@D)
-	cp $(FUNC_SDC) $@
+# Stand-alone constraints of one mode at one corner: the project's constraints read on the routed netlist with
+# the corner's parasitics, in a session of their own as sign-off reads them, and written with literal objects and
+# the port budgets resolved to numbers. $(1) mode, $(2) corner, $(3) the project's constraints
+HANDOFF_SDC_THREADS ?= 2
+HANDOFF_SDC_SCRIPTS := $(call content,flow/handoff_sdc.tcl) $(call content,$(SIGNOFF_SDC_DIR)/sdc.tcl)
+define handoff_sdc
+	@echo "handoff: $(1) constraints at $(2), log in $(HANDOFF_DIR)/sdc_$(1)_$(2).log"
+	@HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(call corner_libs,$(2))" HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(2).spef) HANDOFF_SPEF_NAME=$(TOP)_$(2).spef \
+	    HANDOFF_SOURCE_SDC=$(3) HANDOFF_SOURCE_SHA=$$(sha256sum < $(3) | cut -c1-12) HANDOFF_NAME=$(HANDOFF_NAME) \
+	    HANDOFF_NETLIST_NAME=$(HANDOFF_NETLIST) HANDOFF_NETLIST_SHA=$$(sha256sum < $(HANDOFF_DIR)/$(TOP).v | cut -c1-12) \
+	    HANDOFF_SDC_OUT=$(abspath $@) openroad -threads $(HANDOFF_SDC_THREADS) -no_splash -no_init -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; exit 1; }
+	@grep "^handoff sdc:" $(HANDOFF_DIR)/sdc_$(1)_$(2).log
+endef
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(call content,$(SHIFT_SDC))
-	@mkdir -p $(@D)
-	cp $(SHIFT_SDC) $@
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(call content,$(FUNC_SDC)) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc,func,$*,$(FUNC_SDC))
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(call content,$(SHIFT_SDC)) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc,shift,$*,$(SHIFT_SDC))
 
 # Functional constraints without the input drive, because the timing model would count the driving cell
 # into every arc and the top adds its own drivers
@@ -658,6 +674,75 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/inputs.
 
 $(HANDOFF_DIR)/pin_table.rst: $(HANDOFF_DIR)/$(TOP).lef $(call content,scripts/pin_table.py)
 	$(PYTHON) scripts/pin_table.py write --lef $< --out $@
+
+# Hand-off constraints against the project's own: each mode and corner is timed twice on the hand-off netlist
+# and parasitics, once with the project's constraints and once with the hand-off file, and the slacks must agree
+# within 1 ps. Then each bad input, an edit of the functional SS file, must fail with its listed messages.
+# make handoff-sdc-check-eco-b checks the revision with both ECOs.
+HANDOFF_SDC_CHECK_DIR := $(HANDOFF_DIR)/sdc_check
+HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
+HANDOFF_SDC_BAD_CASES := $(basename $(notdir $(wildcard $(HANDOFF_SDC_BAD)/*.sed)))
+HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+.SECONDARY: $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/project_$(check).figures)
+
+# One timing session of the check: $(1) role (project or handoff), $(2) mode, $(3) corner, $(4) constraints, $(5) log
+define handoff_sdc_session
+	CHECK_ROLE=$(1) CHECK_MODE=$(2) HANDOFF_CORNER=$(3) CHECK_SDC=$(4) \
+	    CHECK_FIGURES=$(abspath $(HANDOFF_SDC_CHECK_DIR)/project_$(2)_$(3).figures) HANDOFF_LIBS="$(call corner_libs,$(3))" \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(3).spef) \
+	    openroad -threads $(HANDOFF_SDC_THREADS) -no_splash -no_init -exit flow/handoff_sdc_check.tcl > $(5) 2>&1
+endef
+
+$(HANDOFF_SDC_CHECK_DIR)/project_func_%.figures: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
+        $(call content,$(FUNC_SDC)) $(call content,flow/handoff_sdc_check.tcl) $(call content,$(SIGNOFF_SDC_DIR)/sdc.tcl)
+	@mkdir -p $(@D)
+	@echo "handoff sdc check: func $* with $(FUNC_SDC), log in $(@D)/project_func_$*.log"
+	@$(call handoff_sdc_session,project,func,$*,$(FUNC_SDC),$(@D)/project_func_$*.log) || \
+	    { grep "^handoff sdc check\|Error" $(@D)/project_func_$*.log; exit 1; }
+
+$(HANDOFF_SDC_CHECK_DIR)/project_shift_%.figures: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef \
+        $(call content,$(SHIFT_SDC)) $(call content,flow/handoff_sdc_check.tcl) $(call content,$(SIGNOFF_SDC_DIR)/sdc.tcl)
+	@mkdir -p $(@D)
+	@echo "handoff sdc check: shift $* with $(SHIFT_SDC), log in $(@D)/project_shift_$*.log"
+	@$(call handoff_sdc_session,project,shift,$*,$(SHIFT_SDC),$(@D)/project_shift_$*.log) || \
+	    { grep "^handoff sdc check\|Error" $(@D)/project_shift_$*.log; exit 1; }
+
+$(HANDOFF_SDC_CHECK_DIR)/%.pass: $(HANDOFF_SDC_CHECK_DIR)/project_%.figures $(HANDOFF_DIR)/$(TOP)_%.sdc
+	@echo "handoff sdc check: $* with $(HANDOFF_DIR)/$(TOP)_$*.sdc, log in $(@D)/$*.log"
+	@rm -f $@
+	@$(call handoff_sdc_session,handoff,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(abspath $(HANDOFF_DIR)/$(TOP)_$*.sdc),$(@D)/$*.log) || \
+	    { grep "^handoff sdc check\|^HANDOFF\|Error" $(@D)/$*.log; exit 1; }
+	@grep "^handoff sdc check: .*\(_ps \|compared\)" $(@D)/$*.log
+	@touch $@
+
+$(HANDOFF_SDC_CHECK_DIR)/bad_%.failed: $(HANDOFF_SDC_BAD)/%.sed $(HANDOFF_SDC_BAD)/%.expect \
+        $(HANDOFF_SDC_CHECK_DIR)/project_func_SS.figures $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
+	@echo "handoff sdc check: bad input $(HANDOFF_SDC_BAD)/$*.sed, log in $(@D)/bad_$*.log"
+	@rm -f $@
+	sed -f $< $(HANDOFF_DIR)/$(TOP)_func_SS.sdc > $(@D)/bad_$*.sdc
+	@! cmp -s $(@D)/bad_$*.sdc $(HANDOFF_DIR)/$(TOP)_func_SS.sdc || { echo "handoff sdc check: $< changed nothing"; exit 1; }
+	@if $(call handoff_sdc_session,handoff,func,SS,$(abspath $(@D)/bad_$*.sdc),$(@D)/bad_$*.log); then \
+	    grep "^handoff sdc check" $(@D)/bad_$*.log; echo "handoff sdc check: the bad input $* passed"; exit 1; fi
+	@grep "FAIL" $(@D)/bad_$*.log | head -4
+	@while IFS= read -r message; do grep -qF "$$message" $(@D)/bad_$*.log || \
+	    { echo "handoff sdc check: the bad input $* did not fail on: $$message"; exit 1; }; done < $(HANDOFF_SDC_BAD)/$*.expect
+	@touch $@
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/$(check).pass) \
+        $(foreach case,$(HANDOFF_SDC_BAD_CASES),$(HANDOFF_SDC_CHECK_DIR)/bad_$(case).failed)
+	@test -n "$(HANDOFF_SDC_BAD_CASES)" || { echo "handoff sdc check: no bad input in $(HANDOFF_SDC_BAD)"; exit 1; }
+	@grep -h "^handoff sdc check: .*\(setup_wns_ps\|hold_wns_ps\|compared\)" $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/$(check).log)
+	@echo "HANDOFF SDC CHECK PASS: $(HANDOFF_NAME), $(words $(HANDOFF_SDC_CHECKS)) hand-off files agree with the project's constraints and $(words $(HANDOFF_SDC_BAD_CASES)) bad inputs fail"
+
+.PHONY: handoff-sdc-check-eco-b handoff-sdc-check-eco-c
+handoff-sdc-check-eco-b: handoff-eco-b
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_b/final.v
+
+handoff-sdc-check-eco-c: handoff-eco-c
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_NAME=eco_c HANDOFF_ODB=$(BUILD)/eco_c/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_c/final.v
 
 # Pin order table against the committed LEF abstract and the floorplan's pin script, then the bad cases
 PIN_CHECK_DIR := $(BUILD)/pin_check

@@ -1,0 +1,1 @@
+s/\[get_ports {fill_tready}\]/[get_ports {fill_tready_out}]/
