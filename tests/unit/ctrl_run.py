@@ -42,12 +42,12 @@ def log(message):
     print(f"[ctrl] {message}", flush=True)
 
 
-def run(name, build, seed, break_expectation, simulator):
+def run(name, build, seed, break_expectation, simulator, rtl):
     folder = build / name
     folder.mkdir(parents=True, exist_ok=True)
     gate_model = build / "ICGx2_ASAP7_75t_L.sv"
     gate_model.write_text(CLOCK_GATE_MODEL)
-    sources = [RTL / source for source in TESTS[name]] + sorted(MODELS.glob("*.sv"))
+    sources = [rtl / source for source in TESTS[name]] + sorted(MODELS.glob("*.sv"))
     sources += [gate_model, HERE / f"ctrl_tb_{name}.sv"]
     # compiled and run at once
     command = simulator + ["--top", f"ctrl_tb_{name}", "--seed", str(seed)]
@@ -83,6 +83,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", default=list(TESTS), help="tests to run")
     parser.add_argument("--build", type=common.absolute, default=REPO / "build" / "unit_ctrl")
+    parser.add_argument("--rtl", type=common.absolute, default=RTL, help="folder of the design sources")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-expectation", action="store_true",
                         help="corrupt one expected value in each test, to see the checks fail")
@@ -98,7 +99,7 @@ def main():
     passed = 0
     failed = 0
     for name in args.tests:
-        if run(name, args.build, args.seed, args.break_expectation, simulator):
+        if run(name, args.build, args.seed, args.break_expectation, simulator, args.rtl):
             passed += 1
         else:
             failed += 1
