@@ -354,15 +354,18 @@ unit-run:
 	@test -n "$(UNIT_TEST)" || { echo "unit-run: give UNIT_TEST, a test script and its options"; exit 1; }
 	$(PYTHON) $(UNIT_TEST)
 
-# Sign-off from a clean checkout: the base, ECO A on the base and ECO B on ECO A, each to GDS with its own
-# checks, the four-state and scan shift simulations, the hand-off views of the base and of the revision with
-# both ECOs, the ECO benches' patched trees, then the sign-off command on each revision. All three run even
-# when one fails, and the target fails if any did; each verdict is kept in $(BUILD)/signoff-NAME.log.
+# Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
+# GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, of the
+# revision with both ECOs and of revision C with the check of their constraints, the ECO benches' patched
+# trees, then the sign-off command on each
+# revision. All four run even when one fails, and the target fails if any did; each verdict is kept in
+# $(BUILD)/signoff-NAME.log.
 # SIGNOFF_ARGS=--release (make release) applies the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b
-.PHONY: signoff release handoff-eco-b eco-trees
-signoff: layout xcheck xcheck-netlist scan-shift handoff eco-a eco-b handoff-eco-b eco-trees
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c
+.PHONY: signoff release handoff-eco-b handoff-eco-c eco-trees
+signoff: layout xcheck xcheck-netlist scan-shift handoff handoff-sdc-check eco-a eco-b handoff-eco-b handoff-sdc-check-eco-b \
+         eco-c handoff-eco-c handoff-sdc-check-eco-c eco-trees
 	@status=0; \
 	for c in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$c.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
@@ -378,6 +381,10 @@ handoff-eco-b: eco-b
 	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
 	    HANDOFF_NETLIST=$(BUILD)/eco_b/final.v
 
+handoff-eco-c: eco-c
+	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_c HANDOFF_ODB=$(BUILD)/eco_c/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_c/final.v
+
 eco-trees:
 	$(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(BUILD)/eco eco-model
 
@@ -387,11 +394,16 @@ XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_SOURCES := $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv tests/xcheck/xcheck_tb.sv
 XCHECK_BAD_PATCH := tests/cases/xcheck_bad/fill_buffer_no_reset.patch
 XCHECK_BAD_FILE ?= rtl/wge_fill.sv
+# A register that the bench checks as well (a path below the block, such as u_gather.run_filled), with the bad
+# input that takes its reset away
+XCHECK_WATCH ?=
+XCHECK_WATCH_BAD_PATCH ?=
+XCHECK_WATCH_BAD_FILE ?=
 
 .PHONY: xcheck
 xcheck:
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)/bad
-	@printf '%s\n' $(abspath $(XCHECK_SOURCES)) > $(XCHECK_DIR)/sources.f
+	@printf '%s\n' $(if $(XCHECK_WATCH),+define+XCHECK_WATCH=xcheck_tb.dut.$(XCHECK_WATCH)) $(abspath $(XCHECK_SOURCES)) > $(XCHECK_DIR)/sources.f
 	@echo "xcheck: defined start, log in $(XCHECK_DIR)/defined.log"
 	$(call four_state,$(XCHECK_DIR)/sources.f,xcheck_tb,,$(XCHECK_DIR)/defined.log) || { tail -20 $(XCHECK_DIR)/defined.log; exit 1; }
 	@grep "^xcheck:\|^XCHECK" $(XCHECK_DIR)/defined.log
@@ -407,20 +419,30 @@ xcheck:
 	@if $(call four_state,$(XCHECK_DIR)/bad.f,xcheck_tb,,$(XCHECK_DIR)/bad.log); then echo "xcheck: the bad input passed"; exit 1; fi
 	@grep "^XCHECK" $(XCHECK_DIR)/bad.log
 	@grep -q "^XCHECK FAIL.*fill_tready is x" $(XCHECK_DIR)/bad.log || { echo "xcheck: the bad input did not fail on fill_tready"; tail -20 $(XCHECK_DIR)/bad.log; exit 1; }
-	@echo "XCHECK PASS: both starts clean, and the bad input fails on fill_tready"
+ifneq ($(XCHECK_WATCH),)
+	@echo "xcheck: watched $(XCHECK_WATCH), bad input $(XCHECK_WATCH_BAD_PATCH), log in $(XCHECK_DIR)/bad_watch.log"
+	@patch -s -o - $(XCHECK_WATCH_BAD_FILE) $(XCHECK_WATCH_BAD_PATCH) > $(XCHECK_DIR)/bad/$(notdir $(XCHECK_WATCH_BAD_FILE))
+	@sed 's#^$(abspath $(XCHECK_WATCH_BAD_FILE))$$#$(abspath $(XCHECK_DIR)/bad/$(notdir $(XCHECK_WATCH_BAD_FILE)))#' $(XCHECK_DIR)/sources.f > $(XCHECK_DIR)/bad_watch.f
+	@! cmp -s $(XCHECK_DIR)/sources.f $(XCHECK_DIR)/bad_watch.f || { echo "xcheck: $(XCHECK_WATCH_BAD_FILE) is not in the source list"; exit 1; }
+	@if $(call four_state,$(XCHECK_DIR)/bad_watch.f,xcheck_tb,,$(XCHECK_DIR)/bad_watch.log); then echo "xcheck: the watched bad input passed"; exit 1; fi
+	@grep "^XCHECK" $(XCHECK_DIR)/bad_watch.log
+	@grep -q "^XCHECK FAIL.*the watched register is x" $(XCHECK_DIR)/bad_watch.log || { echo "xcheck: the watched bad input did not fail on $(XCHECK_WATCH)"; tail -20 $(XCHECK_DIR)/bad_watch.log; exit 1; }
+endif
+	@echo "XCHECK PASS: both starts clean$(if $(XCHECK_WATCH), with $(XCHECK_WATCH) known), and the bad input$(if $(XCHECK_WATCH),s fail, fails) on fill_tready$(if $(XCHECK_WATCH), and on $(XCHECK_WATCH))"
 
 # The same four-state check on a laid-out netlist, with the kit's cell models and without scan_out, which
 # is the last flop of each chain there. Bad input: a copy of the netlist in which the flop behind fill_tready
 # holds its own output in place of its reset value (scripts/netlist_xcheck.py).
 XNET_NETLIST ?= $(ROUTE_DIR)/final.v
 XNET_DIR ?= $(BUILD)/xcheck_netlist
+XNET_WATCH ?=
 XNET_PREPARE = $(PYTHON) scripts/netlist_xcheck.py --netlist $(XNET_NETLIST) --platform-dir $(PLATFORM_DIR) \
     --models $(sort $(wildcard models/*.sv)) --bench tests/xcheck/xcheck_tb.sv
 
 .PHONY: xcheck-netlist
 xcheck-netlist: $(XNET_NETLIST)
 	@rm -rf $(XNET_DIR) && mkdir -p $(XNET_DIR)
-	$(XNET_PREPARE) --out $(XNET_DIR)/good
+	$(XNET_PREPARE) --out $(XNET_DIR)/good $(if $(XNET_WATCH),--watch $(XNET_WATCH))
 	@echo "xcheck netlist: defined start, log in $(XNET_DIR)/defined.log"
 	$(call four_state_netlist_plusargs,$(XNET_DIR)/good/files.f,xcheck_tb,+netlist,$(XNET_DIR)/defined.log) || { tail -20 $(XNET_DIR)/defined.log; exit 1; }
 	@grep "^XCHECK" $(XNET_DIR)/defined.log
@@ -434,7 +456,14 @@ xcheck-netlist: $(XNET_NETLIST)
 	@if $(call four_state_netlist_plusargs,$(XNET_DIR)/bad/files.f,xcheck_tb,+netlist,$(XNET_DIR)/bad.log); then echo "xcheck netlist: the bad input passed"; exit 1; fi
 	@grep "^XCHECK" $(XNET_DIR)/bad.log
 	@grep -q "^XCHECK FAIL.*fill_tready is x" $(XNET_DIR)/bad.log || { echo "xcheck netlist: the bad input did not fail on fill_tready"; tail -20 $(XNET_DIR)/bad.log; exit 1; }
-	@echo "XCHECK NETLIST PASS: both starts clean on $(XNET_NETLIST), and the bad input fails on fill_tready"
+ifneq ($(XNET_WATCH),)
+	$(XNET_PREPARE) --out $(XNET_DIR)/bad_watch --watch $(XNET_WATCH) --break-flop $(XNET_WATCH)
+	@echo "xcheck netlist: watched $(XNET_WATCH), bad input, log in $(XNET_DIR)/bad_watch.log"
+	@if $(call four_state_netlist_plusargs,$(XNET_DIR)/bad_watch/files.f,xcheck_tb,+netlist +unknown_start,$(XNET_DIR)/bad_watch.log); then echo "xcheck netlist: the watched bad input passed"; exit 1; fi
+	@grep "^XCHECK" $(XNET_DIR)/bad_watch.log
+	@grep -q "^XCHECK FAIL.*the watched register is x" $(XNET_DIR)/bad_watch.log || { echo "xcheck netlist: the watched bad input did not fail on $(XNET_WATCH)"; tail -20 $(XNET_DIR)/bad_watch.log; exit 1; }
+endif
+	@echo "XCHECK NETLIST PASS: both starts clean on $(XNET_NETLIST)$(if $(XNET_WATCH), with $(XNET_WATCH) known), and the bad input$(if $(XNET_WATCH),s fail, fails) on fill_tready$(if $(XNET_WATCH), and on $(XNET_WATCH))"
 
 # Scan shift simulation through every chain of the routed netlist, checked against the chain file of the
 # routing stage, then three bad inputs that must fail: a netlist copy with the scan inputs of two flops swapped,
@@ -795,6 +824,7 @@ $(ECO_PATCH_DIR)/synth.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/r
 define eco_layout
 ECO_$(1)_DIR := $(BUILD)/eco_$(1)
 ECO_$(1)_RTL := $(addprefix $(ECO_PATCH_DIR)/$(1)/,$(RTL_LIST))
+ECO_$(1)_SYNTH := $(ECO_PATCH_DIR)/synth.stamp
 
 # Changed cones and new flops, found against the routed netlist and proved
 $$(ECO_$(1)_DIR)/edits.tsv: $(2)/final.odb $(ECO_PATCH_DIR)/synth.stamp $$(call content,scripts/eco_cones.py)
@@ -818,17 +848,20 @@ $$(ECO_$(1)_DIR)/final.odb: $$(ECO_$(1)_DIR)/edits.tsv $(2)/final.odb $$(call co
 	@echo "eco $(1): layout, log in $$(@D)/eco.log"
 	$$(call layout,flow/eco.tcl,$$(@D)/eco.log) || { tail -20 $$(@D)/eco.log; exit 1; }
 	@grep "^eco: cells_\|^eco: setup_\|^eco: hold_" $$(@D)/eco.log
+endef
 
+# The checks of one routed ECO revision: $(1) patch
+define eco_checks
 $$(ECO_$(1)_DIR)/$(TOP).gds: $$(ECO_$(1)_DIR)/final.odb $$(call content,scripts/merge_gds.py)
 	$(PYTHON) scripts/merge_gds.py --def $$(ECO_$(1)_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cell-gds $(CELL_GDS) --top $(TOP) --allow-abstract fakeram --gds $$@
 
 # Equivalence of the routed ECO netlist with the patched RTL, with the macros of the base
 $$(ECO_$(1)_DIR)/equiv/report.json: private RTL_FILES = $$(ECO_$(1)_RTL)
-$$(ECO_$(1)_DIR)/equiv/report.json: $$(ECO_$(1)_DIR)/final.odb $$(call content,tools/tools.mk scripts/drop_ports.py)
+$$(ECO_$(1)_DIR)/equiv/report.json: $$(ECO_$(1)_DIR)/final.odb $$(ECO_$(1)_SYNTH) $$(call content,tools/tools.mk scripts/drop_ports.py)
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call equivalence_reference,$$(@D)/in/ref.v,$$(@D)/reference.log)
-	$(PYTHON) scripts/drop_ports.py --ports scan_out < $$(ECO_$(1)_DIR)/final.v > $$(@D)/in/net.v
+	$(PYTHON) scripts/drop_ports.py --ports scan_out $$(ECO_$(1)_RENAME) < $$(ECO_$(1)_DIR)/final.v > $$(@D)/in/net.v
 	cp -r $(ECO_PATCH_DIR)/synth/$(1)/stages $$(@D)/in/stages
 	$$(call equivalence_job,$$(@D)/job.yaml)
 	$$(call equivalence,$$$$(realpath $$(@D)),job.yaml,equiv.log) || { tail -20 $$(@D)/equiv.log; exit 1; }
@@ -844,13 +877,13 @@ $$(ECO_$(1)_DIR)/scan_shift.log: $$(ECO_$(1)_DIR)/final.odb $$(call content,scri
 	@grep "^SCAN SHIFT PASS" $$@
 
 # Four-state reset check on the patched RTL and on the routed ECO netlist, each with its bad input
-$$(ECO_$(1)_DIR)/xcheck.log: $$(ECO_$(1)_DIR)/final.odb $(ECO_PATCH_DIR)/synth.stamp \
-    $$(call content,tests/xcheck/xcheck_tb.sv scripts/netlist_xcheck.py $(XCHECK_BAD_PATCH))
+$$(ECO_$(1)_DIR)/xcheck.log: $$(ECO_$(1)_DIR)/final.odb $$(ECO_$(1)_SYNTH) \
+    $$(call content,tests/xcheck/xcheck_tb.sv scripts/netlist_xcheck.py $(XCHECK_BAD_PATCH) $$(ECO_$(1)_WATCH_FILES))
 	@echo "eco $(1): four-state checks, log in $$@"
 	{ $(MAKE) --no-print-directory xcheck BUILD=$(BUILD) XCHECK_DIR=$$(ECO_$(1)_DIR)/xcheck \
-	      RTL_FILES="$$(ECO_$(1)_RTL)" XCHECK_BAD_FILE=$(ECO_PATCH_DIR)/$(1)/rtl/wge_fill.sv && \
+	      RTL_FILES="$$(ECO_$(1)_RTL)" XCHECK_BAD_FILE=$(ECO_PATCH_DIR)/$(1)/rtl/wge_fill.sv $$(ECO_$(1)_WATCH) && \
 	  $(MAKE) --no-print-directory xcheck-netlist BUILD=$(BUILD) XNET_DIR=$$(ECO_$(1)_DIR)/xcheck_netlist \
-	      XNET_NETLIST=$$(ECO_$(1)_DIR)/final.v; } > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	      XNET_NETLIST=$$(ECO_$(1)_DIR)/final.v $$(ECO_$(1)_NETLIST_WATCH); } > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep "^XCHECK PASS\|^XCHECK NETLIST PASS" $$@
 
@@ -874,3 +907,50 @@ $$(ECO_$(1)_DIR)/own_checks.log: $$(ECO_$(1)_DIR)/report/final.summary $$(call c
 endef
 $(eval $(call eco_layout,a,$(ECO_BASE_DIR)))
 $(eval $(call eco_layout,b,$(BUILD)/eco_a))
+$(eval $(call eco_checks,a))
+$(eval $(call eco_checks,b))
+
+# ECO C in metal alone, on the routed revision with both ECOs. Its RTL copy is synthesized only for the
+# equivalence proof; the layout maps the change onto spare cells by a script of its own.
+ECO_c_DIR := $(BUILD)/eco_c
+ECO_c_RTL := $(addprefix $(ECO_PATCH_DIR)/c/,$(RTL_LIST))
+ECO_c_SYNTH := $(ECO_PATCH_DIR)/synth_c.stamp
+# The four-state checks also watch the record of ECO C, a spare flip-flop without a reset pin
+ECO_c_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(ECO_PATCH_DIR)/c/rtl/wge_gather.sv \
+    XCHECK_WATCH_BAD_PATCH=tests/cases/xcheck_bad/run_filled_no_reset.patch
+ECO_c_WATCH_FILES := tests/cases/xcheck_bad/run_filled_no_reset.patch
+ECO_c_RECORD_FLOP = $(or $(shell awk -F'\t' '$$1 == "spare_used" && $$3 ~ /^as run_filled/ {print $$2}' \
+    $(ECO_c_DIR)/eco_changes.tsv),$(error $(ECO_c_DIR)/eco_changes.tsv names no spare flop as run_filled))
+ECO_c_NETLIST_WATCH = XNET_WATCH=$(ECO_c_RECORD_FLOP)
+# The proof's copy of the netlist gives the spare flop the name of the register that it holds
+ECO_c_RENAME = --rename '$(ECO_c_RECORD_FLOP)=u_gather.run_filled$$_DFF_P_'
+ECO_METAL_SCRIPTS := flow/eco_metal.tcl flow/eco_edits.tcl flow/scan_trace.tcl flow/modes.tcl flow/load.tcl \
+    flow/settings.tcl
+
+.PHONY: eco-c
+eco-c: $(BUILD)/eco_c/$(TOP).gds $(BUILD)/eco_c/equiv/report.json $(BUILD)/eco_c/scan_shift.log \
+       $(BUILD)/eco_c/xcheck.log $(BUILD)/eco_c/own_checks.log $(BUILD)/eco_c/eco_map.png
+	@cat $(BUILD)/eco_c/eco.summary
+
+$(ECO_c_SYNTH): $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch $(FUNC_SDC) tools/synth.tcl)
+	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy $(ECO_PATCH_DIR)/synth/c/$(TOP).v
+	@touch $@
+
+$(ECO_c_DIR)/final.odb: export OUT_DIR = $(abspath $(ECO_c_DIR))
+$(ECO_c_DIR)/final.odb: export ECO_START_ODB = $(abspath $(BUILD)/eco_b/final.odb)
+$(ECO_c_DIR)/final.odb: export ECO_START_SPEF = $(abspath $(BUILD)/eco_b/final.spef)
+$(ECO_c_DIR)/final.odb: export ECO_PREFIX = eco_c
+$(ECO_c_DIR)/final.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(ECO_c_DIR)/final.odb: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
+$(ECO_c_DIR)/final.odb: $(BUILD)/eco_b/final.odb $(call content,$(ECO_METAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	@mkdir -p $(@D)
+	@echo "eco c: layout, log in $(@D)/eco.log"
+	$(call layout,flow/eco_metal.tcl,$(@D)/eco.log) || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep "^eco: cells_\|^eco: setup_\|^eco: hold_\|^eco: nets_" $(@D)/eco.log
+
+# Picture of the spares that ECO C takes and the wires of its nets
+ECO_C_NETS = $(shell awk '$$1 == "net" {next} {print $$1}' $(ECO_c_DIR)/eco_paths.rpt)
+$(ECO_c_DIR)/eco_map.png: $(ECO_c_DIR)/final.odb $(call content,scripts/eco_map.py)
+	$(PYTHON) scripts/eco_map.py --def $(ECO_c_DIR)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --changes $(ECO_c_DIR)/eco_changes.tsv --nets $(ECO_C_NETS) --png $@
+$(eval $(call eco_checks,c))

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
+The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. The fourth set (C1 to C6) holds the findings on the plan of ECO C, the metal-only change that closes an empty run without a drain, and each is covered by a run of the ECO C testbench or by its run record. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
 
 The covering tests are runs of the top-level testbench, selected by ``+test=NAME``, and run records in runs/.
 
@@ -119,6 +119,36 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - medium
      - Each new flip-flop sits on an existing clock leaf and scan chain and is listed in the comparison as added, with its reason. Fillers removed for new cells, spares that an ECO takes and any start cell that it moves are listed with their reasons.
      - The ECO revision's own sign-off (frozen comparison, clocks and scan shift)
+   * - C1
+     - An empty close that sends no close marker to the array but still raises a pending close leaves a readout behind it waiting for a drain start that never comes, so an offset start 0 followed by a readout on a loaded tile hangs. ``FLUSH_BUSY`` then reads 1 after an empty close with nothing pending. An end of tile or a readout behind an empty run must still wait for the drain of an earlier filled run, or word (0, 0) is sent and cleared before its sum arrives (S1).
+     - high
+     - An empty close sends no close marker to the array, starts no drain block and raises no pending close. Every closing marker still waits for the drain block of an earlier drained close, and the readout still waits for every pending close, the drain and the flush's idle signal.
+     - ``test=empty_runs``: ``empty_readout`` (offset start 0 and a readout, then a readout behind an empty run with the drain of offset 0 in flight), ``empty_end`` (an end of tile behind an empty run with a drain in flight) and ``flush_busy_aim`` (16 STATUS reads aimed around an empty close with nothing pending, ``FLUSH_BUSY`` 0 in each)
+   * - C2
+     - The empty close is a new term from the gather's close stage into the register file, and the filled state enters the gather's close decision, which drives the drain counter, the pending close and the close marker to the array. Either can lengthen a path of the marker decode, whose worst setup path in the revision with both ECOs (+42.5 ps) starts at the gather's queue head.
+     - medium
+     - The empty close is formed from two flip-flops, the close stage and the filled state, and reaches the register file through its existing drain start event flip-flop, so it is counted two cycles after its closing marker acts, as every other event one cycle after it is seen. The filled state gates issue_close once, on its way to the drain counter and the pending close, and nothing else is added to the decode. The decode paths were timed on the revision with both ECOs before the change was cut, and again after it.
+     - Run record ECO C, section Marker decode timing: into the drain counter +427.0 ps before and +356.1 ps after, through issue_close to the pending close and the close stage +335.4 and +329.0 ps, worst from the queue head +17.2 and +16.8 ps (the ECO script's extraction); sign-off setup slack at SS +42.8 ps
+   * - C3
+     - One tile with one pair in offset 0 and 26 empty offsets reads ``PERF_RUNS`` 27 but well under 27 drains of busy cycles, so the lower bound pairs + 16 x runs and the 16-cycle floor on ``PERF_STALL_MAX`` fail on a correct design.
+     - medium
+     - ``PERF_RUNS`` counts every closed run, empty ones included. ``PERF_BUSY`` is bounded below by pairs + 16 x filled runs, and the 16-cycle floor holds only where two filled runs follow each other (specification, ECO provisions, ECO C).
+     - ``test=empty_runs``: ``empty_offsets`` with every throughput check of the workload (``PERF_RUNS`` 27, ``PERF_BUSY`` 40), and the workload and counters runs with the new bounds
+   * - C4
+     - When every filled run is followed by an empty one, the stall of each filled run ends at the empty close, 14 cycles after its last pair within one buffer, so the 16-cycle floor fails on a correct design, and a missing boundary at the empty close stretches the stall past 16 unseen.
+     - medium
+     - A stall boundary is a cycle in which a pair enters the array or the register file sees an empty run's close. Within one buffer a filled run followed by an empty run stalls 14 cycles, and an empty run followed by a filled run 3 (specification, ECO provisions, ECO C).
+     - ``test=empty_runs``: ``empty_after_filled``, 13 filled runs each followed by an empty one in one buffer, ``PERF_STALL_MAX`` exactly 14
+   * - C5
+     - The close decision must see a pair issued in the cycle before the closing marker acts. A filled state that is cleared in the close's own cycle, or set a cycle late, turns a one-pair run closed in the next cycle into an empty one and loses its sum. A continue of the open run's offset that clears the filled state loses the sum of a split run whose last part is empty.
+     - high
+     - The filled state is set by a pair issue and cleared in the cycle after a close, so the stage behind the close still sees it and a pair issued in that cycle counts for the next run. A continue of the open run's offset leaves it as it is, so a split run is empty only when every part is.
+     - ``test=empty_runs``: ``empty_next_cycle`` (one-pair runs closed in the next cycle by an offset start, a continue of another offset, an end of tile and a readout, with the pair issued both as a drain block ends and in the offset start's own cycle), ``empty_split_parts`` (an empty first, middle or last part) and ``empty_split_all`` (empty in every part, between two filled runs)
+   * - C6
+     - ECO A and ECO B took 28 of the 200 spares, 19 of them from the gather's group, which has no inverter, NAND2 or AND2 left. Spares taken now leave less for a later metal-only repair in the same groups.
+     - low
+     - The spares left in each group by type are written before the change is mapped and after it, and committed with the run record. The change takes eight: six from the drain group beside the close stage, one OR2 from the gather's and one AO21 from the register file's.
+     - Run record ECO C, section Spares, with the lists runs/10-eco-c-spares-before.tsv and runs/10-eco-c-spares-after.tsv: 172 left before, 164 after
 
 Budgets
 -------

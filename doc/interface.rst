@@ -231,7 +231,7 @@ An entry whose two valid bits are both clear is a marker. Its payload holds a co
      - Reserved
      - Skipped, and ``ERROR.RESERVED_CODE`` is set.
 
-Closing a run drains the array and adds the run's sums into the bank words of its offset. A marker that finds no open run closes nothing. An empty run, opened and closed with no pair between, adds +0.0 into its words. Offsets 27 to 31 are accepted and flush into bank words that no readout sends or clears. Pairs that arrive with no open run are dropped, and ``ERROR.PAIR_OUTSIDE_RUN`` is set.
+Closing a run drains the array and adds the run's sums into the bank words of its offset. A marker that finds no open run closes nothing. An empty run, opened and closed with no pair between, adds +0.0 into its words. With ECO C it closes without a drain and adds nothing, which leaves the same words. Offsets 27 to 31 are accepted and flush into bank words that no readout sends or clears. Pairs that arrive with no open run are dropped, and ``ERROR.PAIR_OUTSIDE_RUN`` is set.
 
 A pair-list buffer holds 256 entries. ``rb_tlast`` closes it, and so does its 128th beat. The next beat starts the other buffer. Every buffer must start with a marker: a run longer than a buffer continues in the next one after a continue or offset-start marker of the same offset, and this revision converts and adds such a run once for each part. The block has two buffers. The reader writes one while the gather reads the other, and a buffer is free again once the gather has read its last entry. ``rb_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``rb_tready`` is high in at most every second cycle.
 
@@ -253,6 +253,8 @@ An offset's stall counts the busy cycles between two boundaries. A boundary is a
 
 A stall after the last boundary of a workload is counted once the next boundary comes.
 
+With ECO C an empty run closes without a drain, and its boundary is the cycle in which the register file sees its close, two cycles after its closing marker acts. Within one pair-list buffer a non-empty run followed by an empty run then stalls 14 cycles, so the 16-cycle minimum holds only between two non-empty runs. ``PERF_BUSY`` lies between pairs + 16 x non-empty runs and pairs + 24 x runs. The specification derives both figures (section ECO provisions, ECO C).
+
 .. list-table:: Latencies in ``core_clk`` cycles, counted from the rising edge that transfers the beat named
    :header-rows: 1
    :widths: 70 30
@@ -265,6 +267,10 @@ A stall after the last boundary of a workload is counted once the next boundary 
      - 5
    * - Offset stall between two non-empty runs in one buffer
      - 17
+   * - Offset stall of a non-empty run followed by an empty run in one buffer (ECO C)
+     - 14
+   * - Offset stall of an empty run followed by a non-empty run in one buffer (ECO C)
+     - 3
    * - Last drain cycle before a readout to the first ``grad_tvalid``
      - 13
    * - Last readout beat to the next pair entering the array
@@ -335,7 +341,7 @@ Registers are 32 bits wide and live in the core domain. A read returns the value
    * - 0x02
      - ``STATUS``
      - RO
-     - Bit 0 ``CLEARING``: the bank clear after reset is running. Bit 1 ``TILE_LOADED``: the gather holds a loaded tile. Bit 2 ``RUN_OPEN``. Bit 3 ``FLUSH_BUSY``: a drain or write-back is in progress. Bit 4 ``READOUT_ACTIVE``. Bit 5 ``LIST_WAITING``: a closed pair-list buffer waits for the gather.
+     - Bit 0 ``CLEARING``: the bank clear after reset is running. Bit 1 ``TILE_LOADED``: the gather holds a loaded tile. Bit 2 ``RUN_OPEN``. Bit 3 ``FLUSH_BUSY``: a drain or write-back is in progress. The close of a run sets it from the cycle after its closing marker acts. With ECO C the close of an empty run does not. Bit 4 ``READOUT_ACTIVE``. Bit 5 ``LIST_WAITING``: a closed pair-list buffer waits for the gather.
    * - 0x03
      - ``ERROR``
      - RW1C
@@ -355,7 +361,7 @@ Registers are 32 bits wide and live in the core domain. A read returns the value
    * - 0x09
      - ``PERF_RUNS``
      - RO
-     - Drains started, one for each closed run, empty runs included
+     - Drains started, one for each closed run, empty runs included. With ECO C an empty run starts no drain and is counted two cycles after its closing marker acts.
    * - 0x0A
      - ``PERF_BUSY``
      - RO
@@ -363,7 +369,7 @@ Registers are 32 bits wide and live in the core domain. A read returns the value
    * - 0x0B
      - ``PERF_STALL_MAX``
      - RO
-     - Largest offset stall, as defined under Throughput
+     - Largest offset stall, as defined under Throughput. With ECO C the close of an empty run is a boundary in place of its drain start.
 
 The counters are 32 bits and wrap. They are cleared by a core reset and by ``CONTROL.COUNTER_CLEAR``. A clear in the same cycle as an increment wins, so the counter reads 0 afterwards.
 

@@ -592,3 +592,30 @@ That is 186 logic cells and 14 flip-flops, named ``spare_GROUP_N``. Their inputs
 ECO A saturates an FP32 overflow at the flush to the largest finite value instead of infinity, and sets a sticky flag. You read the flag and then clear it by writing one to it at the same address, and a set in the same cycle as the clear wins, so an overflow is never lost with a dropped reply. The flag sits on a clock leaf that runs during reset and during ring accesses. ECO B decodes the continue code in the gather and holds the flush trigger, so a split run accumulates once. It changes the array's stall term, because a continue marker no longer costs a drain.
 
 At the estimated sizes, ECO A needs about 200 instances (one flag flip-flop, a saturating result in each of the four lanes, and the read and clear path) and ECO B about 60 (the decode and the held trigger), both well inside the limit of 500 (estimates).
+
+ECO C
+~~~~~
+
+ECO C is a third functional change, cut on the result of ECO B, beyond the two that the provisions above were made for. The rulebook carries a marker for each of the 27 offsets of a tile, and about one run in eight of the workload is empty. Up to ECO B an empty run drains the array for 16 cycles and adds +0.0 into its eight bank words, which leaves them as they were. ECO C closes an empty run without a drain. The bank contents and the gradient stream stay bit-exact with ECO B for every rulebook, and only the busy and stall counts and the timing of the streams change.
+
+A run is filled once the gather has issued one of its pairs to the tile read, and empty otherwise. A continue marker of the open run's offset, which ECO B passes over, leaves the run open and its filled state as it is, so a run split across pair-list buffers is empty only when every part is empty. The close decision sees a pair issued in the cycle before the closing marker acts, because an offset start can issue its first pair in its opening cycle and the next marker can close the run one cycle later. A pair issued in the cycle after a close belongs to the next run.
+
+A marker that closes a run still waits, as in ECO B, until the 16-cycle drain block of an earlier drained close has ended. The closing markers are an offset start or a continue acting as offset start while a run is open, an end of tile and a readout. For a filled run nothing else changes. For an empty run the gather sends no close marker to the array, starts no drain block and raises no pending close. A readout behind an empty run therefore waits only for the drains of earlier filled runs, ``STATUS.FLUSH_BUSY`` does not rise for the empty run, and the pairs of the next run may issue in the cycle after the empty close.
+
+``PERF_RUNS`` still counts every closed run, empty ones included. The register file counts an empty run two core cycles after its closing marker acts, through a flip-flop, and a filled run at its drain start as before. The offsets figure and its 24-cycle allowance therefore stay per offset.
+
+A stall boundary is a cycle in which a pair enters the array, or in which the register file sees an empty run's close. This replaces the start of an empty run's drain. The stalls within one pair-list buffer, with the tile loaded and the entries waiting in the gather, follow from the pipeline. The register file sees a pair five cycles after the gather issues it (four pipeline stages and its own event register), and an empty close two cycles after the closing marker acts. Let the last pair of run A issue in cycle t, so that the register file sees it in cycle t + 5:
+
+- If the next run B is filled, its offset start acts in cycle t + 1 and starts the drain block, which holds the gather in cycles t + 2 to t + 17. The first pair of B issues in cycle t + 18 and is seen in cycle t + 23, so A's stall is 17 cycles, as in ECO B.
+- If the next run E is empty, its offset start acts in cycle t + 1 as above. The marker that closes E waits for the drain block, acts in cycle t + 18 and is seen in cycle t + 20, so A's stall is 14 cycles (t + 6 to t + 19).
+- If a filled run B follows E, the offset start of B is the marker that closes E and issues no pair in its own cycle. The first pair of B issues in cycle t + 19 and is seen in cycle t + 24, so E's stall is 3 cycles.
+
+In a rulebook where every filled run is followed by an empty one, within one buffer, ``PERF_STALL_MAX`` is therefore 14. The lower bound of 16 on ``PERF_STALL_MAX`` holds only where two filled runs follow each other. Across a buffer boundary the switch between buffers adds a few cycles, and a filled run followed by an empty run split over three buffers stalled 18 cycles in the ECO C testbench (set ``empty_split_all`` of ``+test=empty_runs +seed=2``).
+
+``PERF_BUSY`` no longer holds the 16 drain cycles of each empty run. Every pair that enters the array is one busy cycle. After a drained close the gather issues no pair for 16 cycles, so 16 cycles follow in which no pair enters the array while the array still accumulates the run's last pair or drains it, and each of them is busy. The next close acts only after the drain block has ended, so these windows of two filled runs never overlap, and none of them holds a pair. This gives the lower bound::
+
+  PERF_BUSY >= pairs + 16 x filled runs
+
+The upper bound stays pairs + 24 x runs, because every closed run keeps its 24-cycle allowance. On the workload the change removes the 16 drain cycles of each of its 29 empty runs, and ECO patches (section Empty-run tests) gives the figures before and after.
+
+Nothing else changes: the ``ERROR`` bits, ``OVERFLOW``, the readout, the order of tile releases, the resets and the ring behave as in ECO B.

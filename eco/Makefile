@@ -1,10 +1,11 @@
-# ECO A and ECO B on copies of the frozen RTL
+# ECO A, ECO B and ECO C on copies of the frozen RTL
 #
 # Run from the repository root: make -f eco/Makefile [ECO_DIR=folder] [target]
 
 SYNTH_THREADS := 4
 SIM_THREADS := 2
 include Makefile
+include eco/unit.mk
 
 .DEFAULT_GOAL := eco
 ECO_DIR ?= $(BUILD)/eco
@@ -16,6 +17,7 @@ ECO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) ec
 # ring_reset sets (overflows), and ECO B also the workload, mixed and counters sets (continue markers).
 ECO_BENCH_A ?= workload:1 mixed:5 registers:6 core_reset:7 counters:10
 ECO_BENCH_B ?= registers:6 core_reset:7
+ECO_BENCH_C ?= registers:6 core_reset:7
 
 # Changed modules, each synthesized alone: module:instance in the block
 ECO_A_UNITS := wge_flush:u_flush wge_regs:u_regs
@@ -31,8 +33,8 @@ unit_pairs = $(foreach unit,$(3),$(call module_of,$(unit)) $(lastword $(subst :,
 
 eco: eco-lint eco-bench eco-estimate eco-synth
 
-# Copy the RTL and apply each patch: ECO A on the base, ECO B on the ECO A copy
-eco-copy: $(ECO_DIR)/b/rtl.stamp
+# Copy the RTL and apply each patch: ECO A on the base, ECO B on the ECO A copy, ECO C on the ECO B copy
+eco-copy: $(ECO_DIR)/c/rtl.stamp
 
 $(ECO_DIR)/base/rtl.stamp: $(RTL_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -51,9 +53,15 @@ $(ECO_DIR)/b/rtl.stamp: $(ECO_DIR)/a/rtl.stamp eco/b/rtl.patch
 	patch -p1 -d $(@D) < eco/b/rtl.patch
 	@touch $@
 
+$(ECO_DIR)/c/rtl.stamp: $(ECO_DIR)/b/rtl.stamp eco/c/rtl.patch
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_DIR)/b/rtl $(@D)/
+	patch -p1 -d $(@D) < eco/c/rtl.patch
+	@touch $@
+
 # Lint each copy
 eco-lint: eco-copy
-	@for copy in base a b; do \
+	@for copy in base a b c; do \
 	    echo "eco lint: $$copy, log in $(ECO_DIR)/$$copy/lint.log"; \
 	    $(ECO_LINT) $(ECO_DIR)/$$copy/rtl/*.sv $(ECO_MODELS) > $(ECO_DIR)/$$copy/lint.log 2>&1 || \
 	        { cat $(ECO_DIR)/$$copy/lint.log; echo "eco lint: $$copy FAIL"; exit 1; }; \
@@ -63,9 +71,9 @@ eco-lint: eco-copy
 # Short runs of the top-level testbench on each patched copy, in the simulator
 eco-bench: eco-copy
 	@status=0; \
-	for copy in a b; do \
+	for copy in a b c; do \
 	    printf '%s\n' $(abspath $(ECO_MODELS) tb/wge_tb.sv) $(ECO_DIR)/$$copy/rtl/*.sv > $(ECO_DIR)/$$copy/bench.f; \
-	    if [ $$copy = a ]; then runs="$(ECO_BENCH_A)"; else runs="$(ECO_BENCH_B)"; fi; \
+	    case $$copy in a) runs="$(ECO_BENCH_A)";; b) runs="$(ECO_BENCH_B)";; *) runs="$(ECO_BENCH_C)";; esac; \
 	    for run in $$runs; do \
 	        test=$${run%%:*}; seed=$${run##*:}; log=$(ECO_DIR)/$$copy/bench_$${test}_$$seed.log; \
 	        echo "eco bench: $$copy +test=$$test +seed=$$seed, log in $$log"; \
@@ -108,7 +116,7 @@ $(ECO_DIR)/cells_b.md: $(foreach unit,$(ECO_B_UNITS),$(call netlist,a,$(unit)) $
 	@cat $@
 
 # The whole block from each patched copy, with the block's constraints
-eco-synth: $(ECO_DIR)/synth/a/$(TOP).v $(ECO_DIR)/synth/b/$(TOP).v
+eco-synth: $(ECO_DIR)/synth/a/$(TOP).v $(ECO_DIR)/synth/b/$(TOP).v $(ECO_DIR)/synth/c/$(TOP).v
 
 $(ECO_DIR)/synth/%/$(TOP).v: $(ECO_DIR)/%/rtl.stamp $(FUNC_SDC) tools/synth.tcl
 	@echo "eco synthesis: block from copy $*, log in $(@D)/synth.log"
@@ -153,8 +161,16 @@ $(ECO_TREE_DIR)/b/tree.stamp: $(ECO_TREE_DIR)/a/tree.stamp $(ECO_DIR)/b/rtl.stam
 	patch -p1 -d $(@D) < eco/b/tb.patch
 	@touch $@
 
+$(ECO_TREE_DIR)/c/tree.stamp: $(ECO_TREE_DIR)/b/tree.stamp $(ECO_DIR)/c/rtl.stamp eco/c/model.patch eco/c/tb.patch
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@tar -cf - -C $(ECO_TREE_DIR)/b models model/wge_model.py model/gen_vectors.py model/test_model.py \
+	    tb/wge_tb.sv tests | tar -xf - -C $(@D)
+	patch -p1 -d $(@D) < eco/c/model.patch
+	patch -p1 -d $(@D) < eco/c/tb.patch
+	@touch $@
+
 # Run the model self-test and write the vectors of each tree
-eco-model: $(ECO_TREE_DIR)/a/vectors.stamp $(ECO_TREE_DIR)/b/vectors.stamp
+eco-model: $(ECO_TREE_DIR)/a/vectors.stamp $(ECO_TREE_DIR)/b/vectors.stamp $(ECO_TREE_DIR)/c/vectors.stamp
 
 $(ECO_TREE_DIR)/%/vectors.stamp: $(ECO_TREE_DIR)/%/tree.stamp
 	@echo "eco model: self-test of copy $*, log in $(@D)/model_test.log"
@@ -195,6 +211,7 @@ endef
 eco-testbench: eco-model
 	$(call eco_simulate,a,$(call eco_runs,eco/a/design.json) $(ECO_BENCH_EXTRA),$(ECO_TREE_DIR)/a/runs)
 	$(call eco_simulate,b,$(call eco_runs,eco/b/design.json) $(ECO_BENCH_EXTRA),$(ECO_TREE_DIR)/b/runs)
+	$(call eco_simulate,c,$(call eco_runs,eco/c/design.json) $(ECO_BENCH_EXTRA),$(ECO_TREE_DIR)/c/runs)
 
 # Build and run the ECO bench in Verilator, as sign-off runs it: each plusargs entry of the ECO's design.json
 # from the project's root, with +period_ns of the first clock last. A run passes when its last line, after
@@ -238,9 +255,10 @@ define eco_verilate
 	exit $$status
 endef
 
-eco-verilator: $(ECO_TREE_DIR)/a/verilator/wge_tb $(ECO_TREE_DIR)/b/verilator/wge_tb
+eco-verilator: $(ECO_TREE_DIR)/a/verilator/wge_tb $(ECO_TREE_DIR)/b/verilator/wge_tb $(ECO_TREE_DIR)/c/verilator/wge_tb
 	$(call eco_verilate,a)
 	$(call eco_verilate,b)
+	$(call eco_verilate,c)
 
 # A bench run that must fail: $(1) name, $(2) copy whose bench runs, $(3) RTL folder, $(4) plusargs, $(5) text that
 # the failure must hold
@@ -255,12 +273,14 @@ define eco_must_fail
 	    { echo "eco bad input: $(1) did not fail as it must"; exit 1; }
 endef
 
-# Run the bad inputs. The ECO A bench on the base RTL must fail the saturation cases, and the ECO B bench
-# on the ECO A RTL the continue cases, first the split run of offset 9 in the directed set
+# Run the bad inputs. The ECO A bench on the base RTL must fail the saturation cases, the ECO B bench
+# on the ECO A RTL the continue cases, first the split run of offset 9 in the directed set, and the ECO C
+# bench on the ECO B RTL the busy count of the empty-run sets, because every empty run drains there
 eco-bad-input: eco-model $(ECO_DIR)/base/rtl.stamp
 	$(call eco_must_fail,a_bench_on_base,a,$(ECO_DIR)/base/rtl,+test=overflow +seed=3,want 7f7fffff)
 	$(call eco_must_fail,b_bench_on_a,b,$(ECO_DIR)/a/rtl,+test=continue +seed=2,offset 9 column .*: got)
+	$(call eco_must_fail,c_bench_on_b,c,$(ECO_DIR)/b/rtl,+test=empty_runs +seed=2,an empty run drains)
 
-eco-verify: eco-model eco-testbench eco-verilator eco-bad-input
-	@echo "ECO VERIFY PASS: model self-tests, vectors, every bench run of both copies in the simulator and in" \
-	    "Verilator, and both bad inputs fail"
+eco-verify: eco-model eco-testbench eco-verilator eco-bad-input eco-unit
+	@echo "ECO VERIFY PASS: model self-tests, vectors, every bench run of the three copies in the simulator and" \
+	    "in Verilator, and the three bad inputs fail"

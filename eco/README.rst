@@ -1,7 +1,7 @@
 ECO patches
 ===========
 
-The RTL is frozen, so each functional change after the netlist freeze is kept here as a patch that is applied to a copy of ``rtl/``. ECO A is cut on the frozen RTL and ECO B on the result of ECO A. Both follow the specification (ECO provisions).
+The RTL is frozen, so each functional change after the netlist freeze is kept here as a patch that is applied to a copy of ``rtl/``. ECO A is cut on the frozen RTL, ECO B on the result of ECO A and ECO C on the result of ECO B. All three follow the specification (ECO provisions).
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,8 @@ The RTL is frozen, so each functional change after the netlist freeze is kept he
      - An FP32 overflow at a conversion or a bank addition gives the largest finite value of its sign (0x7F7FFFFF or 0xFF7FFFFF) instead of infinity, in all four lanes. Register 0x04 (``OVERFLOW``) bit 0 is a sticky flag that you read and then clear by writing 1. The write clears it only if the flag was read since its last set, and a set in the same cycle as the clear wins.
    * - ``b/rtl.patch``
      - A continue marker (code 2) of the open run's offset is passed over without a flush, so a run split across pair-list buffers is rounded once. Any other continue acts as offset start and sets ``ERROR`` bit 2 (``CONTINUE_MISMATCH``).
+   * - ``c/rtl.patch``
+     - An empty run, one in which the gather issued no pair, closes without a drain. It sends no close marker to the array, starts no drain block and raises no pending close. The register file still counts it in ``PERF_RUNS``, and its close is a stall boundary. Bank contents and the gradient stream are those of ECO B.
 
 Running
 -------
@@ -28,11 +30,11 @@ You can also give one target:
    * - Target
      - What it does
    * - ``eco-copy``
-     - Copies ``rtl/`` to ``base/``, applies ECO A in ``a/`` and then ECO B in ``b/`` with ``patch -p1``.
+     - Copies ``rtl/`` to ``base/``, applies ECO A in ``a/``, ECO B in ``b/`` and ECO C in ``c/`` with ``patch -p1``.
    * - ``eco-lint``
      - Lints each copy with Verilator ``-Wall`` (waivers in ``lint.vlt``). Any warning fails.
    * - ``eco-bench``
-     - Runs the top-level testbench in the simulator on each patched copy, with the runs that the patch leaves unchanged (``ECO_BENCH_A``, ``ECO_BENCH_B``).
+     - Runs the top-level testbench in the simulator on each patched copy, with the runs that the patch leaves unchanged (``ECO_BENCH_A``, ``ECO_BENCH_B``, ``ECO_BENCH_C``).
    * - ``eco-estimate``
      - Synthesizes every changed module alone, before and after its ECO, with the block's synthesis settings and ``unit.sdc``, and writes the cell count by type to ``cells_a.md``, ``cells_a_lanes.md`` and ``cells_b.md`` with ``cell_diff.py``.
    * - ``eco-synth``
@@ -44,16 +46,18 @@ You can also give one target:
    * - ``eco-verilator``
      - Builds the ECO bench of each tree in Verilator and runs its ``design.json`` runs as sign-off does. It fails on a run that does not end with ``BENCH PASS``, on more than 12 runs, or at 40 s or more together.
    * - ``eco-bad-input``
-     - Runs the ECO A bench on the base RTL and the ECO B bench on the ECO A RTL. Both must fail.
+     - Runs the ECO A bench on the base RTL, the ECO B bench on the ECO A RTL and the ECO C bench on the ECO B RTL. All three must fail.
+   * - ``eco-unit``
+     - Runs the unit tests of ``tests/unit`` on every copy, each with the unit patches up to its ECO, and their bad inputs (section Unit tests of the copies). It ends with ``ECO UNIT PASS``.
    * - ``eco-verify``
-     - All four above. It ends with ``ECO VERIFY PASS``.
+     - The four above ``eco-unit``, and ``eco-unit``. It ends with ``ECO VERIFY PASS``.
 
 The command lines of the synthesis and the simulator are in ``tools/``.
 
 Expected differences
 --------------------
 
-The vectors in ``tb/vectors`` still describe the frozen RTL. On the ECO A copy the directed, scales and ring_reset runs fail where an overflow now saturates, and the unit tests of the converter, the adder and the flush fail on their overflow vectors. On the ECO B copy the workload, mixed and counters runs fail as well, and the directed and scales sets show more differences, because their rulebooks hold continue markers and a continued run is rounded once. These runs are left out of ``eco-bench``. ``eco-testbench`` runs them against the patched model and vectors (below).
+The vectors in ``tb/vectors`` still describe the frozen RTL. On the ECO A copy the directed, scales and ring_reset runs fail where an overflow now saturates, and the base unit tests of the converter, the adder and the flush fail on their overflow vectors, which the ECO A unit patch revises. On the ECO B copy the workload, mixed and counters runs fail as well, and the directed and scales sets show more differences, because their rulebooks hold continue markers and a continued run is rounded once. On the ECO C copy the same runs fail as on the ECO B copy, because ECO C changes no readout. These runs are left out of ``eco-bench``. ``eco-testbench`` runs them against the patched model and vectors (below).
 
 Reference model and testbench
 -----------------------------
@@ -73,14 +77,18 @@ Each ECO has its own reference model, vectors and bench, kept as patches on the 
      - The model skips a continue of the open run's offset and takes any other continue as offset start with ``ERROR`` bit 2. The generator revises the ERROR value of the marker case (3 to 7), sets bit 2 in the ``errors`` set, and adds the continue sets.
    * - ``b/tb.patch``
      - The bench clears each ERROR bit on its own in ``test=registers`` and adds the ``continue`` test.
-   * - ``a/design.json``, ``b/design.json``
+   * - ``c/model.patch``
+     - The model marks a run filled at its first pair and adds nothing at the close of an empty run. It counts the filled runs and the filled runs closed right after another filled run, and the generator writes both into words 15 and 16 of each meta file. The generator adds the empty-run sets, and the self-test the empty-run checks.
+   * - ``c/tb.patch``
+     - The bench takes the lower bounds of ``PERF_BUSY`` and ``PERF_STALL_MAX`` from the filled runs in the workload and counters runs, moves the centre of the ``overflow_flag`` aim to delay 45, and adds the ``empty_runs``, ``empty_core_reset`` and ``empty_ring_reset`` tests.
+   * - ``a/design.json``, ``b/design.json``, ``c/design.json``
      - The configuration of each ECO revision's sign-off. It names the RTL copy, the patched bench and model and the vectors of the ECO's tree in the default ``ECO_DIR`` (``build/eco``), and the bench runs with ``+vectors`` set to that tree's vectors. The rest equals the base ``design.json``.
 
-``eco-model`` builds the tree of each ECO in ``$(ECO_DIR)/tree``. The tree of ECO A holds the SRAM models, the model, the bench and the case files, with ``a/model.patch`` and ``a/tb.patch`` applied. The tree of ECO B takes the patched model and bench of ECO A and applies the ECO B patches on top. The patched generator writes the vectors into ``tb/vectors`` of its tree. They are generated files and are not committed. The RTL stays in ``$(ECO_DIR)/a/rtl`` and ``$(ECO_DIR)/b/rtl``, which ``eco-copy`` makes.
+``eco-model`` builds the tree of each ECO in ``$(ECO_DIR)/tree``. The tree of ECO A holds the SRAM models, the model, the bench and the case files, with ``a/model.patch`` and ``a/tb.patch`` applied. The tree of ECO B takes the patched model and bench of ECO A and applies the ECO B patches on top, and the tree of ECO C does the same with the ECO C patches on the tree of ECO B. The patched generator writes the vectors into ``tb/vectors`` of its tree. They are generated files and are not committed. The RTL stays in ``$(ECO_DIR)/a/rtl``, ``$(ECO_DIR)/b/rtl`` and ``$(ECO_DIR)/c/rtl``, which ``eco-copy`` makes.
 
 Because each ECO's ``design.json`` names files in ``build/eco``, run ``make -f eco/Makefile eco-model`` with the default ``ECO_DIR`` before the ECO revision's sign-off, which runs from the project's root like the base one. The make targets read the same ``design.json`` with ``build/eco`` replaced by ``ECO_DIR``, and ``eco-verilator`` fails if a file that it names is missing there.
 
-Each ECO revision runs 12 bench runs. Both keep every base test, and each new test starts with the base set that its seed ran before, so the directed and mixed sets still run at both their timings. The two base runs that an ECO revision leaves out run in the simulator only.
+Each ECO revision runs 12 bench runs. All three keep every base test, and each new test starts with the test that its seed ran before, so the directed and mixed sets still run at both their timings. The two base runs that an ECO revision leaves out run in the simulator only.
 
 .. list-table::
    :header-rows: 1
@@ -88,18 +96,31 @@ Each ECO revision runs 12 bench runs. Both keep every base test, and each new te
    * - Run
      - ECO A
      - ECO B
+     - ECO C
    * - ``+test=directed +seed=2``
      - The directed set
      - Replaced by ``+test=continue +seed=2``: the directed set, then the continue sets
+     - Replaced by ``+test=empty_runs +seed=2``: the continue test of ECO B, then the empty-run sets
    * - ``+test=directed +seed=3``
      - Replaced by ``+test=overflow +seed=3``: the directed set, then the overflow sets
+     - As for ECO A
      - As for ECO A
    * - ``+test=mixed +seed=9``
      - Replaced by ``+test=overflow_flag +seed=9``: the mixed set, then the flag tests
      - As for ECO A
+     - As for ECO A, with the aim centred at delay 45
+   * - ``+test=access_core_reset +seed=11``
+     - As in the base ``design.json``
+     - As in the base ``design.json``
+     - Replaced by ``+test=empty_core_reset +seed=11``: the seven aimed core resets, then two with an empty run open
+   * - ``+test=access_ring_reset +seed=12``
+     - As in the base ``design.json``
+     - As in the base ``design.json``
+     - Replaced by ``+test=empty_ring_reset +seed=12``: the four aimed ring resets, then two with an empty run open
    * - Every other run
      - As in the base ``design.json``
      - As in the base ``design.json``
+     - As in the base ``design.json``, with the ECO C bounds in the workload and counters runs
 
 Overflow tests
 ~~~~~~~~~~~~~~
@@ -175,6 +196,70 @@ Continue tests
      - 4
 
 The workload set has 14 runs continued at buffer starts. With ECO B the workload run prints ``offsets`` 216 and ``busy_cycles`` 10,993, against 230 and 11,231 with ECO A, which gives the base figures. ``pairs`` (7,316) and ``offset_stall_max`` (20) are the same for both.
+
+Empty-run tests
+~~~~~~~~~~~~~~~
+
+ECO C changes only timing and the busy and stall counts, so most of its tests read the counters. Each set of ``test=empty_runs`` runs from cleared counters with the sources never idle and ``grad_tready`` always high. After each set the bench checks the readout, ERROR and the counters as before, and then the throughput counters against the stimulus: ``PERF_PAIRS`` and ``PERF_RUNS`` exactly, ``PERF_BUSY`` from pairs + 16 x filled runs to pairs + 24 x runs, and ``PERF_STALL_MAX`` at most 24 and at least 16 where two filled runs follow each other. A drain of every run would give at least pairs + 16 x runs busy cycles, and the bench requires less than that of every set with empty runs. The port timing check of the workload applies to the sets of one tile, because the gather of the others waits for tile fills that the ports do not show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Set
+     - Content
+     - Other checks
+   * - ``empty_next_cycle``
+     - One-pair runs, each closed in the cycle after its pair by an offset start, a continue of another offset, an end of tile and a readout. In the first pass each pair issues as the drain block of the run before ends. In the second each run opens after a readout, and its offset start issues the pair in its own cycle.
+     -
+   * - ``empty_split_parts``
+     - Runs split across buffers with an empty first, middle or last part, the last closed by an offset start and by an end of tile
+     -
+   * - ``empty_split_all``
+     - A run split across three buffers and empty in every part, between two filled runs
+     -
+   * - ``empty_readout``
+     - An offset start 0 and a readout on a loaded tile, which must complete, then a readout behind an empty run while the drain of a filled run of offset 0 is in flight
+     -
+   * - ``empty_end``
+     - An end of tile behind an empty run while the drain of the filled run before it is in flight, then a run on the next tile at another scale, and an empty run there closed by a continue of another offset
+     -
+   * - ``empty_offsets``
+     - One tile with one pair in offset 0 and the 26 other offsets empty (``PERF_RUNS`` 27)
+     -
+   * - ``empty_after_filled``
+     - Every filled run followed by an empty one, in one pair-list buffer and one tile
+     - ``PERF_STALL_MAX`` is 14 (specification, ECO C)
+   * - ``flush_busy_aim``
+     - 16 empty closes with nothing pending, each an end of tile that the bench times against a read of STATUS, as in ``test=overflow_flag``. The reads are aimed at delays 60 to 75. ``RUN_OPEN`` is low in the one cycle between the end of tile and the offset start behind it, which the bench finds at delay 67.
+     - ``FLUSH_BUSY`` low at every delay
+
+``test=empty_core_reset`` and ``test=empty_ring_reset`` stream the ``empty_traffic`` set, whose pair-list buffers each end in an empty run. The bench holds the rulebook inside a buffer, so the gather waits with an empty run open while the fill goes on, and then cuts a SCRATCH access with the reset, as the aimed resets do (Testbench, section Aimed resets). The core resets are aimed at the acknowledge pending (a write) and the request taken (a read), and restart the set, which is then held again. The ring resets are aimed at the request raised and the acknowledge seen, both writes. After each, a register access starts in the first ``ring_clk`` cycle after the release (core) or in the fourth (ring), and the set is checked after the last one, ``PERF_RUNS`` included. A scratch copy of the bench with a probe that reads inside the block, which is not kept in the project, showed that at each of the four resets a run was open and had issued no pair.
+
+In ``test=overflow_flag`` the offset start of each attempt closes the empty run of offset 31. That close no longer drains, so the attempt's pair issues 16 cycles earlier and the overflow meets the read at delay 45 instead of 29. The ECO C bench centres the aim there.
+
+The workload run gives these figures (``+test=workload +seed=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO B
+     - ECO C
+   * - ``busy_cycles``
+     - 10,993
+     - 10,529 (port timing gives 10,571, allowance 88)
+   * - ``pairs``
+     - 7,316
+     - 7,316
+   * - ``offsets``
+     - 216
+     - 216 (187 filled)
+   * - ``offset_stall_max``
+     - 20
+     - 20
+
+The ECO B bench, run on the ECO C RTL, fails the workload and counters runs on its busy lower bound pairs + 16 x runs (10,772 for the workload), which ECO C breaks by design. The ECO C bench uses pairs + 16 x filled runs (10,308).
 
 Results
 ~~~~~~~
@@ -369,10 +454,333 @@ Faults were also planted by hand in copies of the ECO RTL. The edits are not kep
      - Gather: a continue of the open run's offset acts as offset start
      - ``continue``: the directed set's split run of offset 9, and ``workload``
 
+ECO C results
+~~~~~~~~~~~~~
+
+``make -f eco/Makefile eco-verify`` passed every run on the three copies and ended with ``ECO VERIFY PASS``, and ``eco-lint`` and ``eco-bench`` passed on the ECO C copy (``registers`` and ``core_reset``). The last run of ``eco-verify`` came after a final change to the ``empty_end`` set, so it rebuilt only the ECO C tree and its Verilator bench, and took 16 min 9 s. The run before it, with all three builds, took 27 min 44 s. The model self-test passed 116 checks, and the generator wrote 49 vector sets.
+
+.. list-table:: Wall time of each ECO C run in seconds, from the last ``eco-verify`` (simulator times include its build)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Simulator
+     - Verilator
+   * - ``+test=workload +seed=1``
+     - 0.46
+     - 0.12
+   * - ``+test=empty_runs +seed=2``
+     - 0.66
+     - 0.47
+   * - ``+test=overflow +seed=3``
+     - 0.53
+     - 0.46
+   * - ``+test=scales +seed=4``
+     - 0.60
+     - 0.09
+   * - ``+test=mixed +seed=5``
+     - 0.30
+     - 0.05
+   * - ``+test=overflow_flag +seed=9``
+     - 0.68
+     - 0.19
+   * - ``+test=registers +seed=6``
+     - 0.33
+     - 0.08
+   * - ``+test=core_reset +seed=7``
+     - 0.48
+     - 0.15
+   * - ``+test=ring_reset +seed=8``
+     - 0.49
+     - 0.08
+   * - ``+test=counters +seed=10``
+     - 1.35
+     - 1.42
+   * - ``+test=empty_core_reset +seed=11``
+     - 0.67
+     - 0.24
+   * - ``+test=empty_ring_reset +seed=12``
+     - 0.48
+     - 0.09
+   * - ``+test=directed +seed=3``
+     - 0.34
+     - not in the list
+   * - ``+test=mixed +seed=9``
+     - 0.38
+     - not in the list
+   * - Verilator, 12 runs together
+     -
+     - 3.42
+
+The throughput counters of the empty-run sets, read by the ECO C bench on the ECO C RTL and on the ECO B RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Runs (filled)
+     - ``PERF_BUSY``, ECO B
+     - ``PERF_BUSY``, ECO C
+     - ``PERF_STALL_MAX``, ECO B
+     - ``PERF_STALL_MAX``, ECO C
+   * - ``empty_next_cycle``
+     - 11 (9)
+     - 231
+     - 197
+     - 20
+     - 20
+   * - ``empty_split_parts``
+     - 4 (4)
+     - 133
+     - 133
+     - 17
+     - 17
+   * - ``empty_split_all``
+     - 3 (2)
+     - 114
+     - 98
+     - 21
+     - 18
+   * - ``empty_readout``
+     - 3 (1)
+     - 74
+     - 57
+     - 17
+     - 14
+   * - ``empty_end``
+     - 5 (3)
+     - 177
+     - 144
+     - 19
+     - 14
+   * - ``empty_offsets``
+     - 27 (1)
+     - 459
+     - 40
+     - 17
+     - 14
+   * - ``empty_after_filled``
+     - 27 (13)
+     - 695
+     - 469
+     - 17
+     - 14
+
+The bad input of ECO C, its bench on the ECO B RTL, ended with::
+
+  BENCH FAIL: 14 errors, first: PERF_BUSY 231 after set empty_next_cycle is not below pairs + runs x 16 (214): an empty run drains
+
+Its other errors are the same bound in ``empty_split_all``, ``empty_end``, ``empty_offsets`` and ``empty_after_filled``, ``PERF_STALL_MAX`` 17 against 14 in ``empty_after_filled``, and ``FLUSH_BUSY`` high in the aimed reads.
+
+Faults were planted by hand in copies of the ECO C RTL in the same way, and each copy ran every bench run of the ECO C tree in the simulator. The edits are not kept in the project. Faults 1 to 8 each failed the runs named, and the new test named first fails in each. Fault 9 is listed under Not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Fault
+     - Change
+     - Failing runs and checks
+   * - 1
+     - Gather: an empty close drains as in ECO B, with a close marker, a drain block and a pending close
+     - ``empty_runs``: ``PERF_BUSY`` of the five sets with empty runs, ``PERF_STALL_MAX`` 17 of ``empty_after_filled`` and ``FLUSH_BUSY`` in 8 of the 16 aimed reads. ``overflow_flag``: no step inside the window.
+   * - 2
+     - Gather: an empty close starts the drain block, with no close marker and no pending close
+     - ``empty_runs``: ``PERF_BUSY`` of ``empty_split_all``, ``empty_offsets`` and ``empty_after_filled``, ``PERF_STALL_MAX`` 19 of ``empty_after_filled``. ``overflow_flag``: no step inside the window.
+   * - 3
+     - Gather: an empty close raises a pending close
+     - ``empty_runs`` (``empty_next_cycle`` stalls at its readout behind an empty run), ``directed``, ``overflow``, ``overflow_flag``, ``empty_core_reset`` and ``empty_ring_reset``: a set stalls
+   * - 4
+     - Register file: an empty close is not counted in ``PERF_RUNS``
+     - ``empty_runs``, ``workload``, ``registers``, ``counters``, ``directed``, ``overflow``, ``overflow_flag``, ``empty_core_reset`` and ``empty_ring_reset``: ``PERF_RUNS``
+   * - 5
+     - Gather: the filled state cleared in the close's own cycle instead of the cycle after, so the stage behind the close no longer sees it
+     - All 14 runs: a set stalls, because no filled close reaches the array
+   * - 6
+     - Gather: the filled state set a cycle late, from the tile-read stage
+     - ``empty_runs`` (``empty_next_cycle``: the sums of the one-pair runs), ``directed``, ``mixed`` (both seeds), ``overflow``, ``overflow_flag`` and ``core_reset``: readout
+   * - 7
+     - Gather: a continue of the open run's offset clears the filled state
+     - ``empty_runs``: readout of ``continue_split_many`` and, in a copy of the test without the continue sets, of ``empty_split_parts`` (offset 13, whose last part is empty)
+   * - 8
+     - Register file: no stall boundary at an empty close
+     - ``empty_runs``: ``PERF_STALL_MAX`` 18 of ``empty_after_filled``, want 14
+
 Not covered
 ~~~~~~~~~~~
 
 - A set of ``ERROR`` bit 2 in the cycle of its clear is not aimed, as for bits 0 and 1 (Testbench, section Not covered).
 - A core reset that cuts an access to ``OVERFLOW`` is not tried. The aimed core resets of ``test=access_core_reset`` still cut SCRATCH accesses.
 - The tables above are from runs on the benches alone. The whole sign-off runs of both ECOs (runs/, ECO record) also ran the sign-off command's mutant and coverage checks on the patched copies: both passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks).
-- The unit tests in ``tests/unit`` are not patched, so their overflow vectors still fail on the ECO A copy (see Expected differences).
+- The base unit tests in ``tests/unit`` still fail on the ECO A copy, on their overflow vectors. Each ECO now has a unit patch, and ``eco-unit`` runs the patched tests on every copy (section Unit tests of the copies).
+- ECO C has not been through the sign-off command. Its bench runs were checked by ``eco-verilator`` only, against the same limits of 12 runs and 40 s.
+- A filled state kept through a core reset (fault 9) shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset it would make a first run that is empty drain. That drain falls before the first pair, where no counter counts, and the bench does not time it.
+- The bench cannot see from the ports whether a run is filled, so it cannot tell that each aimed reset of ``empty_core_reset`` and ``empty_ring_reset`` met an empty run. A scratch probe showed it for the four resets of this build. A change of latency that moves the gather can move them off, and no check would say so.
+- The 14-cycle stall of a filled run followed by an empty run holds within one pair-list buffer. Across buffers the bench checks only the general bounds, and ``empty_split_all`` reads 18.
+- A fault in which an empty close clears the pending close of an earlier filled run was not planted. By the pipeline timing the earlier run's drain starts before the empty close can act, so the pending close is already clear.
+- ``FLUSH_BUSY`` is aimed only around an end of tile that closes an empty run. An offset start or a readout that closes one is seen only through the counters and the readout.
+
+Unit tests of the copies
+------------------------
+
+``make -f eco/Makefile eco-unit`` runs the unit tests (Unit tests, sections Arithmetic tests and Control tests) on every copy, and ``eco-verify`` runs it as well. For each of ``base``, ``a``, ``b`` and ``c`` it copies ``tests/unit`` and the SRAM models into ``unit/COPY/tree`` of ``ECO_DIR``, applies the unit patches up to that copy's ECO in turn with ``patch -p1``, and runs ``arith_run.py`` and ``ctrl_run.py`` with ``--rtl`` set to the copy that ``eco-copy`` made. The simulator command lines come from ``tools/``, as for ``make unit``. A copy passes when the arithmetic runner reports 6 passed tests (lint included) and the control runner 3, with none failed. All four copies run even when one fails, and the target ends with ``ECO UNIT PASS``.
+
+The base copy runs the frozen tests. The only change to ``tests/unit`` is the ``--rtl`` option of ``ctrl_run.py``, which still defaults to ``rtl/``, and the base results are the same with it (arithmetic 6 of 6, and 498, 6,040 and 2,465 checks in the register, stream and readout tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Patch
+     - Tests
+     - Change
+   * - ``a/unit.patch``
+     - Converter, adder
+     - The references saturate a finite result that rounds past the largest finite value to 0x7F7FFFFF or 0xFF7FFFFF, and keep the codes of infinity and NaN inputs and flags. Both second opinions (NumPy and exact fractions) saturate in the same way. The benches record the new ``saturate`` output with each result, and the tests compare it with the reference. It comes from the rounding stage, one cycle ahead of its result. The converter test adds 20 vectors of infinity and NaN flags beside accumulators past the largest value, and the adder test 7 pairs at the largest value of both signs.
+   * -
+     - Flush
+     - The reference adds with the saturating adder. The test expects the flush's ``overflow`` output high exactly 3 cycles after each drain beat whose conversion saturates in any lane and 8 cycles after each whose addition does, when those values leave the converters and the adders, and low in every other cycle. 32 runs at scale 127 are added: each element alone past the largest value at the conversion, with both signs, then on offsets 20 and 21, filled with the largest value of each sign, a tie at the addition in each element, a quarter unit that stays finite and an infinity.
+   * -
+     - Reset
+     - ``overflow`` must be 0 in every checked cycle of the four-state test, through the run with unknown operands and bank data.
+   * -
+     - Register
+     - Drives the ``overflow`` input and tests ``OVERFLOW``: sticky, kept by reads and by a write of 0, cleared by a write of 1 after a read, kept by a clear with no read since its set and by a set between the read and the clear. A set in the cycle of the clear wins, and a read in the cycle of a set returns 0 and does not count as a read. The bench aims both at the register file's take signal. The flag is kept by a ring reset and cleared by a core reset.
+   * - ``b/unit.patch``
+     - Register
+     - Connects ``continue_mismatch`` and tests ``ERROR`` bit 2: sticky, kept by a write of 3, cleared alone by a write of 4, set with bits 0 and 1, and a set in the cycle of its clear wins.
+   * -
+     - Stream
+     - The model passes over a continue of the open run's offset and takes any other continue as offset start with a mismatch. The test counts the gather's mismatch pulses against the model. The random traffic adds continues of each run's own offset inside the run, which the buffer cut can put at a buffer start. A new phase 3 over two tiles has a continue with no run open, the open run's offset several times, another offset, a run split at a buffer start, another offset at a buffer start, and continues after a readout and after an end of tile (5 mismatches).
+   * - ``c/unit.patch``
+     - Stream
+     - The model expects no close at the array for an empty run and counts the gather's ``empty_close`` pulses against it. A new phase 4 with the tile loaded has empty runs in a row, an empty run before a filled run and before a readout, an empty run with a continue, and a run whose only pair issues in its opening cycle and which the next marker closes, so it must drain. Each of the 6 empty closes must be followed by the next issue or readout start in fewer than 16 cycles.
+   * -
+     - Register
+     - Connects ``empty_close`` and counts two drained runs with two empty closes between them: ``PERF_PAIRS`` 7, ``PERF_RUNS`` 4, ``PERF_BUSY`` 59 and ``PERF_STALL_MAX`` 25, the stall that ends at the first empty close. Counted without the empty closes, as up to ECO B, the figures would be 2 runs and a stall of 35.
+
+No patch is empty. ECO B and ECO C change the gather and the register file, which the stream and register tests reach, and the arithmetic tests of ``b`` and ``c`` are those of ECO A. With these patches the converter, adder and flush tests pass on every ECO copy.
+
+Results of the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f eco/Makefile ECO_DIR=... eco-unit`` passed on all four copies with seed 1 and ended with ``ECO UNIT PASS``. It took 1 min 24 s in all.
+
+.. list-table:: Checks of each test and wall time of each copy, from that run
+   :header-rows: 1
+
+   * - Copy
+     - Patches
+     - Arithmetic
+     - Register
+     - Stream
+     - Readout
+     - Time (s)
+   * - ``base``
+     - none
+     - 6 of 6
+     - 498
+     - 6,040
+     - 2,465
+     - 14.2
+   * - ``a``
+     - A
+     - 6 of 6
+     - 787
+     - 6,040
+     - 2,465
+     - 18.4
+   * - ``b``
+     - A, B
+     - 6 of 6
+     - 909
+     - 7,389
+     - 2,465
+     - 16.7
+   * - ``c``
+     - A, B, C
+     - 6 of 6
+     - 962
+     - 9,042
+     - 2,465
+     - 18.1
+
+On the ECO copies the converter test compares 35,364 results, 6,136 of them saturated, and the adder test 30,421, 108 saturated. The flush test runs 85 runs and sees overflow events of 72 beats at the conversion and 16 at the addition (88 cycles) at 8 columns, and of 68 and 16 (84 cycles) at 6 columns. The stream test of ``c`` closes 20 empty runs without a drain, and its phase 4 measured 2, 1, 2, 1, 9 and 2 cycles from each empty close to the next issue. The control tests of ``b`` and ``c`` also passed with seeds 2 and 3, run by hand.
+
+Bad inputs of the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco-unit`` also runs three bad inputs, each of which must fail with the text given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests and RTL
+     - Text
+     - Result
+   * - ``base_on_a``
+     - Base arithmetic tests on the ECO A copy
+     - ``got 7f7fffff`` or ``got ff7fffff``
+     - 4 of 6 fail: converter 6,136 checks, adder 107, flush 32 at each width
+   * - ``b_stream_on_a``
+     - ECO B stream test on the ECO A copy
+     - ``MISMATCH unexpected close``
+     - 39 of 8,242 checks fail
+   * - ``c_stream_on_b``
+     - ECO C stream test on the ECO B copy
+     - ``MISMATCH unexpected close``
+     - 22 of 9,565 checks fail
+
+They began with these lines::
+
+  [fix2fp] vector 8: value -9223372036854775808 scale 127 flags (0, 0, 0): expected ff800000, got ff7fffff
+  [tb] MISMATCH unexpected close at cycle 1147: got 0000000000000001, expected 0000000000000000
+  [tb] MISMATCH unexpected close at cycle 1486: got 0000000000000001, expected 0000000000000000
+
+The ECO A tests on the base copy were run by hand. They fail before any vector, because the benches connect ports that the base lacks: the five simulated arithmetic tests and the register test stop at elaboration (``wge_fix2fp has no port saturate``, ``wge_flush has no port overflow``, ``wge_regs has no port overflow``), and lint, stream and readout pass. The register tests of ECO B and ECO C stop in the same way on the copy before theirs, so only the stream tests serve as bad inputs there.
+
+The checks of ``eco-unit`` were also seen to fail on bad input. Given the base tests on the base copy, the must-fail step ended with ``eco unit bad input: base_on_base did not fail as it must``. With ``ECO_UNIT_PATCHES_a`` set empty in a separate ``ECO_DIR``, copy ``a`` reported ``arithmetic 2 passed, 4 failed`` and ``eco unit: a FAIL``, and the target failed. Every simulated test of the ``c`` tree failed with ``--break-expectation`` on copy ``c``, the flush test at both widths.
+
+Faults were planted by hand in copies of the ECO RTL, one at a time. The edits are not kept and no make target repeats them. Each failed the test named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing test and check
+   * - Flush: lane 2 left out of the addition's event
+     - Flush, 8 columns: ``no overflow event in cycle``
+   * - Flush: the conversion's event taken one stage early
+     - Flush, 8 columns: ``overflow event in cycle 1700, none expected``
+   * - Register file: a clear wins over a set in the same cycle
+     - Register: ``OVERFLOW set in the cycle of its clear``
+   * - Register file: a write of 1 clears with no read since the set
+     - Register: three ``OVERFLOW kept`` checks
+   * - Register file: a set leaves the read mark in place
+     - Register: three ``OVERFLOW kept`` checks
+   * - Register file: a ring reset clears the flag
+     - Register: ``OVERFLOW kept by a ring reset``
+   * - Register file: a core reset leaves the flag
+     - Register: ``OVERFLOW cleared by a core reset`` and the reads from the random start
+   * - Gather: a continue of any offset stays in the open run
+     - Stream: ``unexpected pair``
+   * - Gather: no mismatch for a continue with no open run
+     - Stream: ``continue mismatches reported``, 7 against 10
+   * - Gather: no mismatch for a continue of another offset
+     - Stream: ``continue mismatches reported``, 3 against 10
+   * - Register file: a write of bit 1 clears bit 2
+     - Register: ``ERROR bit 2 kept by a clear of bits 0 and 1``
+   * - Gather: a pair issued with the offset start leaves the run empty
+     - Stream: ``unexpected pair`` and ``close offset``
+   * - Gather: an empty close still starts the drain block
+     - Stream: ``empty close to the next issue, no drain between``
+
+Not covered by the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The event cycles of the flush (3 and 8 after the drain beat) are the flush's own pipeline depths. The specification gives only the flag at the register file, so the unit test holds the flush to its present timing.
+- The arithmetic runner has no ``--seed`` option, so ``eco-unit`` runs the arithmetic tests with seed 1 only.
+- A core reset that cuts an access to ``OVERFLOW``, and an overflow during a ring reset, are not tried in the register test.
+- The register test ties ``flush_busy`` high, so ``STATUS.FLUSH_BUSY`` for an empty run is not checked. The stream test's array is a stand-in, so the stalls of 14 and 3 cycles that ECO C gives (specification, ECO provisions, section ECO C) are not measured here.
+- The random traffic of the ECO B stream test does not count how many of its continues land at a buffer start. Phase 3 has one such split run.

@@ -5,7 +5,8 @@ The check itself is the bench tests/xcheck/xcheck_tb.sv, the same one that runs 
 the simulator's file list: the kit's cell models, shells for the LVT and SLVT cells (as the scan shift check
 writes them), the SRAM models, the netlist and the bench. With --break-port it writes a copy of the netlist in
 which the flip-flop behind that output port, traced back through buffers and inverters, loses its reset: its D
-pin is tied to its own QN, so it holds whatever it starts with.
+pin is tied to its own QN, so it holds whatever it starts with. --watch names a flip-flop whose output the bench
+checks as well, and --break-flop takes the reset from a named flip-flop in the same way.
 """
 
 import argparse
@@ -79,6 +80,8 @@ def main():
     parser.add_argument('--models', nargs='*', default=[], help='SRAM and clock gate simulation models')
     parser.add_argument('--bench', required=True)
     parser.add_argument('--break-port', help='bad input: the flop behind this output port loses its reset')
+    parser.add_argument('--watch', help='a flip-flop whose output must be known after reset')
+    parser.add_argument('--break-flop', help='bad input: this flip-flop loses its reset')
     args = parser.parse_args()
     try:
         os.makedirs(args.out, exist_ok=True)
@@ -86,11 +89,18 @@ def main():
         log('netlist %s: top %s, %d instances' % (args.netlist, top, len(instances)))
         modules, model_paths = cell_models(args.platform_dir, args.out, {master for master, _, _, _ in instances})
         netlist = os.path.abspath(args.netlist)
-        if args.break_port:
-            if args.break_port not in {name for direction, _, name in ports if direction == 'output'}:
-                raise CheckError('%s is no output port of %s' % (args.break_port, top))
+        names = {name for _, name, _, _ in instances}
+        for flop in (args.watch, args.break_flop):
+            if flop and flop not in names:
+                raise CheckError('%s is no instance of %s' % (flop, args.netlist))
+        if args.break_port or args.break_flop:
             pins = connections(text, instances)
-            flop, path = trace_flop(args.break_port, pins, modules)
+            if args.break_flop:
+                flop, path = args.break_flop, [args.break_flop]
+            else:
+                if args.break_port not in {name for direction, _, name in ports if direction == 'output'}:
+                    raise CheckError('%s is no output port of %s' % (args.break_port, top))
+                flop, path = trace_flop(args.break_port, pins, modules)
             block = pins[flop][1]
             if 'D' not in block or 'QN' not in block:
                 raise CheckError('%s has no D or QN pin' % flop)
@@ -99,10 +109,18 @@ def main():
             netlist = os.path.abspath(os.path.join(args.out, 'netlist.v'))
             with open(netlist, 'w') as out:
                 out.write(text)
-            log('bad input: %s reaches port %s through %d cells; its D now takes its own QN (%s), in %s' % (
-                flop, args.break_port, len(path) - 1, block['QN'][0], netlist))
+            if args.break_flop:
+                log('bad input: %s loses its reset; its D now takes its own QN (%s), in %s' % (
+                    flop, block['QN'][0], netlist))
+            else:
+                log('bad input: %s reaches port %s through %d cells; its D now takes its own QN (%s), in %s' % (
+                    flop, args.break_port, len(path) - 1, block['QN'][0], netlist))
+        defines = []
+        if args.watch:
+            defines.append('+define+XCHECK_WATCH=xcheck_tb.dut.%s.QN' % args.watch)
+            log('watched: %s/QN' % args.watch)
         with open(os.path.join(args.out, 'files.f'), 'w') as out:
-            out.write('\n'.join(model_paths + [os.path.abspath(path) for path in args.models]
+            out.write('\n'.join(defines + model_paths + [os.path.abspath(path) for path in args.models]
                                 + [netlist, os.path.abspath(args.bench)]) + '\n')
         log('file list written to %s' % os.path.join(args.out, 'files.f'))
         return 0

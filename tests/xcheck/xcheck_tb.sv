@@ -121,6 +121,10 @@ module xcheck_tb;
       if (!netlist_run && $isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
       if (grad_tvalid === 1'b1 && $isunknown(grad_tdata)) fail($sformatf("grad_tdata is %h while valid", grad_tdata));
       if (ring_tx_valid === 1'b1 && $isunknown(ring_tx_data)) fail($sformatf("ring_tx_data is %b while valid", ring_tx_data));
+`ifdef XCHECK_WATCH
+      // a register that the file list names, such as one on a flip-flop without a reset pin
+      if ($isunknown(`XCHECK_WATCH)) fail($sformatf("the watched register is %b", `XCHECK_WATCH));
+`endif
     end
   end
 
