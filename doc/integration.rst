@@ -24,8 +24,8 @@ Views
      - Timing model of the block, one cell ``wge`` at each corner
    * - ``wge_SS.spef``, ``wge_TT.spef``, ``wge_FF.spef``
      - Parasitics of the routed block, extracted in each corner's own session
-   * - ``wge_func.sdc``, ``wge_shift.sdc``
-     - The block's constraints of the functional and the scan shift mode, as sign-off reads them
+   * - ``wge_func_SS.sdc`` to ``wge_shift_FF.sdc``
+     - The block's constraints of the functional and the scan shift mode, one file for each mode and corner, standing alone (Hand-off constraints)
    * - ``pin_table.rst``
      - The pin table at the end of this guide
 
@@ -45,7 +45,7 @@ Views
      - FF
      - 0.77 V, 0 C
 
-Each view was written in a session that loaded its own corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The views are timed from the functional constraints without their ``set_driving_cell`` line. A driving cell on the ports would be counted into every arc, and your own drivers would then be counted twice. The SRAMs have a typical view only, so every corner's view times them with that view. Both constraint files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which picks the port registers' reference pin, so you need it to read them.
+Each view was written in a session that loaded its own corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The views are timed from the functional constraints without their ``set_driving_cell`` line. A driving cell on the ports would be counted into every arc, and your own drivers would then be counted twice. The SRAMs have a typical view only, so every corner's view times them with that view. The project's constraint files source the sign-off command's helper for ``at_mean_arrival``, which picks the port registers' reference pin. The hand-off constraints hold its result as numbers, so you need neither the helper nor the project's files.
 
 Note the following before you time the block with these views:
 
@@ -241,6 +241,81 @@ The budgets below are the delays outside the block, counted from the mean clock 
 
 Stream outputs come straight from flip-flops (Interface, section Ports). Clock uncertainty in the block is 40 ps for setup and 10 ps for hold.
 
+Hand-off constraints
+--------------------
+
+The views come with the block's constraints, one file for each mode and corner: ``wge_func_SS.sdc``, ``wge_func_TT.sdc`` and ``wge_func_FF.sdc`` for the functional mode, and the same three of ``wge_shift`` for the scan shift mode. Each file stands alone. It sources nothing, defines no procedure, sets no variable and names every port, pin, cell and library cell literally, so any SDC timer can read it. It holds every constraint that the project's file of its mode sets (clocks, uncertainty, case analysis, derates, drive and load, port delays, and the crossing bounds with their hold exceptions), each under the reason that the project's file gives for it. Time the block at a corner with that corner's file, the netlist ``wge.v``, the corner's parasitics and the corner's cells, for example ``wge_func_SS.sdc`` with ``wge_SS.spef`` and the SS cells.
+
+The port budgets count from the mean clock arrival at the registers (Port budgets). The project's constraints take that arrival at the register nearest the mean, which the sign-off helper picks and passes to the timer as ``-reference_pin``, so the timer adds the clock arrival at that register at each corner. The hand-off files hold that arrival as a number instead:
+
+- A ``-max`` input delay is the budget plus the late arrival at the reference register.
+- A ``-min`` input delay is the budget plus the early arrival.
+- An output delay is the budget minus the same arrival, so ``-max`` takes the late one and ``-min`` the early one.
+
+The arrival follows the corner, so each corner has its own file, and the header of each names the two reference registers and their arrivals. In the functional file of the base, ``core_clk`` reaches its reference register at 193.3 ps early and 225.6 ps late at SS, and at 115.3 and 134.6 ps at FF. Each file also sets both clocks propagated, because its numbers count from the routed tree. A file holds only for the revision that its header names, and a new layout needs new files.
+
+``make handoff`` writes the files with ``flow/handoff_sdc.tcl``, in an openroad session of its own for each mode and corner, as sign-off times them. The session reads the hand-off netlist, the parasitics that the views extracted from the routed database at that corner, the corner's cells and the SRAMs' typical views. It then reads the project's constraints with the built tree and writes every constraint that they set again, with literal names and the arrivals resolved. The header gives the constraints file, the revision, the hashes of both, and the rule that the file must not be edited.
+
+``make handoff-sdc-check`` checks the files of the base, and ``make handoff-sdc-check-eco-b`` those of the revision with both ECOs. Each mode and corner is timed in two fresh openroad sessions on the hand-off netlist and parasitics, one with the project's constraints and one with the hand-off file alone. The hand-off session fails on any of the following:
+
+- a line that the timer prints while it reads the file, such as the warning STA-0366 for a name that matches nothing
+- a command that is not a plain constraint, a variable, or an object query other than ``get_ports``, ``get_pins``, ``get_cells``, ``get_clocks`` and ``get_lib_cells``
+- a finding of ``check_setup`` (unconstrained endpoints, registers without a clock, ports without a delay, multiple clocks, generated clocks, loops) that the project's session does not give, or one of the project's session that it does not give
+- an input with a minimum arrival and no maximum, or the reverse, and an output with a hold check and no setup check, or the reverse
+- a difference of more than 1 ps from the project's session in a worst slack (setup and hold, overall, from the inputs and to the outputs), in the arrival at any input or in the slack at any port
+
+Three edited copies of the functional SS file must then fail: one without the ``-max`` input delay of ``core_rst_n``, one without the ``-max`` input delay of the ring inputs, and one with a port name that matches nothing. ``check_setup`` passes the first two, because every endpoint that those inputs reach keeps other constrained paths, so the arrival at each input is checked as well.
+
+The check passed on the base and on the revision with both ECOs of the working build (routed databases and netlists in ``build/layout/route`` and ``build/eco_b``), with the views and the constraints written again by ``make handoff`` into a separate build folder. The rebuilt Liberty view and ``views.sdc`` of the base are identical to those of the working build. In every mode and corner the hand-off file and the project's constraints agree within 0.002 ps on all 996 port reports. The worst slacks are the same with both, and are listed below.
+
+.. list-table:: Worst slacks with the hand-off constraints (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Base, setup
+     - Base, hold
+     - Both ECOs, setup
+     - Both ECOs, hold
+   * - Functional
+     - SS
+     - 50.412
+     - 35.322
+     - 17.686
+     - 35.322
+   * - Functional
+     - TT
+     - 384.664
+     - 20.702
+     - 384.502
+     - 20.702
+   * - Functional
+     - FF
+     - 433.212
+     - 12.285
+     - 433.109
+     - 12.285
+   * - Shift
+     - SS
+     - 253.764
+     - 35.322
+     - 206.662
+     - 35.322
+   * - Shift
+     - TT
+     - 387.774
+     - 21.214
+     - 354.928
+     - 21.214
+   * - Shift
+     - FF
+     - 462.401
+     - 12.285
+     - 438.418
+     - 12.285
+
+These sessions time every mode and corner on its own with the hand-off parasitics, so their figures can differ from those of sign-off, which extracts the parasitics itself. Note that in the shift mode the timer reports 8,556 unconstrained endpoints on the base (8,557 on the revision with both ECOs) with the project's own constraints as well as with the hand-off file. They are 6,951 scan inputs and 1,342 functional inputs of flip-flops, and 263 ports. They lie behind the 19 clock gates (ICGx2), whose SE input ``scan_en`` holds at 1 in the shift mode. With SE constant, the timer disables the gate's rising arc from CLK to GCLK, the one arc of the cell without a ``when`` condition (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``), so the registers behind it see only the falling edge and nothing is launched or captured there. The sign-off command times these registers in the shift mode, and its slack check passed on every revision. The router's own shift-mode report of the routed base lists no unconstrained endpoint. The check requires the same findings in both sessions and reports them as open, so in the shift mode it does not reach its aim of no unconstrained endpoint, and the shift-mode slacks above leave those paths out.
+
 Register ring
 -------------
 
@@ -285,10 +360,23 @@ Two functional ECOs follow the netlist freeze (Specification, section ECO provis
 
 The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. The ECOs add 486 cells and remove 196 in all, inside the block. Its internal setup slack at SS is lower (+17.2 ps in the view's own session, against +47.9 ps for the base), on the new gather logic, and hold at FF is +12.3 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
 
+Revision C
+----------
+
+ECO C is cut in metal alone on the routed revision with both ECOs, from the spare cells that the base placed for this purpose (Specification, section ECO C). It closes an empty run without a drain. Revision C is the revision to integrate from release 1.1 on, and its views are built by ``make handoff-eco-c`` into ``build/handoff/eco_c/``, with the LEF abstract and the Liberty files kept in ``handoff/eco_c/``.
+
+What differs from the revision with both ECOs:
+
+- Masks. Every cell and filler keeps its master and place, so the base layers are those of the revision with both ECOs. Eight spare cells are wired into the logic, and the 19 nets whose pins changed are routed again on M1 to M7, with vias V1 to V6. M8, M9, V7 and V8 are unchanged, as are the pins, the outline and the supply straps. The LEF abstract is that of the revision with both ECOs, line for line.
+- Registers and counters. ``PERF_RUNS`` counts an empty run as before, two core cycles after its closing marker. ``PERF_BUSY`` no longer holds the 16 drain cycles of an empty run, and its lower bound is pairs plus 16 for each filled run. ``PERF_STALL_MAX`` can read below 16 where a filled run is followed by an empty one. ``STATUS.FLUSH_BUSY`` does not rise for an empty run. Bank contents, the gradient stream, ``ERROR`` and ``OVERFLOW`` are as in the revision with both ECOs.
+- Throughput. On the testbench's workload, busy cycles fall from 10,993 to 10,529 (7,316 pairs, 216 offsets, 29 of them empty), and the largest offset stall stays at 20 cycles.
+- Timing. In the views' own sessions, internal setup slack at SS is +16.8 ps (+17.2 ps for the revision with both ECOs) and hold at FF is +12.3 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
+
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A and the revision with both ECOs each passed the release sign-off from a clean checkout (runs/, Release 1.0). The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs and revision C each passed the release sign-off from a clean checkout (runs/, Release 1.1). The items below are limits of the views and of what was run, not failures.
+- In the shift mode the hand-off constraints leave the registers behind the clock gates unconstrained in an OpenSTA session, as the project's own shift constraints do (Hand-off constraints). Time the shift mode with a timer that passes the gate's clock when SE is held at 1, or check those paths another way.
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
 

@@ -38,7 +38,8 @@ Lines of the make log::
   SCAN SHIFT PASS: 9 chains, 9232 flops, 4824 shifts each                                 (base)
   SCAN SHIFT PASS: 9 chains, 9235 flops, 4828 shifts each                                 (ECO A)
   SCAN SHIFT PASS: 9 chains, 9236 flops, 4828 shifts each                                 (ECO B)
-  [eqcheck] Verdict: EQUIVALENT                                                           (base, ECO A, ECO B)
+
+The equivalence proofs of the base, ECO A and ECO B (``make equiv-final``, ``make eco-a``, ``make eco-b``) each ended with exit status 0, which the make rule takes as equivalent; the proof tool's own log lines stand in tools/ (tools/README.rst).
 
 Sign-off figures
 ----------------

@@ -114,3 +114,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4, 9,517.3, 9,521.2
+   * - `ECO C <10-eco-c.rst>`_, metal only, with ``--record``
+     - cd59748
+     - sign-off, PASS
+     - +42.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,521.2
