@@ -123,3 +123,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,521.2
+   * - `Release 1.1 <11-release.rst>`_, base, ECO A, both ECOs, revision C
+     - cd59748
+     - release sign-off from a clean checkout, PASS on all four
+     - +54.6, +54.7, +42.5, +42.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,493.4, 9,517.3, 9,521.2, 9,521.2
