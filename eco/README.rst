@@ -611,9 +611,8 @@ Not covered
 
 - A set of ``ERROR`` bit 2 in the cycle of its clear is not aimed, as for bits 0 and 1 (Testbench, section Not covered).
 - A core reset that cuts an access to ``OVERFLOW`` is not tried. The aimed core resets of ``test=access_core_reset`` still cut SCRATCH accesses.
-- The tables above are from runs on the benches alone. The whole sign-off runs of both ECOs (runs/, ECO record) also ran the sign-off command's mutant and coverage checks on the patched copies: both passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks).
+- The tables above are from runs on the benches alone. The whole sign-off runs of the three ECO revisions (runs/, ECO record and ECO C record) also ran the sign-off command's mutant and coverage checks on the patched copies: all passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks). On the ECO C copy the bench, coverage, mutant and netlist simulation checks passed with lines 100%, branches 99.1%, and mutants 93.3% of all and 95.0% of the control logic caught.
 - The base unit tests in ``tests/unit`` still fail on the ECO A copy, on their overflow vectors. Each ECO now has a unit patch, and ``eco-unit`` runs the patched tests on every copy (section Unit tests of the copies).
-- The tables above are from runs on the benches alone. The sign-off run of revision C (run record ECO C) ran the bench, coverage, mutant and netlist simulation checks on the ECO C copy, and all passed: lines 100%, branches 99.1%, mutants 93.3% of all and 95.0% of the control logic caught, with the base's three survivors.
 - A filled state kept through a core reset (fault 9) shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset it would make a first run that is empty drain. That drain falls before the first pair, where no counter counts, and the bench does not time it. The four-state checks of revision C watch the register and fail when its reset is taken away, in the RTL and in the routed netlist (run record ECO C, section Own checks).
 - The bench cannot see from the ports whether a run is filled, so it cannot tell that each aimed reset of ``empty_core_reset`` and ``empty_ring_reset`` met an empty run. A scratch probe showed it for the four resets of this build. A change of latency that moves the gather can move them off, and no check would say so.
 - The 14-cycle stall of a filled run followed by an empty run holds within one pair-list buffer. Across buffers the bench checks only the general bounds, and ``empty_split_all`` reads 18.

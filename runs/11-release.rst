@@ -80,4 +80,4 @@ From the four runs' reports. Slack in ps; setup at SS, hold at FF.
      - 10,993, -1,507
      - 10,529, -1,971
 
-Every other figure equals its row in runs/signoff.csv and the tables of the closure, ECO and ECO C records.
+The record check of each run found every recorded figure within 2% of its row in runs/signoff.csv. The figures above were compared with those rows and with the tables of the closure, ECO and ECO C records and are the same; the others were not compared one by one, but the routed DEFs are byte-identical to those that the records come from.
