@@ -61,7 +61,14 @@ CTS_DIR := $(BUILD)/layout/cts
 ROUTE_DIR := $(BUILD)/layout/route
 EQUIV_FINAL_DIR := $(ROUTE_DIR)/equiv
 EQUIV_DIR := $(BUILD)/equiv
-FLOORPLAN_SCRIPTS := $(addprefix flow/,settings.tcl load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl grid_check.tcl)
+# A grade's own layout settings, read over flow/settings.tcl by every stage
+FLOW_SETTINGS ?=
+SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
+export FLOW_SETTINGS := $(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS)))
+# Pin placement of an earlier floorplan, kept by a grade that drops into its slot
+PIN_PLACEMENT ?=
+export PIN_PLACEMENT
+FLOORPLAN_SCRIPTS := $(SETTINGS_FILES) $(PIN_PLACEMENT) $(addprefix flow/,load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl grid_check.tcl)
 
 .PHONY: all synth floorplan place cts route gds units layout final test-scan-trace equiv-final report picture ci ci-flow test-checks equiv early clean-layout FORCE
 all: place report picture
@@ -122,7 +129,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
 place: $(PLACE_DIR)/placed.odb
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spares_keep.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.def $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spares_keep.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/load.tcl $(SETTINGS_FILES),$(LAYOUT_DONT_USE))
 
 $(PLACE_DIR)/placed.odb: export OUT_DIR = $(abspath $(PLACE_DIR))
 $(PLACE_DIR)/placed.odb: export FLOORPLAN_ODB = $(abspath $(FLOORPLAN_DIR)/floorplan.odb)
@@ -135,7 +142,7 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/spares_keep.tcl flow/scan_restitch.tcl flow/scan_trace.tcl flow/modes.tcl flow/load.tcl flow/settings.tcl,$(LAYOUT_DONT_USE) $(CLOCK_TREE_OPTIONS))
+	$(call stamp,$(PLACE_DIR)/placed.def $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/spares_keep.tcl flow/scan_restitch.tcl flow/scan_trace.tcl flow/modes.tcl flow/load.tcl $(SETTINGS_FILES),$(LAYOUT_DONT_USE) $(CLOCK_TREE_OPTIONS))
 
 $(CTS_DIR)/cts.odb: export OUT_DIR = $(abspath $(CTS_DIR))
 $(CTS_DIR)/cts.odb: export PLACED_ODB = $(abspath $(PLACE_DIR)/placed.odb)
@@ -150,7 +157,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 route: $(ROUTE_DIR)/final.odb
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/spares_keep.tcl flow/modes.tcl flow/scan_trace.tcl flow/load.tcl flow/settings.tcl tools/routed_repair.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(CTS_DIR)/cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/spares_keep.tcl flow/modes.tcl flow/scan_trace.tcl flow/load.tcl $(SETTINGS_FILES) tools/routed_repair.tcl,$(LAYOUT_DONT_USE))
 
 $(ROUTE_DIR)/final.odb: export OUT_DIR = $(abspath $(ROUTE_DIR))
 $(ROUTE_DIR)/final.odb: export CTS_ODB = $(abspath $(CTS_DIR)/cts.odb)
@@ -272,7 +279,7 @@ layout: $(ROUTE_DIR)/$(TOP).gds $(ROUTE_DIR)/final.summary $(ROUTE_DIR)/final_sh
 	    --logs $(ROUTE_DIR)/route.log $(ROUTE_DIR)/report.log
 	$(call clock_slvt_checks,$(ROUTE_DIR)/final.latency.tsv,$(ROUTE_DIR)/final.def)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
-	    --settings flow/settings.tcl --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
+	    $(addprefix --settings ,$(SETTINGS_FILES)) --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
 	$(PYTHON) scripts/layout_figures.py --summary $(ROUTE_DIR)/final.summary \
 	    --shift-summary $(ROUTE_DIR)/final_shift.summary --route-log $(ROUTE_DIR)/route.log \
 	    --latency $(ROUTE_DIR)/final.latency.tsv --def $(ROUTE_DIR)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) > $(ROUTE_DIR)/figures.tsv
@@ -286,7 +293,7 @@ ci-flow: $(PLACE_DIR)/placed.summary $(PLACE_DIR)/shift.summary test-checks test
 	$(PYTHON) scripts/check_flow.py --summary $(PLACE_DIR)/shift.summary --check-setup $(PLACE_DIR)/shift.check_setup.rpt \
 	    --logs $(PLACE_DIR)/shift.log
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --outline $(FLOORPLAN_DIR)/outline.rpt \
-	    --settings flow/settings.tcl --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
+	    $(addprefix --settings ,$(SETTINGS_FILES)) --bumps $(FLOORPLAN_DIR)/bumps.csv --lef $(SC_LEFS) $(MACRO_LEFS)
 
 # The checks above, each seen to fail on its bad inputs in tests/cases
 test-checks:
@@ -954,3 +961,47 @@ $(ECO_c_DIR)/eco_map.png: $(ECO_c_DIR)/final.odb $(call content,scripts/eco_map.
 	$(PYTHON) scripts/eco_map.py --def $(ECO_c_DIR)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	    --changes $(ECO_c_DIR)/eco_changes.tsv --nets $(ECO_C_NETS) --png $@
 $(eval $(call eco_checks,c))
+
+# The 1 GHz grade: a copy of revision C's RTL, unchanged, laid out again from synthesis at 1.0 ns in its
+# own build folder by the rules above, with its own constraints and layout settings
+GRADE_DIR := $(BUILD)/grade
+GRADE_SOURCE_DIR := $(GRADE_DIR)/src
+GRADE_RTL := $(addprefix $(GRADE_SOURCE_DIR)/,$(RTL_LIST))
+GRADE_HANDOFF := $(GRADE_DIR)/handoff/wge_1ghz
+# The grade keeps the pins of the base, which every ECO revision kept too
+GRADE_PINS := $(FLOORPLAN_DIR)/pins.tcl
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
+    FUNC_SDC=constraints/wge_1ghz_func.sdc SHIFT_SDC=constraints/wge_1ghz_shift.sdc FLOW_SETTINGS=flow/settings_1ghz.tcl \
+    PIN_PLACEMENT=$(abspath $(GRADE_PINS))
+# The four-state checks also watch the record of ECO C, which the grade keeps as a register with a reset
+GRADE_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(GRADE_SOURCE_DIR)/rtl/wge_gather.sv \
+    XCHECK_WATCH_BAD_PATCH=tests/cases/xcheck_bad/run_filled_no_reset.patch
+
+.PHONY: grade-copy grade grade-place grade-checks grade-handoff grade-handoff-sdc-check
+grade-copy: $(GRADE_SOURCE_DIR)/rtl.stamp $(FLOORPLAN_DIR)/floorplan.odb
+
+$(GRADE_SOURCE_DIR)/rtl.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch)
+	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy
+	@rm -rf $(GRADE_SOURCE_DIR) && mkdir -p $(GRADE_SOURCE_DIR)
+	cp -r $(ECO_PATCH_DIR)/c/rtl $(GRADE_SOURCE_DIR)/
+	@touch $@
+
+# Synthesis to placement, with the reports and checks that CI runs on the base
+grade-place: grade-copy
+	$(GRADE_MAKE) ci-flow
+
+# Synthesis to GDS with the layout's own checks and the equivalence of the routed netlist with the grade's RTL
+grade: grade-copy
+	$(GRADE_MAKE) layout
+
+# Four-state checks of the grade's RTL and routed netlist, and the scan shift through every chain
+grade-checks: grade
+	$(GRADE_MAKE) xcheck XCHECK_BAD_FILE=$(GRADE_SOURCE_DIR)/rtl/wge_fill.sv $(GRADE_WATCH)
+	$(GRADE_MAKE) xcheck-netlist
+	$(GRADE_MAKE) scan-shift
+
+# Hand-off views of the grade and the check of their constraints
+grade-handoff: grade
+	$(GRADE_MAKE) handoff HANDOFF_NAME=wge_1ghz
+grade-handoff-sdc-check: grade-handoff
+	$(GRADE_MAKE) handoff-sdc-check HANDOFF_NAME=wge_1ghz

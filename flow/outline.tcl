@@ -77,6 +77,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set core_height [snap_up $core_height $macro_grid_y]
 set core_width [snap_up [expr {$core_height * $aspect_ratio}] $macro_grid_x]
 
+# Keep the core of an earlier outline where the settings give one
+if {[info exists fixed_core_size]} {
+    lassign $fixed_core_size core_width core_height
+    puts "outline: core kept at $core_width x $core_height um"
+}
+
 # Room that a region needs to hold cells at its target, with its share of the taps
 set tap_density [expr {$tap_area / ($core_width * $core_height)}]
 proc room {area target} { expr {$area / ($target - $::tap_density)} }
@@ -113,6 +119,12 @@ if {$spare < 0} {
 }
 set west_channel [expr {$west_need + $spare * $west_logic / ($west_logic + $east_logic)}]
 set east_channel [expr {$east_need + $spare * $east_logic / ($west_logic + $east_logic)}]
+
+# Keep the channels, and so every macro's place, of an earlier outline where the settings give them
+if {[info exists fixed_channels]} {
+    lassign $fixed_channels west_channel east_channel
+    puts "outline: channels kept at $west_channel um (tiles) and $east_channel um (banks)"
+}
 
 # Macro origins in core coordinates
 set west_left 0.0

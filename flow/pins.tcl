@@ -43,8 +43,14 @@ pin_group top [expr {$strip_middle - 20}] [expr {$strip_middle + 20}] \
 pin_group bottom [expr {$strip_middle - 20}] [expr {$strip_middle + 20}] \
     [concat core_clk core_rst_n scan_en scan_mode [bits scan_in 0 8] [bits scan_out 0 8]]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -write_pin_placement $::env(OUT_DIR)/pins.tcl
+# Keep the ports of an earlier floorplan where its pin placement is given, else place them by group
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+    source $::env(PIN_PLACEMENT)
+    puts "pins: kept from $::env(PIN_PLACEMENT)"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -write_pin_placement $::env(OUT_DIR)/pins.tcl
+}
 
 # Every port must have a place
 foreach bterm [$block getBTerms] {

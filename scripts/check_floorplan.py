@@ -134,7 +134,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--outline', required=True)
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True,
+                        help='layout settings; a later file overrides an earlier one')
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--bumps', required=True, help='feed points of the grid, net,layer,x_um,y_um')
     args = parser.parse_args()
@@ -142,7 +143,9 @@ def main():
     print('check_floorplan: reading %s' % args.def_file)
     try:
         design = read_def(args.def_file)
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         outline = read_outline(args.outline)
         sizes = read_lef_sizes(args.lef)
         bumps = [line.strip().split(',') for line in open(args.bumps)][1:]
