@@ -84,12 +84,12 @@ define stamp
 endef
 
 # Content stamp of one source file: a target that reads a script or a constraint file depends on
-# $(call content,FILE), which changes only when the file's content does, not its date
+# $(call content,FILE), which changes only when the file's content does, not its date. Each make writes its
+# own temporary file, since the sub-makes of make -j stamp the same sources at the same time.
 content = $(addprefix $(BUILD)/content/,$(addsuffix .sha,$(1)))
 $(BUILD)/content/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum < $< > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/units.rpt
@@ -224,6 +224,26 @@ $(ROUTE_DIR)/final_shift.summary: export REPORT_PARASITICS = extracted
 $(ROUTE_DIR)/final_shift.summary: export SDC_FILE = $(abspath $(SHIFT_SDC))
 $(ROUTE_DIR)/final_shift.summary: $(ROUTE_DIR)/final.odb $(call content,$(SHIFT_SDC) flow/report.tcl)
 	$(call layout,flow/report.tcl,$(ROUTE_DIR)/report_shift.log) || { tail -20 $(ROUTE_DIR)/report_shift.log; exit 1; }
+
+# Setup slack by unit and path class, on placement wires with ideal clocks and on the routed design
+.PHONY: slack-by-unit
+slack-by-unit: $(PLACE_DIR)/slack_by_unit.tsv $(ROUTE_DIR)/slack_by_unit.tsv
+
+$(PLACE_DIR)/slack_by_unit.tsv: export REPORT_ODB = $(abspath $(PLACE_DIR)/placed.odb)
+$(PLACE_DIR)/slack_by_unit.tsv: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(PLACE_DIR)/slack_by_unit.tsv: export SLACK_REPORT = $(abspath $@)
+$(PLACE_DIR)/slack_by_unit.tsv: $(PLACE_DIR)/placed.odb $(call content,flow/slack_by_unit.tcl $(FUNC_SDC))
+	$(call layout,flow/slack_by_unit.tcl,$(PLACE_DIR)/slack_by_unit.log) || { tail -20 $(PLACE_DIR)/slack_by_unit.log; exit 1; }
+	@cat $@
+
+$(ROUTE_DIR)/slack_by_unit.tsv: export REPORT_ODB = $(abspath $(ROUTE_DIR)/final.odb)
+$(ROUTE_DIR)/slack_by_unit.tsv: export REPORT_SPEF = $(abspath $(ROUTE_DIR)/final.spef)
+$(ROUTE_DIR)/slack_by_unit.tsv: export REPORT_CLOCKS = propagated
+$(ROUTE_DIR)/slack_by_unit.tsv: export SDC_FILE = $(abspath $(FUNC_SDC))
+$(ROUTE_DIR)/slack_by_unit.tsv: export SLACK_REPORT = $(abspath $@)
+$(ROUTE_DIR)/slack_by_unit.tsv: $(ROUTE_DIR)/final.summary $(call content,flow/slack_by_unit.tcl $(FUNC_SDC))
+	$(call layout,flow/slack_by_unit.tcl,$(ROUTE_DIR)/slack_by_unit.log) || { tail -20 $(ROUTE_DIR)/slack_by_unit.log; exit 1; }
+	@cat $@
 
 # Hold buffers of the routed design by endpoint class, and the ten worst setup and hold paths of each mode
 $(ROUTE_DIR)/hold_classes.rpt: export OUT_DIR = $(abspath $(ROUTE_DIR))
@@ -364,18 +384,25 @@ unit-run:
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
 # GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, of the
 # revision with both ECOs and of revision C with the check of their constraints, the ECO benches' patched
-# trees, then the sign-off command on each
-# revision. All four run even when one fails, and the target fails if any did; each verdict is kept in
-# $(BUILD)/signoff-NAME.log.
+# trees, and the 1 GHz grade to GDS with its checks and views. With make -j these builds run side by side,
+# each program with its own pinned thread count, so the results do not depend on -j. The sign-off command
+# then runs on each configuration in turn, one whole run at a time, since one takes about 36 GB. All five
+# run even when one fails, and the target fails if any did; each verdict is kept in $(BUILD)/signoff-NAME.log.
 # SIGNOFF_ARGS=--release (make release) applies the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c
-.PHONY: signoff release handoff-eco-b handoff-eco-c eco-trees
-signoff: layout xcheck xcheck-netlist scan-shift handoff handoff-sdc-check eco-a eco-b handoff-eco-b handoff-sdc-check-eco-b \
-         eco-c handoff-eco-c handoff-sdc-check-eco-c eco-trees
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c $(TOP)_1ghz
+SIGNOFF_BUILDS := layout xcheck xcheck-netlist scan-shift handoff handoff-sdc-check eco-a eco-b handoff-eco-b \
+    handoff-sdc-check-eco-b eco-c handoff-eco-c handoff-sdc-check-eco-c eco-trees \
+    grade grade-checks grade-handoff grade-handoff-sdc-check
+.PHONY: signoff signoff-builds release handoff-eco-b handoff-eco-c eco-trees
+signoff-builds: $(SIGNOFF_BUILDS)
+
+signoff: signoff-builds
 	@status=0; \
 	for c in $(SIGNOFF_CONFIGS); do \
+	    start=$$(date +%s); \
 	    signoff run signoff/$$c.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
+	    echo "sign-off of $$c took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/signoff-times.log; \
 	    tail -1 $(BUILD)/signoff-$$c.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	for c in $(SIGNOFF_CONFIGS); do printf '%s: %s\n' "$$c" "$$(tail -1 $(BUILD)/signoff-$$c.log)"; done; \
@@ -980,7 +1007,8 @@ GRADE_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(GRADE_SO
 .PHONY: grade-copy grade grade-place grade-checks grade-handoff grade-handoff-sdc-check
 grade-copy: $(GRADE_SOURCE_DIR)/rtl.stamp $(FLOORPLAN_DIR)/floorplan.odb
 
-$(GRADE_SOURCE_DIR)/rtl.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch)
+# The copies are made after the ECO syntheses, which make them too, so that make -j never runs both at once
+$(GRADE_SOURCE_DIR)/rtl.stamp: $(ECO_PATCH_DIR)/synth.stamp $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch)
 	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy
 	@rm -rf $(GRADE_SOURCE_DIR) && mkdir -p $(GRADE_SOURCE_DIR)
 	cp -r $(ECO_PATCH_DIR)/c/rtl $(GRADE_SOURCE_DIR)/
@@ -992,7 +1020,7 @@ grade-place: grade-copy
 
 # Synthesis to GDS with the layout's own checks and the equivalence of the routed netlist with the grade's RTL
 grade: grade-copy
-	$(GRADE_MAKE) layout
+	$(GRADE_MAKE) layout slack-by-unit
 
 # Four-state checks of the grade's RTL and routed netlist, and the scan shift through every chain
 grade-checks: grade
