@@ -547,7 +547,7 @@ The RTL (rtl/ and the SRAM models in models/) is frozen at commit 66f2c92, its l
 ECO provisions
 --------------
 
-Two functional changes follow the netlist freeze (the customer's requirements, ECOs after netlist freeze). Each adds or moves at most 500 instances, leaves the macros, the power grid and the clock tree as they are, and puts its new flip-flops on existing clock leaves and scan chains. The base design keeps room for both:
+Three functional changes follow the netlist freeze. ECO A and ECO B are the two that the customer's requirements provide for (ECOs after netlist freeze), and ECO C is a third (section ECO C). Each adds or moves at most 500 instances, leaves the macros, the power grid and the clock tree as they are, and puts its new flip-flops on existing clock leaves and scan chains. The base design keeps room for ECO A and ECO B:
 
 - Register address 0x04 (``OVERFLOW``) is reserved for the FP32 overflow flag and reads as 0.
 - Marker code 2 (continue) is reserved and acts as offset start, so a run split across pair-list buffers is converted and added once for each part.
@@ -556,7 +556,7 @@ Two functional changes follow the netlist freeze (the customer's requirements, E
 Spare cells
 ~~~~~~~~~~~
 
-Each ECO's changed units were synthesized alone, before and after the change, with the block's synthesis settings (runs/, closure record). ECO A changes about 225 cells by a count of its cones (eight saturating rounding points of about 26 cells, the overflow event and the flag's register logic), and the per-type increases of the resynthesized units, an upper bound, sum to 480. It adds three flip-flops, one in the flush and two in the register file. ECO B changes about 26 cells (upper bound 61) in the gather and the register file and adds one flip-flop. An ECO places most new cells on free sites next to the change. The spares serve a metal-only repair and the new flip-flops, and are sized with this margin:
+The changed units of ECO A and ECO B were synthesized alone, before and after each change, with the block's synthesis settings (runs/, closure record). ECO A changes about 225 cells by a count of its cones (eight saturating rounding points of about 26 cells, the overflow event and the flag's register logic), and the per-type increases of the resynthesized units, an upper bound, sum to 480. It adds three flip-flops, one in the flush and two in the register file. ECO B changes about 26 cells (upper bound 61) in the gather and the register file and adds one flip-flop. An ECO places most new cells on free sites next to the change. The spares serve a metal-only repair and the new flip-flops, and are sized with this margin:
 
 - each flush lane holds 30 logic cells, about half of that lane's share of ECO A's cones, and two flip-flops against the one that ECO A adds in the flush
 - the register file holds 24 logic cells, 1.5 times the 16 cells that both ECOs add there, and four flip-flops against the three that they add

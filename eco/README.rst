@@ -572,7 +572,7 @@ The bad input of ECO C, its bench on the ECO B RTL, ended with::
 
 Its other errors are the same bound in ``empty_split_all``, ``empty_end``, ``empty_offsets`` and ``empty_after_filled``, ``PERF_STALL_MAX`` 17 against 14 in ``empty_after_filled``, and ``FLUSH_BUSY`` high in the aimed reads.
 
-Faults were planted by hand in copies of the ECO C RTL in the same way, and each copy ran every bench run of the ECO C tree in the simulator. The edits are not kept in the project. Faults 1 to 8 each failed the runs named, and the new test named first fails in each. Fault 9 is listed under Not covered.
+Faults were planted by hand in copies of the ECO C RTL in the same way, and each copy ran every bench run of the ECO C tree in the simulator. The edits are not kept in the project. Faults 1 to 8 each failed the runs named, and the new test named first fails in each. Fault 9 fails no bench run (section Not covered). The unit test ``gather_reset`` of the ECO C copy catches it, and ``eco-unit`` repeats that as a bad input (section Unit tests of the copies).
 
 .. list-table::
    :header-rows: 1
@@ -605,6 +605,9 @@ Faults were planted by hand in copies of the ECO C RTL in the same way, and each
    * - 8
      - Register file: no stall boundary at an empty close
      - ``empty_runs``: ``PERF_STALL_MAX`` 18 of ``empty_after_filled``, want 14
+   * - 9
+     - Gather: the filled state kept through a core reset
+     - No bench run. Unit test ``gather_reset``: after each of its three resets the empty run drains, with a pending close and a close marker into the array
 
 Not covered
 ~~~~~~~~~~~
@@ -613,7 +616,7 @@ Not covered
 - A core reset that cuts an access to ``OVERFLOW`` is not tried. The aimed core resets of ``test=access_core_reset`` still cut SCRATCH accesses.
 - The tables above are from runs on the benches alone. The whole sign-off runs of the three ECO revisions (runs/, ECO record and ECO C record) also ran the sign-off command's mutant and coverage checks on the patched copies: all passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks). On the ECO C copy the bench, coverage, mutant and netlist simulation checks passed with lines 100%, branches 99.1%, and mutants 93.3% of all and 95.0% of the control logic caught.
 - The base unit tests in ``tests/unit`` still fail on the ECO A copy, on their overflow vectors. Each ECO now has a unit patch, and ``eco-unit`` runs the patched tests on every copy (section Unit tests of the copies).
-- A filled state kept through a core reset (fault 9) shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset it would make a first run that is empty drain. That drain falls before the first pair, where no counter counts, and the bench does not time it. The four-state checks of revision C watch the register and fail when its reset is taken away, in the RTL and in the routed netlist (run record ECO C, section Own checks).
+- The ECO C bench does not catch a filled state kept through a core reset (fault 9). In its runs the fault shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset the fault makes a first run that is empty drain, before the first pair, where no counter counts, and the bench does not time that drain. The unit test ``gather_reset`` fails on it (section Unit tests of the copies), and the four-state checks of revision C watch the register and fail when its reset is taken away, in the RTL and in the routed netlist (run record ECO C, section Own checks).
 - The bench cannot see from the ports whether a run is filled, so it cannot tell that each aimed reset of ``empty_core_reset`` and ``empty_ring_reset`` met an empty run. A scratch probe showed it for the four resets of this build. A change of latency that moves the gather can move them off, and no check would say so.
 - The 14-cycle stall of a filled run followed by an empty run holds within one pair-list buffer. Across buffers the bench checks only the general bounds, and ``empty_split_all`` reads 18.
 - A fault in which an empty close clears the pending close of an earlier filled run was not planted. By the pipeline timing the earlier run's drain starts before the empty close can act, so the pending close is already clear.
@@ -622,7 +625,7 @@ Not covered
 Unit tests of the copies
 ------------------------
 
-``make -f eco/Makefile eco-unit`` runs the unit tests (Unit tests, sections Arithmetic tests and Control tests) on every copy, and ``eco-verify`` runs it as well. For each of ``base``, ``a``, ``b`` and ``c`` it copies ``tests/unit`` and the SRAM models into ``unit/COPY/tree`` of ``ECO_DIR``, applies the unit patches up to that copy's ECO in turn with ``patch -p1``, and runs ``arith_run.py`` and ``ctrl_run.py`` with ``--rtl`` set to the copy that ``eco-copy`` made. The simulator command lines come from ``tools/``, as for ``make unit``. A copy passes when the arithmetic runner reports 6 passed tests (lint included) and the control runner 3, with none failed. All four copies run even when one fails, and the target ends with ``ECO UNIT PASS``.
+``make -f eco/Makefile eco-unit`` runs the unit tests (Unit tests, sections Arithmetic tests and Control tests) on every copy, and ``eco-verify`` runs it as well. For each of ``base``, ``a``, ``b`` and ``c`` it copies ``tests/unit`` and the SRAM models into ``unit/COPY/tree`` of ``ECO_DIR``, applies the unit patches up to that copy's ECO in turn with ``patch -p1``, and runs ``arith_run.py`` and ``ctrl_run.py`` with ``--rtl`` set to the copy that ``eco-copy`` made. The simulator command lines come from ``tools/``, as for ``make unit``. A copy passes when the arithmetic runner reports 6 passed tests (lint included) and the control runner 3, or 4 on copy ``c``, with none failed. All four copies run even when one fails, and the target ends with ``ECO UNIT PASS``.
 
 The base copy runs the frozen tests. The only change to ``tests/unit`` is the ``--rtl`` option of ``ctrl_run.py``, which still defaults to ``rtl/``, and the base results are the same with it (arithmetic 6 of 6, and 498, 6,040 and 2,465 checks in the register, stream and readout tests).
 
@@ -657,6 +660,9 @@ The base copy runs the frozen tests. The only change to ``tests/unit`` is the ``
    * -
      - Register
      - Connects ``empty_close`` and counts two drained runs with two empty closes between them: ``PERF_PAIRS`` 7, ``PERF_RUNS`` 4, ``PERF_BUSY`` 59 and ``PERF_STALL_MAX`` 25, the stall that ends at the first empty close. Counted without the empty closes, as up to ECO B, the figures would be 2 runs and a stall of 35.
+   * -
+     - Gather reset
+     - Adds the test ``gather_reset`` (``ctrl_tb_gather_reset.sv``) to ``ctrl_run.py``. It runs the gather alone, with stand-ins for the rulebook's entry reads, the array and flush, and the readout. A core reset of three cycles is applied while ``u_gather.run_filled`` is set, which the bench reads by name: with a filled run open, one cycle after a run's first pair issued, and with a filled run's close in the tile read. After each reset an empty run is closed by an offset start, an end of tile or a readout, and a filled run follows. Up to the first pair or readout after the reset there must be no close marker into the array, no pending close and no drain. Each of the three must give one empty close, one close marker with the filled run's offset, and the next issue or readout start fewer than 16 cycles after the empty close.
 
 No patch is empty. ECO B and ECO C change the gather and the register file, which the stream and register tests reach, and the arithmetic tests of ``b`` and ``c`` are those of ECO A. With these patches the converter, adder and flush tests pass on every ECO copy.
 
@@ -709,7 +715,7 @@ On the ECO copies the converter test compares 35,364 results, 6,136 of them satu
 Bad inputs of the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco-unit`` also runs three bad inputs, each of which must fail with the text given:
+``eco-unit`` also runs four bad inputs, each of which must fail with the text given:
 
 .. list-table::
    :header-rows: 1
@@ -730,16 +736,21 @@ Bad inputs of the unit tests
      - ECO C stream test on the ECO B copy
      - ``MISMATCH unexpected close``
      - 22 of 9,565 checks fail
+   * - ``c_gather_reset_on_fault``
+     - ECO C gather reset test on a copy of the ECO C RTL whose ``run_filled`` is left out of the gather's reset (``tests/cases/xcheck_bad/run_filled_no_reset.patch``, fault 9 of the ECO C results)
+     - ``MISMATCH no pending close``
+     - 76 of 291 checks fail. After each of the three resets the empty run drains, with close markers for offsets 7 and 9, 14 and 15, and 22 and 23.
 
 They began with these lines::
 
   [fix2fp] vector 8: value -9223372036854775808 scale 127 flags (0, 0, 0): expected ff800000, got ff7fffff
   [tb] MISMATCH unexpected close at cycle 1147: got 0000000000000001, expected 0000000000000000
   [tb] MISMATCH unexpected close at cycle 1486: got 0000000000000001, expected 0000000000000000
+  [tb] MISMATCH no pending close for the empty run at cycle 32: got 0000000000000001, expected 0000000000000000
 
-The ECO A tests on the base copy were run by hand. They fail before any vector, because the benches connect ports that the base lacks: the five simulated arithmetic tests and the register test stop at elaboration (``wge_fix2fp has no port saturate``, ``wge_flush has no port overflow``, ``wge_regs has no port overflow``), and lint, stream and readout pass. The register tests of ECO B and ECO C stop in the same way on the copy before theirs, so only the stream tests serve as bad inputs there.
+The ECO A tests on the base copy were run by hand. They fail before any vector, because the benches connect ports that the base lacks: the five simulated arithmetic tests and the register test stop at elaboration (``wge_fix2fp has no port saturate``, ``wge_flush has no port overflow``, ``wge_regs has no port overflow``), and lint, stream and readout pass. The register tests of ECO B and ECO C stop in the same way on the copy before theirs, so only the stream tests serve as bad inputs there. The gather reset test stops at elaboration on the ECO B copy as well (``run_filled is not declared in the scope that the path reaches``), so its bad input is the ECO C copy with fault 9.
 
-The checks of ``eco-unit`` were also seen to fail on bad input. Given the base tests on the base copy, the must-fail step ended with ``eco unit bad input: base_on_base did not fail as it must``. With ``ECO_UNIT_PATCHES_a`` set empty in a separate ``ECO_DIR``, copy ``a`` reported ``arithmetic 2 passed, 4 failed`` and ``eco unit: a FAIL``, and the target failed. Every simulated test of the ``c`` tree failed with ``--break-expectation`` on copy ``c``, the flush test at both widths.
+The checks of ``eco-unit`` were also seen to fail on bad input. Given the base tests on the base copy, the must-fail step ended with ``eco unit bad input: base_on_base did not fail as it must``. With ``ECO_UNIT_PATCHES_a`` set empty in a separate ``ECO_DIR``, copy ``a`` reported ``arithmetic 2 passed, 4 failed`` and ``eco unit: a FAIL``, and the target failed. Every simulated test of the ``c`` tree failed with ``--break-expectation`` on copy ``c``, the flush test at both widths. The gather reset test, added later, was run alone in the same way and failed on ``the close marker is the filled run's``.
 
 Faults were planted by hand in copies of the ECO RTL, one at a time. The edits are not kept and no make target repeats them. Each failed the test named:
 
@@ -783,3 +794,4 @@ Not covered by the unit tests
 - A core reset that cuts an access to ``OVERFLOW``, and an overflow during a ring reset, are not tried in the register test.
 - The register test ties ``flush_busy`` high, so ``STATUS.FLUSH_BUSY`` for an empty run is not checked. The stream test's array is a stand-in, so the stalls of 14 and 3 cycles that ECO C gives (specification, ECO provisions, section ECO C) are not measured here.
 - The random traffic of the ECO B stream test does not count how many of its continues land at a buffer start. Phase 3 has one such split run.
+- The gather reset test aims its resets at three points only, each held for three cycles. It reads ``u_gather.run_filled`` by name to make sure the register is set at each reset, so it runs on the ECO C copy alone, and a change that renames the register stops it at elaboration. It does not check the pair data, which the stream test does.

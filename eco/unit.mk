@@ -5,9 +5,11 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_UNIT_DIR = $(abspath $(ECO_DIR))/unit
 ECO_UNIT_SOURCES := $(sort $(wildcard tests/unit/*.py tests/unit/*.sv tests/unit/*.vlt)) $(sort $(wildcard models/*.sv))
 
-# Tests that each runner must report, lint included for the arithmetic
+# Tests that each runner must report, lint included for the arithmetic. The ECO C unit patch adds the
+# gather reset test to the control tests.
 ECO_UNIT_ARITH_TESTS := 6
 ECO_UNIT_CTRL_TESTS := 3
+ECO_UNIT_CTRL_TESTS_c := 4
 
 # Patches of each copy's tests, applied in turn
 ECO_UNIT_PATCHES_base :=
@@ -33,6 +35,7 @@ eco-unit-copies: $(foreach copy,base a b c,$(ECO_UNIT_DIR)/$(copy)/tree.stamp $(
 	@status=0; \
 	for copy in base a b c; do \
 	    tree=$(ECO_UNIT_DIR)/$$copy/tree; out=$(ECO_UNIT_DIR)/$$copy/run; rtl=$(abspath $(ECO_DIR))/$$copy/rtl; \
+	    case $$copy in c) ctrl_tests=$(ECO_UNIT_CTRL_TESTS_c);; *) ctrl_tests=$(ECO_UNIT_CTRL_TESTS);; esac; \
 	    rm -rf $$out && mkdir -p $$out; \
 	    echo "eco unit: $$copy, tests of $$tree on $$rtl, logs in $$out"; \
 	    start=$$(date +%s%N); \
@@ -45,7 +48,7 @@ eco-unit-copies: $(foreach copy,base a b c,$(ECO_UNIT_DIR)/$(copy)/tree.stamp $(
 	    echo "eco unit: $$copy arithmetic $$arith_pass passed, $$arith_fail failed; control $${ctrl_pass:-no count} passed," \
 	        "$${ctrl_fail:-no count} failed ($$took ms)"; \
 	    if [ $$arith -ne 0 ] || [ $$arith_pass -ne $(ECO_UNIT_ARITH_TESTS) ] || [ $$arith_fail -ne 0 ] || \
-	       [ $$ctrl -ne 0 ] || [ "$$ctrl_pass" != "$(ECO_UNIT_CTRL_TESTS)" ] || [ "$$ctrl_fail" != "0" ]; then \
+	       [ $$ctrl -ne 0 ] || [ "$$ctrl_pass" != "$$ctrl_tests" ] || [ "$$ctrl_fail" != "0" ]; then \
 	        grep -h "FAIL\|MISMATCH\|expected\|rror" $$out/arith.log $$out/ctrl.log | head -12; \
 	        echo "eco unit: $$copy FAIL"; status=1; \
 	    fi; \
@@ -65,13 +68,26 @@ define eco_unit_must_fail
 	    { echo "eco unit bad input: $(1) did not fail as it must"; exit 1; }
 endef
 
+# Copy the ECO C RTL with the gather's run_filled register left out of the reset
+ECO_UNIT_FAULT_PATCH := tests/cases/xcheck_bad/run_filled_no_reset.patch
+
+$(ECO_UNIT_DIR)/fault_c/rtl.stamp: $(ECO_DIR)/c/rtl.stamp $(ECO_UNIT_FAULT_PATCH)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_DIR)/c/rtl $(@D)/
+	patch -p1 -s -d $(@D) < $(ECO_UNIT_FAULT_PATCH)
+	@touch $@
+
 # Run the bad inputs. The base tests must fail on the saturated results of the ECO A copy, and the stream
 # tests of ECO B and ECO C on the copy before each, where a continue or an empty run still closes with a drain.
-eco-unit-bad-input: $(foreach copy,base b c,$(ECO_UNIT_DIR)/$(copy)/tree.stamp) $(ECO_DIR)/b/rtl.stamp
+# The gather reset test must fail on the ECO C copy whose run_filled keeps its value through a reset.
+eco-unit-bad-input: $(foreach copy,base b c,$(ECO_UNIT_DIR)/$(copy)/tree.stamp) $(ECO_DIR)/b/rtl.stamp \
+    $(ECO_UNIT_DIR)/fault_c/rtl.stamp
 	$(call eco_unit_must_fail,base_on_a,$(ECO_UNIT_DIR)/base/tree,$(ECO_DIR)/a/rtl,arith_run.py,got [f7]f7fffff)
 	$(call eco_unit_must_fail,b_stream_on_a,$(ECO_UNIT_DIR)/b/tree,$(ECO_DIR)/a/rtl,ctrl_run.py stream,MISMATCH unexpected close)
 	$(call eco_unit_must_fail,c_stream_on_b,$(ECO_UNIT_DIR)/c/tree,$(ECO_DIR)/b/rtl,ctrl_run.py stream,MISMATCH unexpected close)
+	$(call eco_unit_must_fail,c_gather_reset_on_fault,$(ECO_UNIT_DIR)/c/tree,$(ECO_UNIT_DIR)/fault_c/rtl,ctrl_run.py gather_reset,MISMATCH no pending close)
 
 eco-unit: eco-unit-copies eco-unit-bad-input
-	@echo "ECO UNIT PASS: $(ECO_UNIT_ARITH_TESTS) arithmetic and $(ECO_UNIT_CTRL_TESTS) control tests on each of the base," \
-	    "ECO A, ECO B and ECO C copies, and the three bad inputs fail"
+	@echo "ECO UNIT PASS: $(ECO_UNIT_ARITH_TESTS) arithmetic tests on each of the base, ECO A, ECO B and ECO C copies," \
+	    "$(ECO_UNIT_CTRL_TESTS) control tests on the first three and $(ECO_UNIT_CTRL_TESTS_c) on the ECO C copy," \
+	    "and the four bad inputs fail"
