@@ -69,6 +69,10 @@ proc class_path {report label from to} {
     puts $report [format "%s\t\t\t\t\t%.1f\t%s\t%s" $label [get_property $path slack] \
         [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
 }
+class_path $report "accumulate loop" {} [list -to [get_pins -hierarchical u_array.g_row*.u_mac.sum*/D]]
+class_path $report "FP32 adder leading zeros" {} [list -to [get_pins -hierarchical u_flush.g_add*.u_add.leading_zeros*/D]]
+class_path $report "gather head to fill addresses" [list -from [get_cells -hierarchical u_gather.queue_head*]] \
+    [list -to [get_pins -hierarchical u_fill.*_address*/D]]
 class_path $report "fill inputs" [list -from [get_ports {fill_tvalid fill_tdata[*] fill_tlast fill_tuser[*]}]] {}
 class_path $report "rulebook inputs" [list -from [get_ports {rb_tvalid rb_tdata[*] rb_tuser[*] rb_tlast}]] {}
 class_path $report "grad_tready" [list -from [get_ports grad_tready]] {}

@@ -132,3 +132,21 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4, 9,517.3, 9,521.2, 9,521.2
+   * - `1 GHz grade trial <12-grade-trial.rst>`_
+     - bbe1d56
+     - placement
+     - +51.0
+     - 0
+     - -12.5
+     - not judged
+     - not run
+     - 9,495.6
+   * - `1 GHz grade closure <13-grade-closure.rst>`_, with ``--record``
+     - bbe1d56
+     - sign-off, FAIL on three locked bench runs at 1.0 ns, listed as pending
+     - +47.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,679.9

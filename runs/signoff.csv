@@ -17,6 +17,24 @@ wge,setup_slack_ns,0.05463
 wge,synth_cells,66307
 wge,timed_endpoints,40350
 wge,wire_length_um,483534
+wge-1ghz,array_excess_cycles,-1971
+wge-1ghz,bench_busy_cycles,10529
+wge-1ghz,bench_offset_stall_max,20
+wge-1ghz,bench_offsets,216
+wge-1ghz,bench_pairs,7316
+wge-1ghz,cell_area_um2,9679.91
+wge-1ghz,core_area_um2,41783.7
+wge-1ghz,die_area_um2,43583.7
+wge-1ghz,excepted_endpoints,440
+wge-1ghz,exceptions,28
+wge-1ghz,hold_slack_ns,0.011976
+wge-1ghz,max_delays_ns,1
+wge-1ghz,period_ns,1
+wge-1ghz,power_mw,94.1509
+wge-1ghz,setup_slack_ns,0.047476
+wge-1ghz,synth_cells,68923
+wge-1ghz,timed_endpoints,40389
+wge-1ghz,wire_length_um,500025
 wge-eco-a,array_excess_cycles,-1605
 wge-eco-a,bench_busy_cycles,11231
 wge-eco-a,bench_offset_stall_max,20

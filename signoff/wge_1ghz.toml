@@ -113,7 +113,7 @@ output_ns = [0.0, 0.62]
 [[fault]]
 patch = "tests/faults/gather_restart_late.patch"
 # The grade reads a patched copy of the RTL, so it is made again from the faulty RTL
-build = "rm -rf build/eco/base build/eco/a build/eco/b build/eco/c build/grade/src && make grade-copy"
+build = "rm -rf build/eco/base build/eco/a build/eco/b build/eco/c build/grade/src && make grade-rtl"
 fails = "bench"
 
 # Crossings between core_clk and ring_clk
