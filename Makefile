@@ -79,8 +79,8 @@ all: place report picture
 # shares the build folder reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ for f in $(1); do sha256sum < $$f || exit 1; done; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
+	@new=$@.$$$$.new; { for f in $(1); do sha256sum < $$f || exit 1; done; echo '$(2)'; } | sha256sum > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
 # Content stamp of one source file: a target that reads a script or a constraint file depends on
@@ -167,6 +167,10 @@ $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/inputs.sha
 	@echo "routing: log in $(ROUTE_DIR)/route.log"
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log) || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep "^route:" $(ROUTE_DIR)/route.log
+
+# Files that the routing and the routed report write beside their main output, for the rules that read them
+$(ROUTE_DIR)/final.v: $(ROUTE_DIR)/final.odb ;
+$(ROUTE_DIR)/final.spef: $(ROUTE_DIR)/final.summary ;
 
 # Timing, area and constraint reports of the placed design
 report: $(PLACE_DIR)/placed.summary
@@ -354,8 +358,9 @@ $(EQUIV_FINAL_DIR)/report.json: $(ROUTE_DIR)/final.odb $(call content,$(RTL_LIST
 	@tail -3 $(EQUIV_FINAL_DIR)/equiv.log
 
 # Early sign-off of constraints and taps on the placed DEF
+EARLY_CONFIG ?= signoff/$(TOP).toml
 early: $(PLACE_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run $(EARLY_CONFIG) --early $<
 
 clean-layout:
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIV_DIR)
@@ -382,26 +387,26 @@ unit-run:
 	$(PYTHON) $(UNIT_TEST)
 
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
-# GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, of the
-# revision with both ECOs and of revision C with the check of their constraints, the ECO benches' patched
+# GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, ECO A,
+# the revision with both ECOs and revision C with the check of their constraints, the ECO benches' patched
 # trees, and the 1 GHz grade to GDS with its checks and views. With make -j these builds run side by side,
 # each program with its own pinned thread count, so the results do not depend on -j. The sign-off command
 # then runs on each configuration in turn, one whole run at a time, since one takes about 36 GB. All five
 # run even when one fails, and the target fails if any did; each verdict is kept in $(BUILD)/signoff-NAME.log.
 # SIGNOFF_ARGS=--release (make release) applies the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c $(TOP)_1ghz
-SIGNOFF_BUILDS := layout xcheck xcheck-netlist scan-shift handoff handoff-sdc-check eco-a eco-b handoff-eco-b \
-    handoff-sdc-check-eco-b eco-c handoff-eco-c handoff-sdc-check-eco-c eco-trees \
-    grade grade-checks grade-handoff grade-handoff-sdc-check
-.PHONY: signoff signoff-builds release handoff-eco-b handoff-eco-c eco-trees
-signoff-builds: $(SIGNOFF_BUILDS)
+.PHONY: signoff signoff-builds signoff-base signoff-ecos signoff-grade release handoff-eco-b handoff-eco-c eco-trees
+signoff-builds: signoff-base signoff-ecos signoff-grade eco-trees
+
+# The three lines of builds, signoff-base, signoff-ecos and signoff-grade, are at the end of this file
 
 signoff: signoff-builds
 	@status=0; \
 	for c in $(SIGNOFF_CONFIGS); do \
 	    start=$$(date +%s); \
-	    signoff run signoff/$$c.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
+	    signoff run signoff/$$c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff-$$c.log; \
 	    echo "sign-off of $$c took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/signoff-times.log; \
 	    tail -1 $(BUILD)/signoff-$$c.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
@@ -410,6 +415,11 @@ signoff: signoff-builds
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
+.PHONY: handoff-eco-a
+handoff-eco-a: eco-a
+	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_a HANDOFF_ODB=$(BUILD)/eco_a/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_a/final.v
 
 handoff-eco-b: eco-b
 	$(MAKE) --no-print-directory handoff HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
@@ -739,20 +749,39 @@ $(HANDOFF_DIR)/pin_table.rst: $(HANDOFF_DIR)/$(TOP).lef $(call content,scripts/p
 	$(PYTHON) scripts/pin_table.py write --lef $< --out $@
 
 # Hand-off constraints against the project's own: each mode and corner is timed twice on the hand-off netlist
-# and parasitics, once with the project's constraints and once with the hand-off file, and the slacks must agree
-# within 1 ps. Then each bad input, an edit of the functional SS file, must fail with its listed messages.
-# make handoff-sdc-check-eco-b checks the revision with both ECOs.
+# and parasitics, once with the project's constraints and once with the hand-off file. In the functional mode
+# the slacks must agree within 1 ps. In the shift mode the hand-off file must time every endpoint, which the
+# project's shift constraints do not, and its worst slacks must agree with sign-off's, setup within 10 ps and
+# hold within 1 ps. Then each bad input, an edit of the functional or the shift SS file or of sign-off's
+# figures, must fail with its listed messages. make handoff-sdc-check-eco-a, -eco-b and -eco-c check the ECO
+# revisions.
 HANDOFF_SDC_CHECK_DIR := $(HANDOFF_DIR)/sdc_check
 HANDOFF_SDC_BAD := tests/cases/handoff_sdc_bad
 HANDOFF_SDC_BAD_CASES := $(basename $(notdir $(wildcard $(HANDOFF_SDC_BAD)/*.sed)))
+HANDOFF_SHIFT_BAD := tests/cases/handoff_sdc_shift_bad
+HANDOFF_SHIFT_BAD_CASES := $(basename $(notdir $(wildcard $(HANDOFF_SHIFT_BAD)/*.expect)))
 HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 .SECONDARY: $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/project_$(check).figures)
 
-# One timing session of the check: $(1) role (project or handoff), $(2) mode, $(3) corner, $(4) constraints, $(5) log
+# Worst slacks of sign-off's shift mode for each released revision and corner, which the hand-off shift files
+# must meet. The table is committed. After a new layout, run sign-off with --only slack on each revision and
+# generate it again, naming the checkout that sign-off read and each run's --out folder:
+# make handoff-signoff-table SIGNOFF_ROOT=DIR SIGNOFF_RUNS="base=DIR eco_a=DIR eco_b=DIR eco_c=DIR"
+HANDOFF_SIGNOFF_TABLE := handoff/shift_signoff.tsv
+SIGNOFF_ROOT ?= .
+.PHONY: handoff-signoff-table
+handoff-signoff-table:
+	@test -n "$(SIGNOFF_RUNS)" || { echo "handoff signoff table: give SIGNOFF_RUNS, REVISION=DIR for each sign-off run"; exit 1; }
+	$(PYTHON) scripts/shift_signoff_table.py --root $(SIGNOFF_ROOT) $(addprefix --run ,$(SIGNOFF_RUNS)) --out $(HANDOFF_SIGNOFF_TABLE)
+
+# One timing session of the check: $(1) role (project or handoff), $(2) mode, $(3) corner, $(4) constraints, $(5) log,
+# $(6) sign-off's figures if not the committed table
 define handoff_sdc_session
 	CHECK_ROLE=$(1) CHECK_MODE=$(2) HANDOFF_CORNER=$(3) CHECK_SDC=$(4) \
 	    CHECK_FIGURES=$(abspath $(HANDOFF_SDC_CHECK_DIR)/project_$(2)_$(3).figures) HANDOFF_LIBS="$(call corner_libs,$(3))" \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(3).spef) \
+	    CHECK_REVISION=$(HANDOFF_NAME) CHECK_SIGNOFF_TABLE=$(abspath $(or $(6),$(HANDOFF_SIGNOFF_TABLE))) \
+	    CHECK_NETLIST_SHA=$$(sha256sum < $(HANDOFF_DIR)/$(TOP).v | cut -c1-12) \
 	    openroad -threads $(HANDOFF_SDC_THREADS) -no_splash -no_init -exit flow/handoff_sdc_check.tcl > $(5) 2>&1
 endef
 
@@ -775,8 +804,10 @@ $(HANDOFF_SDC_CHECK_DIR)/%.pass: $(HANDOFF_SDC_CHECK_DIR)/project_%.figures $(HA
 	@rm -f $@
 	@$(call handoff_sdc_session,handoff,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(abspath $(HANDOFF_DIR)/$(TOP)_$*.sdc),$(@D)/$*.log) || \
 	    { grep "^handoff sdc check\|^HANDOFF\|Error" $(@D)/$*.log; exit 1; }
-	@grep "^handoff sdc check: .*\(_ps \|compared\)" $(@D)/$*.log
+	@grep "^handoff sdc check: .*\(_ps \|compared\|check_setup\|disabled\)" $(@D)/$*.log
 	@touch $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_CHECK_DIR)/shift_$(corner).pass): $(call content,$(HANDOFF_SIGNOFF_TABLE))
 
 $(HANDOFF_SDC_CHECK_DIR)/bad_%.failed: $(HANDOFF_SDC_BAD)/%.sed $(HANDOFF_SDC_BAD)/%.expect \
         $(HANDOFF_SDC_CHECK_DIR)/project_func_SS.figures $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
@@ -791,14 +822,39 @@ $(HANDOFF_SDC_CHECK_DIR)/bad_%.failed: $(HANDOFF_SDC_BAD)/%.sed $(HANDOFF_SDC_BA
 	    { echo "handoff sdc check: the bad input $* did not fail on: $$message"; exit 1; }; done < $(HANDOFF_SDC_BAD)/$*.expect
 	@touch $@
 
+# Each bad shift input edits the shift SS file (NAME.sed), sign-off's figures (NAME.table.sed) or both
+$(HANDOFF_SDC_CHECK_DIR)/bad_shift_%.failed: $(HANDOFF_SHIFT_BAD)/%.expect $(wildcard $(HANDOFF_SHIFT_BAD)/*.sed) \
+        $(HANDOFF_SDC_CHECK_DIR)/project_shift_SS.figures $(HANDOFF_DIR)/$(TOP)_shift_SS.sdc $(call content,$(HANDOFF_SIGNOFF_TABLE))
+	@echo "handoff sdc check: bad shift input $*, log in $(@D)/bad_shift_$*.log"
+	@rm -f $@
+	@cp $(HANDOFF_DIR)/$(TOP)_shift_SS.sdc $(@D)/bad_shift_$*.sdc
+	@cp $(HANDOFF_SIGNOFF_TABLE) $(@D)/bad_shift_$*.tsv
+	@if test -f $(HANDOFF_SHIFT_BAD)/$*.sed; then sed -f $(HANDOFF_SHIFT_BAD)/$*.sed $(HANDOFF_DIR)/$(TOP)_shift_SS.sdc > $(@D)/bad_shift_$*.sdc; fi
+	@if test -f $(HANDOFF_SHIFT_BAD)/$*.table.sed; then sed -f $(HANDOFF_SHIFT_BAD)/$*.table.sed $(HANDOFF_SIGNOFF_TABLE) > $(@D)/bad_shift_$*.tsv; fi
+	@! { cmp -s $(@D)/bad_shift_$*.sdc $(HANDOFF_DIR)/$(TOP)_shift_SS.sdc && cmp -s $(@D)/bad_shift_$*.tsv $(HANDOFF_SIGNOFF_TABLE); } || \
+	    { echo "handoff sdc check: the bad shift input $* changed nothing"; exit 1; }
+	@if $(call handoff_sdc_session,handoff,shift,SS,$(abspath $(@D)/bad_shift_$*.sdc),$(@D)/bad_shift_$*.log,$(@D)/bad_shift_$*.tsv); then \
+	    grep "^handoff sdc check" $(@D)/bad_shift_$*.log; echo "handoff sdc check: the bad shift input $* passed"; exit 1; fi
+	@grep "FAIL" $(@D)/bad_shift_$*.log | head -4
+	@while IFS= read -r message; do grep -qF "$$message" $(@D)/bad_shift_$*.log || \
+	    { echo "handoff sdc check: the bad shift input $* did not fail on: $$message"; exit 1; }; done < $(HANDOFF_SHIFT_BAD)/$*.expect
+	@touch $@
+
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/$(check).pass) \
-        $(foreach case,$(HANDOFF_SDC_BAD_CASES),$(HANDOFF_SDC_CHECK_DIR)/bad_$(case).failed)
+        $(foreach case,$(HANDOFF_SDC_BAD_CASES),$(HANDOFF_SDC_CHECK_DIR)/bad_$(case).failed) \
+        $(foreach case,$(HANDOFF_SHIFT_BAD_CASES),$(HANDOFF_SDC_CHECK_DIR)/bad_shift_$(case).failed)
 	@test -n "$(HANDOFF_SDC_BAD_CASES)" || { echo "handoff sdc check: no bad input in $(HANDOFF_SDC_BAD)"; exit 1; }
-	@grep -h "^handoff sdc check: .*\(setup_wns_ps\|hold_wns_ps\|compared\)" $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/$(check).log)
-	@echo "HANDOFF SDC CHECK PASS: $(HANDOFF_NAME), $(words $(HANDOFF_SDC_CHECKS)) hand-off files agree with the project's constraints and $(words $(HANDOFF_SDC_BAD_CASES)) bad inputs fail"
+	@test -n "$(HANDOFF_SHIFT_BAD_CASES)" || { echo "handoff sdc check: no bad input in $(HANDOFF_SHIFT_BAD)"; exit 1; }
+	@grep -h "^handoff sdc check: .*\(setup_wns_ps\|hold_wns_ps\|compared\|unconstrained\|with CLK to GCLK\)" \
+	    $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_SDC_CHECK_DIR)/$(check).log)
+	@echo "HANDOFF SDC CHECK PASS: $(HANDOFF_NAME), $(words $(HANDOFF_SDC_CHECKS)) hand-off files agree with the project's constraints or sign-off, and $(words $(HANDOFF_SDC_BAD_CASES) $(HANDOFF_SHIFT_BAD_CASES)) bad inputs fail"
 
-.PHONY: handoff-sdc-check-eco-b handoff-sdc-check-eco-c
+.PHONY: handoff-sdc-check-eco-a handoff-sdc-check-eco-b handoff-sdc-check-eco-c
+handoff-sdc-check-eco-a: handoff-eco-a
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_NAME=eco_a HANDOFF_ODB=$(BUILD)/eco_a/final.odb \
+	    HANDOFF_NETLIST=$(BUILD)/eco_a/final.v
+
 handoff-sdc-check-eco-b: handoff-eco-b
 	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_NAME=eco_b HANDOFF_ODB=$(BUILD)/eco_b/final.odb \
 	    HANDOFF_NETLIST=$(BUILD)/eco_b/final.v
@@ -878,10 +934,11 @@ $$(ECO_$(1)_DIR)/final.odb: export ECO_EDITS = $$(abspath $$(ECO_$(1)_DIR)/edits
 $$(ECO_$(1)_DIR)/final.odb: export ECO_PREFIX = eco_$(1)
 $$(ECO_$(1)_DIR)/final.odb: export SDC_FILE = $$(abspath $(FUNC_SDC))
 $$(ECO_$(1)_DIR)/final.odb: export SHIFT_SDC_FILE = $$(abspath $(SHIFT_SDC))
-$$(ECO_$(1)_DIR)/final.odb: $$(ECO_$(1)_DIR)/edits.tsv $(2)/final.odb $$(call content,$(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$$(ECO_$(1)_DIR)/final.odb: $$(ECO_$(1)_DIR)/edits.tsv $(2)/final.odb $(2)/final.spef $$(call content,$(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 	@echo "eco $(1): layout, log in $$(@D)/eco.log"
 	$$(call layout,flow/eco.tcl,$$(@D)/eco.log) || { tail -20 $$(@D)/eco.log; exit 1; }
 	@grep "^eco: cells_\|^eco: setup_\|^eco: hold_" $$(@D)/eco.log
+$$(ECO_$(1)_DIR)/final.spef $$(ECO_$(1)_DIR)/final.v: $$(ECO_$(1)_DIR)/final.odb ;
 endef
 
 # The checks of one routed ECO revision: $(1) patch
@@ -976,7 +1033,7 @@ $(ECO_c_DIR)/final.odb: export ECO_START_SPEF = $(abspath $(BUILD)/eco_b/final.s
 $(ECO_c_DIR)/final.odb: export ECO_PREFIX = eco_c
 $(ECO_c_DIR)/final.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
 $(ECO_c_DIR)/final.odb: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
-$(ECO_c_DIR)/final.odb: $(BUILD)/eco_b/final.odb $(call content,$(ECO_METAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+$(ECO_c_DIR)/final.odb: $(BUILD)/eco_b/final.odb $(BUILD)/eco_b/final.spef $(call content,$(ECO_METAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 	@mkdir -p $(@D)
 	@echo "eco c: layout, log in $(@D)/eco.log"
 	$(call layout,flow/eco_metal.tcl,$(@D)/eco.log) || { tail -20 $(@D)/eco.log; exit 1; }
@@ -1004,19 +1061,22 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_
 GRADE_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(GRADE_SOURCE_DIR)/rtl/wge_gather.sv \
     XCHECK_WATCH_BAD_PATCH=tests/cases/xcheck_bad/run_filled_no_reset.patch
 
-.PHONY: grade-copy grade grade-place grade-checks grade-handoff grade-handoff-sdc-check
+.PHONY: grade-rtl grade-copy grade grade-place grade-checks grade-handoff grade-handoff-sdc-check
+grade-rtl: $(GRADE_SOURCE_DIR)/rtl.stamp
 grade-copy: $(GRADE_SOURCE_DIR)/rtl.stamp $(FLOORPLAN_DIR)/floorplan.odb
 
-# The copies are made after the ECO syntheses, which make them too, so that make -j never runs both at once
-$(GRADE_SOURCE_DIR)/rtl.stamp: $(ECO_PATCH_DIR)/synth.stamp $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch)
+$(GRADE_SOURCE_DIR)/rtl.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch)
 	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy
 	@rm -rf $(GRADE_SOURCE_DIR) && mkdir -p $(GRADE_SOURCE_DIR)
 	cp -r $(ECO_PATCH_DIR)/c/rtl $(GRADE_SOURCE_DIR)/
 	@touch $@
 
-# Synthesis to placement, with the reports and checks that CI runs on the base
+# Synthesis to placement, with the reports and checks that CI runs on the base, and the early sign-off
+.PHONY: grade-early
 grade-place: grade-copy
 	$(GRADE_MAKE) ci-flow
+grade-early: grade-place
+	$(GRADE_MAKE) early EARLY_CONFIG=signoff/$(TOP)_1ghz.toml
 
 # Synthesis to GDS with the layout's own checks and the equivalence of the routed netlist with the grade's RTL
 grade: grade-copy
@@ -1033,3 +1093,44 @@ grade-handoff: grade
 	$(GRADE_MAKE) handoff HANDOFF_NAME=wge_1ghz
 grade-handoff-sdc-check: grade-handoff
 	$(GRADE_MAKE) handoff-sdc-check HANDOFF_NAME=wge_1ghz
+
+# Lines of make signoff, each a make of its own after what they share: the base's checks and views, the ECO
+# chain with its views, and the grade, which takes the base's pins and the ECO copies of the RTL. The ECO
+# syntheses come first, because they make the copies too and two makes must not write them at once.
+signoff-base: layout
+	$(MAKE) --no-print-directory xcheck xcheck-netlist scan-shift handoff handoff-sdc-check
+
+signoff-ecos: layout $(ECO_PATCH_DIR)/synth.stamp
+	$(MAKE) --no-print-directory eco-a handoff-eco-a handoff-sdc-check-eco-a eco-b handoff-eco-b handoff-sdc-check-eco-b \
+	    eco-c handoff-eco-c handoff-sdc-check-eco-c
+
+signoff-grade: $(FLOORPLAN_DIR)/floorplan.odb $(ECO_PATCH_DIR)/synth.stamp
+	$(MAKE) --no-print-directory grade grade-checks grade-handoff grade-handoff-sdc-check
+
+# Phase probe of the aimed core resets on the grade's RTL with revision C's bench: every aim in its phase at
+# 1.25 ns, and at 1.0 ns only the one aimed at the ring's sampling of the acknowledge off its phase, which is
+# why that bench run fails at the grade's period. A late aim at 1.25 ns must miss.
+GRADE_PROBE_DIR := $(GRADE_DIR)/access_probe
+GRADE_PROBE_SOURCES = $(abspath $(GRADE_RTL) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv \
+    $(ECO_PATCH_DIR)/tree/c/tb/wge_tb.sv tb/access_phase_probe.sv)
+GRADE_PROBE_ARGS = +test=access_core_reset +seed=11 +vectors=$(ECO_PATCH_DIR)/tree/c/tb/vectors
+.PHONY: grade-access-probe
+grade-access-probe: grade-rtl eco-trees
+	@rm -rf $(GRADE_PROBE_DIR) && mkdir -p $(GRADE_PROBE_DIR)
+	@printf '%s\n' $(GRADE_PROBE_SOURCES) > $(GRADE_PROBE_DIR)/probe.f
+	@echo "grade access probe: 1.25 ns, log in $(GRADE_PROBE_DIR)/period_1.25.log"
+	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.25,$(GRADE_PROBE_DIR)/period_1.25.log); true
+	@grep "^PROBE\|^BENCH" $(GRADE_PROBE_DIR)/period_1.25.log
+	@grep -q "^PROBE PASS: 7 aimed resets, each in its phase" $(GRADE_PROBE_DIR)/period_1.25.log && \
+	    grep -q "^BENCH PASS" $(GRADE_PROBE_DIR)/period_1.25.log || { echo "grade access probe: 1.25 ns is not all in phase"; exit 1; }
+	@echo "grade access probe: 1.0 ns, log in $(GRADE_PROBE_DIR)/period_1.0.log"
+	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.0,$(GRADE_PROBE_DIR)/period_1.0.log); true
+	@grep "^PROBE\|^BENCH" $(GRADE_PROBE_DIR)/period_1.0.log
+	@grep -q "PROBE FAIL: 1 of 7 aimed resets missed their phase" $(GRADE_PROBE_DIR)/period_1.0.log && \
+	    grep -q "^PROBE core reset, acknowledge sampled with the reset: .*ring side 00.*MISSED" $(GRADE_PROBE_DIR)/period_1.0.log || \
+	    { echo "grade access probe: at 1.0 ns the misses are not the one aim at the acknowledge's sampling"; exit 1; }
+	@echo "grade access probe: bad input, a late aim at 1.25 ns, log in $(GRADE_PROBE_DIR)/late.log"
+	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.25 +aim_shift_ns=1.25,$(GRADE_PROBE_DIR)/late.log); true
+	@! grep -q "^PROBE PASS" $(GRADE_PROBE_DIR)/late.log || { echo "grade access probe: the late aim passed"; exit 1; }
+	@grep "PROBE FAIL" $(GRADE_PROBE_DIR)/late.log
+	@echo "GRADE ACCESS PROBE PASS: all seven aims in phase at 1.25 ns; at 1.0 ns the aim at the acknowledge's sampling misses it; the late aim fails"

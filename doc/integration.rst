@@ -244,7 +244,7 @@ Stream outputs come straight from flip-flops (Interface, section Ports). Clock u
 Hand-off constraints
 --------------------
 
-The views come with the block's constraints, one file for each mode and corner: ``wge_func_SS.sdc``, ``wge_func_TT.sdc`` and ``wge_func_FF.sdc`` for the functional mode, and the same three of ``wge_shift`` for the scan shift mode. Each file stands alone. It sources nothing, defines no procedure, sets no variable and names every port, pin, cell and library cell literally, so any SDC timer can read it. It holds every constraint that the project's file of its mode sets (clocks, uncertainty, case analysis, derates, drive and load, port delays, and the crossing bounds with their hold exceptions), each under the reason that the project's file gives for it. Time the block at a corner with that corner's file, the netlist ``wge.v``, the corner's parasitics and the corner's cells, for example ``wge_func_SS.sdc`` with ``wge_SS.spef`` and the SS cells.
+The views come with the block's constraints, one file for each mode and corner: ``wge_func_SS.sdc``, ``wge_func_TT.sdc`` and ``wge_func_FF.sdc`` for the functional mode, and the same three of ``wge_shift`` for the scan shift mode. Each file stands alone. It sources nothing, defines no procedure, sets no variable and names every port, pin, cell and library cell literally, so any SDC timer can read it. It holds every constraint that the project's file of its mode sets (clocks, uncertainty, case analysis, derates, drive and load, port delays, and the crossing bounds with their hold exceptions), each under the reason that the project's file gives for it. The shift files hold ``scan_en`` in another way, as described below. Time the block at a corner with that corner's file, the netlist ``wge.v``, the corner's parasitics and the corner's cells, for example ``wge_func_SS.sdc`` with ``wge_SS.spef`` and the SS cells.
 
 The port budgets count from the mean clock arrival at the registers (Port budgets). The project's constraints take that arrival at the register nearest the mean, which the sign-off helper picks and passes to the timer as ``-reference_pin``, so the timer adds the clock arrival at that register at each corner. The hand-off files hold that arrival as a number instead:
 
@@ -256,7 +256,11 @@ The arrival follows the corner, so each corner has its own file, and the header 
 
 ``make handoff`` writes the files with ``flow/handoff_sdc.tcl``, in an openroad session of its own for each mode and corner, as sign-off times them. The session reads the hand-off netlist, the parasitics that the views extracted from the routed database at that corner, the corner's cells and the SRAMs' typical views. It then reads the project's constraints with the built tree and writes every constraint that they set again, with literal names and the arrivals resolved. The header gives the constraints file, the revision, the hashes of both, and the rule that the file must not be edited.
 
-``make handoff-sdc-check`` checks the files of the base, and ``make handoff-sdc-check-eco-b`` those of the revision with both ECOs. Each mode and corner is timed in two fresh openroad sessions on the hand-off netlist and parasitics, one with the project's constraints and one with the hand-off file alone. The hand-off session fails on any of the following:
+In the shift mode every scan flip-flop must take its scan input, so ``scan_en`` is 1. The project's shift constraints set that case value on the port, which also drives the SE pins of the 19 clock gates (ICGx2). With SE constant, OpenSTA disables the gate's rising arc from CLK to GCLK, the one arc of the cell without a ``when`` condition (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``). The registers behind the gates then see only the falling edge, nothing is launched or captured there, and a plain session with the project's shift constraints leaves 8,556 endpoints of the base unconstrained. The hand-off shift files therefore set the case value on the scan enables of the flip-flops (9,232 SE pins on the base, 9,235 on ECO A and 9,236 on the later revisions) and not on ``scan_en``, with the reason in a comment above it. ``scan_en`` itself gets the input delays of the scan inputs (2.5 ns at the tester), so the gates' SE pins are timed from it like any other scan path. The generator moves the case value while it reads the project's constraints, so the reference registers of the port budgets are picked with every register clocked, as sign-off picks them. A source that already holds the flip-flops' scan enables, such as the 1 GHz grade's shift constraints, is written as it stands. The generator stops with an error if a case value closes a clock gate and is not on ``scan_en``, or if ``scan_en`` reaches a pin that is not the SE pin of a flip-flop or a clock gate.
+
+The project's own shift constraints are left as they are. The released layouts were routed with them, and the route stage and the ECO stages count the constraint files among their inputs, so a changed file would route every released revision again.
+
+``make handoff-sdc-check`` checks the files of the base, and ``make handoff-sdc-check-eco-a``, ``make handoff-sdc-check-eco-b`` and ``make handoff-sdc-check-eco-c`` those of ECO A, the revision with both ECOs and revision C. Each mode and corner is timed in two fresh openroad sessions on the hand-off netlist and parasitics, one with the project's constraints and one with the hand-off file alone. In the functional mode the hand-off session fails on any of the following:
 
 - a line that the timer prints while it reads the file, such as the warning STA-0366 for a name that matches nothing
 - a command that is not a plain constraint, a variable, or an object query other than ``get_ports``, ``get_pins``, ``get_cells``, ``get_clocks`` and ``get_lib_cells``
@@ -264,57 +268,110 @@ The arrival follows the corner, so each corner has its own file, and the header 
 - an input with a minimum arrival and no maximum, or the reverse, and an output with a hold check and no setup check, or the reverse
 - a difference of more than 1 ps from the project's session in a worst slack (setup and hold, overall, from the inputs and to the outputs), in the arrival at any input or in the slack at any port
 
-Three edited copies of the functional SS file must then fail: one without the ``-max`` input delay of ``core_rst_n``, one without the ``-max`` input delay of the ring inputs, and one with a port name that matches nothing. ``check_setup`` passes the first two, because every endpoint that those inputs reach keeps other constrained paths, so the arrival at each input is checked as well.
+In the shift mode the project's session is no reference, because it leaves the registers behind the clock gates untimed. The hand-off session of a shift file fails on the first, second and fourth faults above and on any of the following:
 
-The check passed on the base and on the revision with both ECOs of the working build (routed databases and netlists in ``build/layout/route`` and ``build/eco_b``), with the views and the constraints written again by ``make handoff`` into a separate build folder. The rebuilt Liberty view and ``views.sdc`` of the base are identical to those of the working build. In every mode and corner the hand-off file and the project's constraints agree within 0.002 ps on all 996 port reports. The worst slacks are the same with both, and are listed below.
+- any finding of ``check_setup``
+- a clock gate whose CLK to GCLK arc without a ``when`` condition is disabled
+- a worst setup slack that differs from sign-off's shift mode at that corner by more than 10 ps, or a worst hold slack that differs by more than 1 ps
+- sign-off figures that are missing or unparsed, or that belong to another routed netlist or other shift constraints than the file
 
-.. list-table:: Worst slacks with the hand-off constraints (ps)
+Sign-off extracts its own parasitics from the routed DEF and picks its own reference registers, so its slacks differ a little from those of the hand-off session. The worst shift setup path of every revision runs from ``core_rst_n`` across the block to the ring side's reset synchronizer, and there the two differ by up to 4.7 ps. The worst hold paths are short scan paths, where they differ by under 0.3 ps. The tolerances of 10 ps and 1 ps leave room for that, while a reference arrival left out of the port budgets moves a port path by about 225 ps at SS.
+
+Sign-off's figures are kept in ``handoff/shift_signoff.tsv``, a committed table of the worst shift setup and hold slack of each revision and corner. ``make handoff-signoff-table`` writes it with ``scripts/shift_signoff_table.py`` from the ``report.json`` of one sign-off run with ``--only slack`` for each revision, and each row gives the hashes of the routed netlist and of the shift constraints that the run read. After a new layout, you must run sign-off on each revision and write the table again.
+
+Then edited copies must fail. Three are copies of the functional SS file: one without the ``-max`` input delay of ``core_rst_n``, one without the ``-max`` input delay of the ring inputs, and one with a port name that matches nothing. ``check_setup`` passes the first two, because every endpoint that those inputs reach keeps other constrained paths, so the arrival at each input is checked as well. Six edit the shift SS file or a copy of sign-off's table:
+
+.. list-table:: Bad inputs of the shift check
    :header-rows: 1
 
-   * - Mode
-     - Corner
-     - Base, setup
-     - Base, hold
-     - Both ECOs, setup
-     - Both ECOs, hold
-   * - Functional
-     - SS
-     - 50.412
-     - 35.322
-     - 17.686
-     - 35.322
-   * - Functional
-     - TT
-     - 384.664
-     - 20.702
-     - 384.502
-     - 20.702
-   * - Functional
-     - FF
-     - 433.212
-     - 12.285
-     - 433.109
-     - 12.285
-   * - Shift
-     - SS
-     - 253.764
-     - 35.322
-     - 206.662
-     - 35.322
-   * - Shift
-     - TT
-     - 387.774
-     - 21.214
-     - 354.928
-     - 21.214
-   * - Shift
-     - FF
-     - 462.401
-     - 12.285
-     - 438.418
-     - 12.285
+   * - Edit
+     - Fails on
+   * - The case value back on ``scan_en``, without its input delays
+     - 8,556 unconstrained endpoints on the base (8,557 on the ECO revisions), and 19 clock gates with CLK to GCLK disabled
+   * - No input delay on ``scan_en``
+     - ``scan_en`` without an input delay, and the 19 gates' SE pins unconstrained
+   * - No sign-off row at SS
+     - No sign-off figures of the revision at SS
+   * - A setup figure that is not a number
+     - An unparsed line of the table, and no sign-off figures at SS
+   * - A setup figure of 100 ps
+     - The worst setup slack differs from sign-off's
+   * - Another netlist hash
+     - Sign-off figures of another netlist
 
-These sessions time every mode and corner on its own with the hand-off parasitics, so their figures can differ from those of sign-off, which extracts the parasitics itself. Note that in the shift mode the timer reports 8,556 unconstrained endpoints on the base (8,557 on the revision with both ECOs) with the project's own constraints as well as with the hand-off file. They are 6,951 scan inputs and 1,342 functional inputs of flip-flops, and 263 ports. They lie behind the 19 clock gates (ICGx2), whose SE input ``scan_en`` holds at 1 in the shift mode. With SE constant, the timer disables the gate's rising arc from CLK to GCLK, the one arc of the cell without a ``when`` condition (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``), so the registers behind it see only the falling edge and nothing is launched or captured there. The sign-off command times these registers in the shift mode, and its slack check passed on every revision. The router's own shift-mode report of the routed base lists no unconstrained endpoint. The check requires the same findings in both sessions and reports them as open, so in the shift mode it does not reach its aim of no unconstrained endpoint, and the shift-mode slacks above leave those paths out.
+The check passed on all four revisions, with the views and the constraints written by ``make handoff`` from the routed builds of release 1.1 (commit 8d8d619) into a separate build folder, and sign-off 1.6d run with ``--only slack`` on the same builds. The bad inputs were run on the base, ECO A and revision C, and failed as listed on each. In the functional mode, at every corner, the hand-off file and the project's constraints agree within 0.001 ps on all 996 port reports, and the worst slacks are the same with both.
+
+.. list-table:: Worst functional slacks with the hand-off constraints (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Base, setup and hold
+     - ECO A
+     - Both ECOs
+     - Revision C
+   * - SS
+     - 50.412, 35.322
+     - 50.447, 35.322
+     - 17.686, 35.322
+     - 17.216, 35.322
+   * - TT
+     - 384.664, 20.702
+     - 384.500, 20.702
+     - 384.502, 20.702
+     - 384.567, 20.702
+   * - FF
+     - 433.212, 12.285
+     - 433.529, 12.285
+     - 433.109, 12.285
+     - 432.982, 12.285
+
+.. list-table:: Worst shift slacks, hand-off constraints against sign-off (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Base, setup
+     - ECO A, setup
+     - Both ECOs, setup
+     - Revision C, setup
+     - Every revision, hold
+   * - SS
+     - 251.069, 252.976
+     - 238.266, 241.335
+     - 202.301, 205.493
+     - 192.897, 197.606
+     - 35.322, 35.127
+   * - TT
+     - 386.162, 387.516
+     - 377.066, 379.121
+     - 353.121, 354.566
+     - 346.506, 349.201
+     - 20.702, 20.506
+   * - FF
+     - 461.612, 463.275
+     - 454.538, 455.858
+     - 437.786, 438.523
+     - 432.752, 433.753
+     - 12.285, 12.005
+
+The unconstrained endpoints below were counted by ``check_setup -unconstrained_endpoints`` in the same sessions, and for the previous hand-off shift files, which kept the case value on ``scan_en``, in a session of their own at SS. The previous files were written from the same builds by the generator of commit 8d8d619.
+
+.. list-table:: Unconstrained endpoints in the shift mode
+   :header-rows: 1
+
+   * - Revision
+     - Project's shift constraints, SS, TT and FF
+     - Previous hand-off file, SS
+     - Hand-off file, SS, TT and FF
+   * - Base
+     - 8,556 (6,951 SI, 1,342 D, 263 ports)
+     - 8,556 (6,951 SI, 1,342 D, 263 ports)
+     - 0
+   * - ECO A, both ECOs, revision C
+     - 8,557 (6,952 SI, 1,342 D, 263 ports)
+     - 8,557 (6,952 SI, 1,342 D, 263 ports)
+     - 0
+
+With the project's constraints and with the previous files, all 19 clock gates have their CLK to GCLK arc disabled, and with the hand-off files none. The comparison with sign-off covers the worst slacks only, which lie outside the gated registers. That the gated registers are timed is shown by ``check_setup``, not by a comparison of their slacks.
 
 Register ring
 -------------
@@ -372,11 +429,27 @@ What differs from the revision with both ECOs:
 - Throughput. On the testbench's workload, busy cycles fall from 10,993 to 10,529 (7,316 pairs, 216 offsets, 29 of them empty), and the largest offset stall stays at 20 cycles.
 - Timing. In the views' own sessions, internal setup slack at SS is +16.8 ps (+17.2 ps for the revision with both ECOs) and hold at FF is +12.3 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
 
+The 1 GHz grade
+---------------
+
+The grade (level ``wge_1ghz``) is the block for the accelerator's faster grade, which runs ``core_clk`` at 1 GHz at the slow corner. It carries the function of revision C: its RTL is revision C's, synthesized and laid out again at 1.0 ns (runs/, 1 GHz grade trial and closure). Its views are built by ``make grade-handoff`` into ``build/grade/handoff/wge_1ghz/``, and the LEF abstract and the Liberty files are kept in ``handoff/wge_1ghz/``.
+
+What differs from revision C:
+
+- Pins and outline. None. The grade keeps the die of 237.384 x 183.600 um, every macro's place and the base's pin placement, and its LEF abstract is revision C's, line for line, so it drops into revision C's slot. Sign-off found no change of ports, pins, pin order or outline against routed revision C. The masks differ on every layer, since the cells are placed and routed anew.
+- Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 199.4 to 229.4 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.0 to 20.8 ps before the register mean.
+- Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +173.2 ps (fill inputs), +102.6 ps (rulebook inputs), +67.3 ps (``grad_tready``) and +63.5 ps (``rb_tready``) at SS.
+- Timing. Sign-off gives setup slack of +47.5 ps at SS, +158.2 ps at TT and +197.9 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +38.6 ps and the worst hold slack at FF +9.5 ps, against +12.0 ps in sign-off, so allow for the smaller figure when you time hold at the top.
+- Power. 94.2 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.14% of the supply (limit 3%), with the grid of the 800 MHz revisions.
+- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Three aimed tests of revision C's testbench fail at 1.0 ns, because they count the crossing in core cycles for 1.25 ns (runs/, 1 GHz grade closure). They stand open, and so do the coverage and mutant checks at 1.0 ns.
+
+What you time differently: use the grade's own Liberty and hand-off constraints, at a 1.0 ns ``core_clk``. Do not scale revision C's views. The grade's shift-mode constraints hold the flip-flops' scan enables, not ``scan_en``, at 1 (Hand-off constraints).
+
 Open items
 ----------
 
 - Nothing is open in sign-off: the base, ECO A, the revision with both ECOs and revision C each passed the release sign-off from a clean checkout (runs/, Release 1.1). The items below are limits of the views and of what was run, not failures.
-- In the shift mode the hand-off constraints leave the registers behind the clock gates unconstrained in an OpenSTA session, as the project's own shift constraints do (Hand-off constraints). Time the shift mode with a timer that passes the gate's clock when SE is held at 1, or check those paths another way.
+- The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
 

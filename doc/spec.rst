@@ -544,6 +544,8 @@ RTL freeze
 
 The RTL (rtl/ and the SRAM models in models/) is frozen at commit 66f2c92, its last change, and the freeze was declared after the first pass to GDS and sign-off. The outline is fixed with it: a die of 237.384 x 183.600 um and a core of 233.064 x 179.280 um, 2.16 um inside the die. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
+The 1 GHz grade's RTL is frozen as revision C's: the frozen RTL with the patches of ECO A, ECO B and ECO C, which ``make`` applies to a copy, with no change of its own. Revision C's RTL, synthesized at 1.0 ns in the grade's first synthesis, gave 68,923 cells and 9,233.3 um2 of cell area (flip-flops as their scan twins). That fits the outline above at 45.9% of the core (target 46%), with the array strip at 47.1%, so the grade keeps the outline, the macros' places and the pins. No path of the trial placement called for an RTL change (runs/, 1 GHz grade trial). The core pipeline, the cycle behaviour at every port and register, and the flush depth are revision C's.
+
 ECO provisions
 --------------
 

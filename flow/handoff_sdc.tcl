@@ -40,8 +40,67 @@ proc handoff::record {command arguments} {
     if {$reading && $depth == 0} { lappend calls [list $::sta::include_line $command $arguments] }
     incr depth
     set code [catch {uplevel 1 [linsert $arguments 0 ::handoff::tool_$command]} result options]
+    if {!$code && $command eq "set_case_analysis" && $reading && $depth == 1} { open_gates [lindex $calls end] }
     incr depth -1
     return -options $options $result
+}
+
+# List the clock gates whose CLK to GCLK arc a case value disables
+proc handoff::closed_gates {} {
+    variable gate_names
+    tee -quiet -variable report {report_disabled_edges}
+    set closed {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+) CLK GCLK } $line -> instance] && [dict exists $gate_names $instance]} { dict set closed $instance 1 }
+    }
+    return [dict keys $closed]
+}
+
+# Move a case value of scan_en that closes the clock gates to the flip-flops' scan enables. With SE held at 1
+# the timer disables the gate's rising CLK to GCLK arc, the one without a when condition, and the registers
+# behind the gate are never clocked. It is moved while the source is read, so that the source's own port budgets
+# count from the clock arrival at every register, as in the file written here.
+proc handoff::open_gates {call} {
+    variable gate_names
+    variable scan_case
+    set closed [closed_gates]
+    if {![llength $closed]} return
+    lassign $call line command arguments
+    set scan_enable [get_ports scan_en]
+    if {[llength $arguments] != 2 || [lsearch -exact [lindex $arguments 1] $scan_enable] < 0} {
+        error "handoff sdc: set_case_analysis $arguments at line $line closes clock gates, such as [lindex $closed 0], and is not on scan_en"
+    }
+
+    # Sort scan_en's loads into flip-flop scan enables and clock gate SE pins, and allow nothing else
+    set flops {}
+    foreach cell [all_registers -edge_triggered -cells] { dict set flops [get_full_name $cell] 1 }
+    set enables {}
+    set gates {}
+    set others {}
+    foreach pin [get_fanout -from $scan_enable -endpoints_only -trace_arcs all] {
+        set instance [get_full_name [get_cells -of_objects $pin]]
+        set pin_name [get_property $pin lib_pin_name]
+        if {[dict exists $gate_names $instance] && $pin_name eq "SE"} {
+            dict set gates $instance 1
+        } elseif {[dict exists $flops $instance] && $pin_name eq "SE"} {
+            lappend enables $pin
+        } else {
+            lappend others [get_full_name $pin]
+        }
+    }
+    if {[llength $others]} { error "handoff sdc: scan_en reaches [llength $others] pins that are no scan enable, such as [lrange $others 0 2]" }
+    if {![llength $enables]} { error "handoff sdc: scan_en reaches no flip-flop" }
+    foreach gate $closed {
+        if {![dict exists $gates $gate]} { error "handoff sdc: clock gate $gate is closed by a case value that scan_en does not carry" }
+    }
+
+    set value [lindex $arguments 0]
+    unset_case_analysis $scan_enable
+    tool_set_case_analysis $value $enables
+    set closed [closed_gates]
+    if {[llength $closed]} { error "handoff sdc: clock gates such as [lindex $closed 0] stay closed with scan_en's case value moved" }
+    set scan_case [dict create call $call value $value enables $enables gates [dict size $gates]]
+    puts "handoff sdc: scan_en's case value $value moved from [dict size $gates] clock gates to [llength $enables] flip-flop scan enables"
 }
 
 foreach command $handoff::sdc_commands {
@@ -51,6 +110,9 @@ foreach command $handoff::sdc_commands {
 }
 
 # Read the project's constraints with the built tree, as the routed reports and sign-off do
+set handoff::gate_names {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] { dict set handoff::gate_names [get_full_name $gate] 1 }
+set handoff::scan_case {}
 set ::clock_tree_built 1
 set handoff::reading 1
 read_sdc $source_sdc
@@ -171,6 +233,43 @@ proc handoff::resolve_port_delay {command arguments} {
     return $lines
 }
 
+# Write scan_en's case value on the flip-flops' scan enables, and time scan_en with the scan inputs' delays
+set closed [handoff::closed_gates]
+if {[llength $closed]} { error "handoff sdc: clock gates such as [lindex $closed 0] are closed by the constraints" }
+puts "handoff sdc: [dict size $handoff::gate_names] clock gates, none closed by a case value"
+set scan_case_call ""
+set scan_case_lines {}
+if {[dict size $handoff::scan_case]} {
+    set scan_case_call [dict get $handoff::scan_case call]
+    set scan_enable [get_ports scan_en]
+    set scan_input [get_ports {scan_in[0]}]
+    set scan_delay_lines {}
+    foreach call $handoff::calls {
+        lassign $call line command arguments
+        if {$command ne "set_input_delay"} continue
+        if {[lsearch -exact [lindex $arguments end] $scan_enable] >= 0} {
+            error "handoff sdc: $source_sdc holds scan_en at a constant and gives it an input delay at line $line"
+        }
+        if {[lsearch -exact [lindex $arguments end] $scan_input] >= 0} {
+            lappend scan_delay_lines {*}[handoff::resolve_port_delay set_input_delay [lreplace $arguments end end $scan_enable]]
+        }
+    }
+    foreach side {-max -min} {
+        if {[lsearch -glob $scan_delay_lines "* $side *"] < 0} { error "handoff sdc: scan_in\[0\] has no $side input delay to give scan_en" }
+    }
+
+    set case_ports [lindex $scan_case_call 2 1]
+    set ports_left [lmap port $case_ports { if {$port eq $scan_enable} continue; set port }]
+    set value [dict get $handoff::scan_case value]
+    if {[llength $ports_left]} { lappend scan_case_lines "set_case_analysis $value [handoff::format_argument $ports_left]" }
+    lappend scan_case_lines \
+        "# The case value of scan_en is set on the flip-flops' scan enables and not on the port. A constant on a clock" \
+        "# gate's SE pin makes the timer disable the gate's CLK to GCLK arc, which leaves the registers behind the gate" \
+        "# unclocked. The gates' SE pins are timed from scan_en instead, with the scan inputs' delays." \
+        "set_case_analysis $value [handoff::format_argument [dict get $handoff::scan_case enables]]" \
+        {*}$scan_delay_lines
+}
+
 # Split the source into commands, each with the comment blocks above it. A block or a command that follows
 # a blank line is marked, so that the generated file keeps the source's spacing.
 set stream [open $source_sdc]
@@ -225,7 +324,9 @@ foreach entry $commands {
     foreach call $handoff::calls {
         lassign $call line command arguments
         if {$line < $start || $line > $end} continue
-        if {$command in {set_input_delay set_output_delay}} {
+        if {$call eq $scan_case_call} {
+            lappend emitted {*}$scan_case_lines
+        } elseif {$command in {set_input_delay set_output_delay}} {
             lappend emitted {*}[handoff::resolve_port_delay $command $arguments]
         } else {
             lappend emitted [join [concat $command [lmap argument $arguments { handoff::format_argument $argument }]]]

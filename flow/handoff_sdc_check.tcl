@@ -84,14 +84,69 @@ foreach clock {core_clk ring_clk} {
 }
 
 # Check the constraints: no unconstrained endpoint, no register without a clock, no port without a delay, no loop.
-# The findings are recorded in the project's session and compared in the hand-off session, because the timer
-# finds some with the project's own shift constraints.
-tee -quiet -variable setup_output {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_input_delay -no_output_delay}
+# In the functional mode the hand-off file must give exactly the project's findings. In the shift mode it must give
+# none, although the project's own shift constraints give thousands: they hold the clock gates' SE pins at 1, and
+# the timer then leaves the registers behind the gates unclocked.
+set shift_alone [expr {$role eq "handoff" && $::env(CHECK_MODE) eq "shift"}]
+set setup_clean [tee -quiet -variable setup_output {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_input_delay -no_output_delay}]
 set findings {}
+set sections {}
+set section ""
 foreach line [split $setup_output \n] {
-    if {[string trim $line] ne ""} { lappend findings [string trim $line] }
+    if {[string trim $line] eq ""} continue
+    lappend findings [string trim $line]
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count section]} {
+        dict set sections $section [list $count]
+    } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> object]} {
+        dict lappend sections $section $object
+    } else {
+        fail "unparsed line of check_setup: $line"
+    }
 }
+if {$setup_clean != ([dict size $sections] == 0)} { fail "check_setup returned '$setup_clean' with [dict size $sections] sections" }
 puts "handoff sdc check: $label: [llength $findings] check_setup findings"
+
+# Count each section's objects, the unconstrained endpoints by pin
+dict for {section entries} $sections {
+    set objects [lrange $entries 1 end]
+    if {[llength $objects] != [lindex $entries 0]} { fail "check_setup counts [lindex $entries 0] $section and lists [llength $objects]" }
+    set kinds {}
+    foreach object $objects {
+        set kind [expr {[string first / $object] < 0 ? "port" : [lindex [split $object /] end]}]
+        dict incr kinds $kind
+    }
+    set split [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] { list $kind $count }]
+    puts "handoff sdc check: $label: check_setup: [lindex $entries 0] $section ([join [lmap pair $split { join $pair " " }] ", "])"
+    if {$shift_alone} { fail "check_setup: [lindex $entries 0] $section, such as [lrange $objects 0 2]" }
+}
+
+# Read the disabled edges: in the shift mode no clock gate may lose its CLK to GCLK arc without a when condition.
+# An arc whose when condition a case value makes false is disabled too, and the gate still passes the clock.
+if {$::env(CHECK_MODE) eq "shift"} {
+    set gate_count [llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]]
+    if {!$gate_count} { fail "no clock gate in the netlist" }
+    tee -quiet -variable disabled_output {report_disabled_edges}
+    set reason {(?:constraint|constant(?: positive_unate| negative_unate)?(?: \S+=\S+)*|cond_default|loop|bidirect_inst_path|bidirect_net_path|preset_clr|latch_d_q)}
+    set reasons "${reason}(?:, ${reason})*"
+    set edge_count 0
+    set gate_edges {}
+    set unparsed {}
+    foreach line [split $disabled_output \n] {
+        if {[string trim $line] eq ""} continue
+        incr edge_count
+        if {[regexp "^(\\S+) (\\S+) (\\S+)( when: \\S+)? $reasons\$" $line -> instance from to condition]} {
+            if {$from eq "CLK" && $to eq "GCLK" && $condition eq ""} { lappend gate_edges $line }
+        } elseif {![regexp "^\\S+ \\S+ $reasons\$" $line]} {
+            lappend unparsed $line
+        }
+    }
+    if {[llength $unparsed]} { fail "[llength $unparsed] unparsed lines of report_disabled_edges, such as: [lindex $unparsed 0]" }
+    if {!$edge_count} { fail "report_disabled_edges listed nothing, though the constraints hold scan_mode at 1" }
+    puts "handoff sdc check: $label: $gate_count clock gates, [llength $gate_edges] with CLK to GCLK disabled, $edge_count disabled edges read"
+    if {$shift_alone && [llength $gate_edges]} {
+        fail "[llength $gate_edges] clock gates have their CLK to GCLK arc disabled, such as: [lindex $gate_edges 0]"
+    }
+}
 
 # Take the worst slacks, overall and on the port paths
 proc worst_slack_of {args} {
@@ -191,6 +246,74 @@ if {[catch {open $figures_file} stream]} {
     }
     close $stream
 }
+
+# Compare the shift file's worst slacks with sign-off's shift mode at this corner. The project's own shift
+# constraints leave the registers behind the clock gates untimed, so their session is no reference here.
+# Sign-off extracts its own parasitics from the routed DEF and picks its own reference registers. That moves the
+# worst setup paths, which cross the block, by a few picoseconds and the short hold paths by a fraction of one,
+# so setup may differ by 10 ps and hold by 1 ps.
+if {$shift_alone} {
+    puts "handoff sdc check: $label: the project's own shift constraints gave [llength $project_findings] check_setup findings, this file [llength $findings]"
+    set corner $::env(HANDOFF_CORNER)
+    set revision $::env(CHECK_REVISION)
+    set table $::env(CHECK_SIGNOFF_TABLE)
+    if {![regexp {from \S+ \(sha256 ([0-9a-f]+)\)} [join [lrange $lines 0 3] " "] -> source_sha]} {
+        fail "the header names no constraints file with its sha256"
+        set source_sha ""
+    }
+
+    # Read sign-off's figures of this revision and corner
+    set rows {}
+    if {[catch {open $table} stream]} {
+        fail "no sign-off figures: $stream"
+    } else {
+        set columns {}
+        foreach line [split [read $stream] \n] {
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set fields [split $line \t]
+            if {![llength $columns]} {
+                set columns $fields
+                if {$columns ne {revision corner setup_ns hold_ns netlist_sha shift_sdc_sha commit signoff}} {
+                    fail "unparsed header of the sign-off table $table: $line"
+                }
+                continue
+            }
+            if {[llength $fields] != 8 || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+                fail "unparsed line of the sign-off table $table: $line"
+                continue
+            }
+            if {[lindex $fields 0] eq $revision && [lindex $fields 1] eq $corner} { lappend rows $fields }
+        }
+        close $stream
+    }
+    if {[llength $rows] != 1} {
+        fail "[llength $rows] rows of sign-off figures of $revision at $corner in $table, not one"
+    } else {
+        lassign [lindex $rows 0] - - setup hold netlist_sha shift_sdc_sha commit signoff
+        if {$netlist_sha ne $::env(CHECK_NETLIST_SHA)} {
+            fail "the sign-off figures of $revision are of netlist $netlist_sha, the hand-off netlist is $::env(CHECK_NETLIST_SHA)"
+        }
+        if {$shift_sdc_sha ne $source_sha} {
+            fail "the sign-off figures of $revision are of shift constraints $shift_sdc_sha, this file's source is $source_sha"
+        }
+        puts "handoff sdc check: $label: sign-off figures of $revision at $corner from sign-off $signoff on commit $commit"
+        puts [format "handoff sdc check: %s: %-24s %10s %10s %10s" $label figure hand-off sign-off difference]
+        foreach {name value tolerance} [list setup_wns $setup 10.0 hold_wns $hold 1.0] {
+            if {![dict exists $figures $name]} continue
+            set difference [expr {[dict get $figures $name] - 1000.0 * $value}]
+            puts [format "handoff sdc check: %s: %-24s %10.3f %10.3f %10.3f" $label ${name}_ps [dict get $figures $name] [expr {1000.0 * $value}] $difference]
+            if {abs($difference) > $tolerance} { fail "$name differs by [format %.3f $difference] ps from sign-off's, more than $tolerance ps" }
+        }
+    }
+
+    if {[llength $failures]} {
+        puts "HANDOFF SDC CHECK FAIL: $label, [llength $failures] faults in $sdc"
+        exit 1
+    }
+    puts "handoff sdc check: $label: $sdc stands alone, times every endpoint and agrees with sign-off"
+    exit 0
+}
+
 puts [format "handoff sdc check: %s: %-24s %10s %10s %10s" $label figure hand-off project difference]
 foreach name {setup_wns hold_wns setup_wns_from_inputs hold_wns_from_inputs setup_wns_to_outputs hold_wns_to_outputs} {
     if {![dict exists $figures $name]} continue

@@ -37,6 +37,10 @@ run_step "counter carry into every upper bit" make counter-carry
 run_step "proofs of the two equivalent mutants" make mutant-proof
 run_step "scan shift through every chain of the placed netlist" make scan-shift SCAN_ODB=build/layout/place/placed.odb SCAN_NETLIST=build/layout/place/placed.v SCAN_CHAINS=build/layout/place/scan_chains.tsv
 run_step "early sign-off of the placed design" make early
+run_step "copy of the grade's RTL and the ECO benches" make grade-copy eco-trees
+run_step "sign-off of the grade's RTL and testbench" signoff run signoff/wge_1ghz.toml --only lock,design,bench --out build/signoff-ci-grade
+run_step "flow of the grade through placement and its checks" make grade-place
+run_step "early sign-off of the grade's placed design" make grade-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

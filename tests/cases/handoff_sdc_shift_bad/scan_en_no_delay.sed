@@ -1,0 +1,1 @@
+/^set_input_delay .* \[get_ports {scan_en}\]$/d
