@@ -397,10 +397,10 @@ unit-run:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c $(TOP)_1ghz
-.PHONY: signoff signoff-builds signoff-base signoff-ecos signoff-grade release handoff-eco-b handoff-eco-c eco-trees
-signoff-builds: signoff-base signoff-ecos signoff-grade eco-trees
+.PHONY: signoff signoff-builds signoff-base signoff-ecos signoff-grade signoff-trees release handoff-eco-b handoff-eco-c eco-trees
+signoff-builds: signoff-base signoff-ecos signoff-grade signoff-trees
 
-# The three lines of builds, signoff-base, signoff-ecos and signoff-grade, are at the end of this file
+# The lines of builds, signoff-base, signoff-ecos, signoff-grade and signoff-trees, are at the end of this file
 
 signoff: signoff-builds
 	@status=0; \
@@ -1106,6 +1106,10 @@ signoff-ecos: layout $(ECO_PATCH_DIR)/synth.stamp
 
 signoff-grade: $(FLOORPLAN_DIR)/floorplan.odb $(ECO_PATCH_DIR)/synth.stamp
 	$(MAKE) --no-print-directory grade grade-checks grade-handoff grade-handoff-sdc-check
+
+# The ECO benches' trees, whose make copies the RTL too
+signoff-trees: $(ECO_PATCH_DIR)/synth.stamp
+	$(MAKE) --no-print-directory eco-trees
 
 # Phase probe of the aimed core resets on the grade's RTL with revision C's bench: every aim in its phase at
 # 1.25 ns, and at 1.0 ns only the one aimed at the ring's sampling of the acknowledge off its phase, which is
