@@ -448,7 +448,8 @@ What you time differently: use the grade's own Liberty and hand-off constraints,
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs and revision C each passed the release sign-off from a clean checkout (runs/, Release 1.1). The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off of the 800 MHz revisions: the base, ECO A, the revision with both ECOs and revision C each passed the release sign-off from a clean checkout (runs/, Release 1.1). The items below are limits of the views and of what was run, not failures, but for the first.
+- The 1 GHz grade is not signed off for release. Three runs of revision C's testbench fail at 1.0 ns because their aims count the register ring's crossing in core cycles for 1.25 ns, and the coverage and mutant checks cannot run past them (The 1 GHz grade). Every other check of its sign-off passed.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.

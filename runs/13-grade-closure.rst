@@ -95,10 +95,11 @@ Other results of the sign-off run:
 - Workload: 10,529 busy cycles for 7,316 pairs and 216 offsets (1,971 under the bound), largest offset stall 20 cycles, as in revision C.
 - The planted fault of the gather restarting late fails the workload run (``PERF_STALL_MAX`` 27).
 - Own checks (``make grade-checks``): four-state reset checks of the RTL and routed netlist, with ``u_gather.run_filled`` watched, and the scan shift through all nine chains (9,237 flops) passed, each with its bad inputs failing.
+- Hand-off constraints (``make grade-handoff-sdc-check``): passed, with its nine bad inputs failing. The grade's own shift constraints already set the case value on the flip-flops' scan enables, so ``check_setup`` finds nothing with them or with the hand-off shift files, and no clock gate loses its CLK to GCLK arc. The hand-off shift files' worst slacks lie within 1.4 ps (setup) and 0.3 ps (hold) of sign-off's at every corner (SS setup 122.5 against 122.0 ps, FF hold 12.3 against 12.0 ps).
 
 Open
 ----
 
-Sign-off ended in SIGNOFF FAIL on bench, coverage, mutants and gatesim, all from three bench runs that fail at 1.0 ns: ``empty_runs`` (seed 2), ``overflow_flag`` (seed 9) and ``empty_core_reset`` (seed 11). The other nine runs pass, the workload among them. Each of the three aims a register access or a reset at a core-cycle delay from a ring edge, counted for 8 core cycles a ring cycle. At 1.0 ns a ring cycle is 10 core cycles, so the aims land in another phase of the crossing. ``make grade-access-probe`` shows it for the core resets of ``access_core_reset``: on the grade's RTL with revision C's bench all seven aims are in their phase at 1.25 ns and the bench passes, and at 1.0 ns the reset aimed at the ring's sampling of the acknowledge comes before the ring side has sampled it (ring side 00), so the reply's status 1 is the right one for that phase. The overflow and empty-run windows were read in the bench's code, not probed. The bench is locked for this work, and the failing runs are listed in tb/pending with these reasons. Coverage and mutants cannot run while a run fails, so they have no figures at 1.0 ns. The grade's RTL is revision C's, on which both passed at 1.25 ns in release 1.1.
+Sign-off ended in SIGNOFF FAIL on bench, coverage, mutants and gatesim, all from three bench runs that fail at 1.0 ns: ``empty_runs`` (seed 2), ``overflow_flag`` (seed 9) and ``empty_core_reset`` (seed 11). The other nine runs pass, the workload among them. Each of the three aims a register access or a reset at a core-cycle delay from a ring edge, counted for 8 core cycles a ring cycle. At 1.0 ns a ring cycle is 10 core cycles, so the aims land in another phase of the crossing. ``make grade-access-probe`` shows it for the core resets of ``access_core_reset``: on the grade's RTL with revision C's bench all seven aims are in their phase at 1.25 ns and the bench passes, and at 1.0 ns the reset aimed at the ring's sampling of the acknowledge comes before the ring side has sampled it (ring side 00), so the reply's status 1 is the right one for that phase. The overflow and empty-run windows were read in the bench's code, not probed. Run alone in the simulator on the grade's RTL and revision C's bench, each of the three runs passes with ``+period_ns=1.25`` and fails with ``+period_ns=1`` with the same first error as in sign-off. The bench is locked for this work, and the failing runs are listed in tb/pending with these reasons. Coverage and mutants cannot run while a run fails, so they have no figures at 1.0 ns. The grade's RTL is revision C's, on which both passed at 1.25 ns in release 1.1.
 
 The record (``--record``) wrote the run's 18 main figures to runs/signoff.csv.
