@@ -1138,3 +1138,14 @@ grade-access-probe: grade-rtl eco-trees
 	@! grep -q "^PROBE PASS" $(GRADE_PROBE_DIR)/late.log || { echo "grade access probe: the late aim passed"; exit 1; }
 	@grep "PROBE FAIL" $(GRADE_PROBE_DIR)/late.log
 	@echo "GRADE ACCESS PROBE PASS: all seven aims in phase at 1.25 ns; at 1.0 ns the aim at the acknowledge's sampling misses it; the late aim fails"
+
+# One array element synthesized alone at 1.25 and at 1.0 ns, for the cells that the accumulate carry costs at
+# the grade's period
+GRADE_ELEMENT_DIR := $(GRADE_DIR)/element
+.PHONY: grade-element
+grade-element: grade-rtl
+	$(call synthesize_unit,$(GRADE_ELEMENT_DIR)/1250,wge_mac,$(GRADE_SOURCE_DIR)/rtl/wge_mac.sv,eco/unit.sdc) || \
+	    { tail -20 $(GRADE_ELEMENT_DIR)/1250/synth.log; exit 1; }
+	$(call synthesize_unit,$(GRADE_ELEMENT_DIR)/1000,wge_mac,$(GRADE_SOURCE_DIR)/rtl/wge_mac.sv,constraints/wge_1ghz_unit.sdc) || \
+	    { tail -20 $(GRADE_ELEMENT_DIR)/1000/synth.log; exit 1; }
+	@for period in 1250 1000; do echo "grade element at $$period ps:"; grep -v '^#' $(GRADE_ELEMENT_DIR)/$$period/results.rpt; done

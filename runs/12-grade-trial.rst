@@ -175,6 +175,8 @@ Diagnosis
 
 No endpoint of the trial is under 0. Revision C's netlist would leave the plan's three long paths at -196, -202 and -233 ps at 1.0 ns, and the trial has them at +51.0, +73.8 and +124.5 ps. The loss of 250 ps on every path holds for one netlist timed at both periods. A synthesis at 1.0 ns builds faster logic on the long paths instead, with 2,616 more cells and more SLVT (10.2% of cells against the base's 4.5%). The port paths keep 79 ps or more with the requirement's budgets, so the first fill registers, the rulebook inputs and the outputs need not move to their pins.
 
-Decision: the grade's RTL is revision C's, unchanged. An RTL change of the accumulate carry, the leading-zero count or the gather head would have no failing path behind it, and a moved register would change the cycle behaviour that the bench checks. The grade's sources are the copy of revision C's RTL that ``make`` builds from the frozen RTL and the three ECO patches, so there is one source for both, and the grade's routed netlist is proved against that same copy. The accumulate carry was not synthesized as one element on its own, because no carry structure was chosen.
+One array element (``wge_mac``) was also synthesized alone with the unit constraints of the ECO estimates, at 1.25 ns and at 1.0 ns (``make grade-element``): 539 and 536 cells, 84 registers, and synthesis's own estimate left 796 and 555 ps to spare. Alone, the element shows no cost of the accumulate carry at the new period, and its worst path is not the accumulate loop. Inside the block the loop is the worst path (above), with the element's neighbours, the array's gated clock and the wires of the strip, and it still meets 1.0 ns. A carry of about 30 cells more an element would cost about 1,900 cells in the array for a path that does not fail, so the synthesized carry stays.
+
+Decision: the grade's RTL is revision C's, unchanged. An RTL change of the accumulate carry, the leading-zero count or the gather head would have no failing path behind it, and a moved register would change the cycle behaviour that the bench checks. The grade's sources are the copy of revision C's RTL that ``make`` builds from the frozen RTL and the three ECO patches, so there is one source for both, and the grade's routed netlist is proved against that same copy. No other carry structure was synthesized, because the mapped one meets the period.
 
 What was not run at this stage: the clock tree, routing and every sign-off check. The closure record gives the routed figures.
