@@ -150,3 +150,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,679.9
+   * - `Release 1.2 run <14-release-1-2.rst>`_, all five configurations
+     - 67eef2f
+     - release sign-off from a clean checkout, PASS on the four 800 MHz revisions, FAIL on the grade (three locked bench runs at 1.0 ns)
+     - +54.6, +54.7, +42.5, +42.8, +47.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9
