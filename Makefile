@@ -1113,13 +1113,15 @@ signoff-trees: $(ECO_PATCH_DIR)/synth.stamp
 
 # Phase probe of the aimed core resets on the grade's RTL with revision C's bench: every aim in its phase at
 # 1.25 ns, and at 1.0 ns only the one aimed at the ring's sampling of the acknowledge off its phase, which is
-# why that bench run fails at the grade's period. A late aim at 1.25 ns must miss.
+# why that bench run fails at the grade's period. A late aim at 1.25 ns must miss. The benches' trees are made
+# after the grade's copy, since both copy the RTL.
 GRADE_PROBE_DIR := $(GRADE_DIR)/access_probe
 GRADE_PROBE_SOURCES = $(abspath $(GRADE_RTL) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv \
     $(ECO_PATCH_DIR)/tree/c/tb/wge_tb.sv tb/access_phase_probe.sv)
 GRADE_PROBE_ARGS = +test=access_core_reset +seed=11 +vectors=$(ECO_PATCH_DIR)/tree/c/tb/vectors
 .PHONY: grade-access-probe
-grade-access-probe: grade-rtl eco-trees
+grade-access-probe: grade-rtl
+	$(MAKE) --no-print-directory eco-trees
 	@rm -rf $(GRADE_PROBE_DIR) && mkdir -p $(GRADE_PROBE_DIR)
 	@printf '%s\n' $(GRADE_PROBE_SOURCES) > $(GRADE_PROBE_DIR)/probe.f
 	@echo "grade access probe: 1.25 ns, log in $(GRADE_PROBE_DIR)/period_1.25.log"

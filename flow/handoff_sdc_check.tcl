@@ -299,7 +299,7 @@ if {$shift_alone} {
         puts "handoff sdc check: $label: sign-off figures of $revision at $corner from sign-off $signoff on commit $commit"
         puts [format "handoff sdc check: %s: %-24s %10s %10s %10s" $label figure hand-off sign-off difference]
         foreach {name value tolerance} [list setup_wns $setup 10.0 hold_wns $hold 1.0] {
-            if {![dict exists $figures $name]} continue
+            if {![dict exists $figures $name]} { fail "no $name of this session to compare with sign-off's"; continue }
             set difference [expr {[dict get $figures $name] - 1000.0 * $value}]
             puts [format "handoff sdc check: %s: %-24s %10.3f %10.3f %10.3f" $label ${name}_ps [dict get $figures $name] [expr {1000.0 * $value}] $difference]
             if {abs($difference) > $tolerance} { fail "$name differs by [format %.3f $difference] ps from sign-off's, more than $tolerance ps" }

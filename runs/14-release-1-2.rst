@@ -49,6 +49,11 @@ The build folder of release 1.1's own run was not kept, so release 1.1's commit 
 
 The four 800 MHz DEFs are byte-identical to release 1.1's. The grade's DEF, LEF abstract and Liberty views are byte-identical to those of the working build that the grade's closure record comes from, and the committed LEF and Liberty equal the rebuilt ones.
 
+.. image:: 13-grade-closure.png
+   :width: 600
+
+The picture is the grade's routed layout from its closure record, which this run rebuilt byte for byte. The 800 MHz revisions are those of the closure, ECO and ECO C records.
+
 Own checks
 ----------
 
