@@ -10,6 +10,14 @@ module access_phase_probe;
   logic core_reset_before = 1'b0;
   logic ring_reset_before = 1'b0;
 
+  // The phase that a label names: the empty-run tests add ", empty run open" to the access tests' labels.
+  function automatic string phase_of(input string label);
+    for (int n = 0; n < label.len(); n++) begin
+      if (label[n] == ",") return label.substr(0, n - 1);
+    end
+    return label;
+  endfunction
+
   task automatic judge(input string domain, input string label, input bit hit, input string state);
     checked++;
     if (!hit) missed++;
@@ -36,8 +44,8 @@ module access_phase_probe;
     reset_first_stage = wge_tb.dut.u_ring.u_core_reset_to_ring.first_stage;
     node = wge_tb.dut.u_ring.node_state;
     if (wge_tb.dut.core_reset && !core_reset_before && wge_tb.access_case != ""
-        && wge_tb.test_name == "access_core_reset") begin
-      case (wge_tb.access_case)
+        && (wge_tb.test_name == "access_core_reset" || wge_tb.test_name == "empty_core_reset")) begin
+      case (phase_of(wge_tb.access_case))
         "request raised": hit = request && !first_stage && !seen && !acknowledge;
         "request in the core synchronizer": hit = request && first_stage && !seen && !acknowledge;
         "request taken": hit = request && seen && !acknowledge && wge_tb.dut.u_regs.take;
@@ -74,8 +82,8 @@ module access_phase_probe;
     ring_seen = wge_tb.dut.u_ring.acknowledge_seen;
     node = wge_tb.dut.u_ring.node_state;
     if (wge_tb.dut.ring_reset && !ring_reset_before && wge_tb.access_case != ""
-        && wge_tb.test_name == "access_ring_reset") begin
-      case (wge_tb.access_case)
+        && (wge_tb.test_name == "access_ring_reset" || wge_tb.test_name == "empty_ring_reset")) begin
+      case (phase_of(wge_tb.access_case))
         "request raised": hit = request && seen && core_saw_reset && !acknowledge && !ring_first_stage;
         "acknowledge pending": hit = request && ring_first_stage && !ring_seen;
         "acknowledge seen": hit = request && ring_seen && node == NODE_ACCESS;

@@ -553,16 +553,24 @@ module wge_tb;
   endtask
 
   // Assert the core reset at a given phase, hold it for ring_cycles, and load the next set while it is low.
+  // The release of the core reset in progress, known from its start, for a test that aims at it
+  longint core_release_ps = 0;
+
   task automatic core_reset(input real phase_ns, input int ring_cycles, input string next_set);
     @(posedge core_clk);
     #(phase_ns);
     core_rst_n = 1'b0;
+    core_release_ps = ring_edge_after(now_ps()) + (ring_cycles - 1) * ring_period_ps()
+                      + longint'((phase_ns + 0.9) * 1000.0);
     $display("core reset at %0.3f ns for %0d ring cycles", $realtime, ring_cycles);
     load_set(next_set);
     grad_index = 0;
     readout_span_total = 0;
     repeat (ring_cycles) @(posedge ring_clk);
     #(phase_ns + 0.9);
+    if (now_ps() != core_release_ps) begin
+      error($sformatf("core reset released at %0.3f ns, not at %0.3f ns as foreseen", $realtime, core_release_ps / 1000.0));
+    end
     core_rst_n = 1'b1;
     last_progress_cycle = core_cycle();
   endtask
@@ -911,10 +919,21 @@ module wge_tb;
   // Aim points, read from the RTL. The node raises the request two ring edges after the edge that drives
   // the frame's last byte. The core takes it at the second core edge after the rise and acknowledges at the
   // third. A reset reaches the registers of its domain at the fourth edge of its clock after the port falls.
+  // The ring samples the acknowledge at its first edge after the core raises it.
   localparam int REQUEST_RISE_EDGES = 2;
+  localparam int REQUEST_TAKE_EDGES = 3;
   localparam int RESET_REACH_EDGES = 4;
   localparam int ACCESS_RESET_RING_CYCLES = 5;
   localparam int LATE_REPLAY_CYCLES = 40;
+
+  // Aims that the ring's sample of the acknowledge places, in place of a core edge: the reset reaches the
+  // core just after that sample, or the port falls just after it (see aim_core_edge).
+  localparam int AIM_ACKNOWLEDGE_WITH_RESET = -1;
+  localparam int AIM_ACKNOWLEDGE_BEFORE_RESET = -2;
+
+  // A ring edge nearer than this to a core edge leaves the order of their samples to the simulator, so an
+  // aim counted across it is undefined, and the bench stops there with the reason.
+  localparam longint AIM_GUARD_PS = 10;
 
   real aim_shift_ns = 0.0;
   real last_core_edge_ns = 0.0;
@@ -923,6 +942,101 @@ module wge_tb;
   always @(posedge core_clk) begin : core_edge_time
     last_core_edge_ns = $realtime;
   end
+
+  // Clock edges in ps, where the generators above put them. Core edge n, counted as core_cycle() counts,
+  // lies 2n - 1 half periods from zero; ring edge k lies k + 1/2 ring periods after the ring's phase.
+  // The aims below count the ring's part of a latency in ring edges and the core's part in core edges, so
+  // they hold at any core period.
+  function automatic longint core_half_ps();
+    return longint'(core_period_ns * 500.0);
+  endfunction
+
+  function automatic longint ring_period_ps();
+    return longint'(RING_PERIOD_NS * 1000.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_ps(input longint n);
+    return (2 * n - 1) * core_half_ps();
+  endfunction
+
+  // the number of the first core edge after t
+  function automatic longint core_edge_after(input longint t_ps);
+    return (t_ps + core_half_ps()) / (2 * core_half_ps()) + 1;
+  endfunction
+
+  // the time of the first ring edge after t; the ring's first rising edge is half a period after its phase
+  function automatic longint ring_edge_after(input longint t_ps);
+    longint phase;
+    phase = longint'(RING_PHASE_NS * 1000.0) + ring_period_ps() / 2;
+    if (t_ps < phase) return phase;
+    return phase + ((t_ps - phase) / ring_period_ps() + 1) * ring_period_ps();
+  endfunction
+
+  // Stop where a ring edge that an aim counts from lies too near a core edge, or where the clock does not
+  // run where the arithmetic puts it.
+  task automatic aim_apart(input string what, input longint ring_ps);
+    longint gap_after;
+    longint gap_before;
+    longint last;
+    last = longint'(last_core_edge_ns * 1000.0);
+    if (last != core_edge_ps(core_edge_after(now_ps()) - 1) && last != core_edge_ps(core_edge_after(now_ps()) - 2)) begin
+      fail_now($sformatf("aim arithmetic: the last core edge was at %0.3f ns, not where a %0.3f ns clock puts it",
+                         last_core_edge_ns, core_period_ns));
+    end
+    gap_after = core_edge_ps(core_edge_after(ring_ps)) - ring_ps;
+    gap_before = ring_ps - core_edge_ps(core_edge_after(ring_ps) - 1);
+    if (gap_after < AIM_GUARD_PS || gap_before < AIM_GUARD_PS) begin
+      fail_now($sformatf("aim undefined at core_clk %0.3f ns: %s, the ring edge at %0.3f ns, lies %0d ps from a core edge, under the %0d ps that an aim needs",
+                         core_period_ns, what, ring_ps / 1000.0, gap_after < gap_before ? gap_after : gap_before, AIM_GUARD_PS));
+    end
+  endtask
+
+  // The core edge, counted from edge 1, the first after the request's rise, at which an aim resets the
+  // core's registers. A fixed aim counts core edges alone: the request crosses the core's synchronizer at
+  // edges 1 and 2, and the core takes it and raises the acknowledge at edge REQUEST_TAKE_EDGES. The ring
+  // samples the acknowledge at its first edge after that (ring side). An aim past REQUEST_TAKE_EDGES must
+  // reset the core before that sample, since it aims at the acknowledge pending.
+  // AIM_ACKNOWLEDGE_WITH_RESET: the registers reset at the first core edge after the sample, so the
+  // domain's reset, which rises one core edge earlier, is sampled by the ring with the acknowledge.
+  // AIM_ACKNOWLEDGE_BEFORE_RESET: the port falls after the sample (RESET_REACH_EDGES - 0.5 core periods
+  // before the edge), and the registers reset before the ring's next edge, which would see the acknowledge
+  // through its second stage.
+  task automatic aim_core_edge(input string label, input int aim, input longint rise_ps, output longint first_edge,
+                              output int core_edge);
+    longint acknowledge_ps;
+    longint sample_ps;
+    longint reach;
+    aim_apart({label, ": the request's rise"}, rise_ps);
+    first_edge = core_edge_after(rise_ps);
+    acknowledge_ps = core_edge_ps(first_edge + REQUEST_TAKE_EDGES - 1);
+    sample_ps = ring_edge_after(acknowledge_ps);
+    aim_apart({label, ": the ring's sample of the acknowledge"}, sample_ps);
+    case (aim)
+      AIM_ACKNOWLEDGE_WITH_RESET: reach = core_edge_after(sample_ps);
+      AIM_ACKNOWLEDGE_BEFORE_RESET: begin
+        reach = core_edge_after(sample_ps + (2 * RESET_REACH_EDGES - 1) * core_half_ps());
+        if (core_edge_ps(reach) >= sample_ps + ring_period_ps()) begin
+          fail_now($sformatf("aim undefined at core_clk %0.3f ns: %s, the ring samples the acknowledge twice before a reset that falls after its first sample reaches the core",
+                             core_period_ns, label));
+        end
+      end
+      default: begin
+        reach = first_edge + aim - 1;
+        if (aim > REQUEST_TAKE_EDGES && core_edge_ps(reach) >= sample_ps) begin
+          fail_now($sformatf("aim undefined at core_clk %0.3f ns: %s, the ring samples the acknowledge before core edge %0d",
+                             core_period_ns, label, aim));
+        end
+      end
+    endcase
+    core_edge = int'(reach - first_edge + 1);
+    $display("AIM %0s: request rises at %0.3f ns, core edge 1 at %0.3f ns, acknowledge at %0.3f ns, ring sample at %0.3f ns, reset reaches the core at edge %0d (%0.3f ns)",
+             label, rise_ps / 1000.0, core_edge_ps(first_edge) / 1000.0, acknowledge_ps / 1000.0,
+             sample_ps / 1000.0, core_edge, core_edge_ps(reach) / 1000.0);
+  endtask
 
   task automatic check_cut_reply(input string label, input logic [55:0] frame, input logic [55:0] reply,
                                  input logic [1:0] want_status, input logic [31:0] want_value);
@@ -955,34 +1069,40 @@ module wge_tb;
     expect_no_reply(8, {"after ", label});
   endtask
 
-  // Send an access to SCRATCH and pull core_rst_n so that the core's registers reset at core edge
-  // core_edge, edge 1 being the first after the request rises. Edge 0 aims at the reply, two bytes in.
+  // Send an access to SCRATCH and pull core_rst_n so that the core's registers reset at the core edge that
+  // aim gives (aim_core_edge), edge 1 being the first after the request rises. Aim 0 is at the reply, two
+  // bytes in: the reset falls one and a half core periods after the ring edge that sends the second byte, and
+  // reaches the core RESET_REACH_EDGES core edges later, while five ring cycles of the reply are left.
   // The reset is held until the reply is in, and the next access starts in the first ring cycle after it.
-  task automatic access_core_cut(input string label, input int core_edge, input bit write,
+  task automatic access_core_cut(input string label, input int aim, input bit write,
                                  input logic [31:0] data, input logic [1:0] want_status,
                                  input logic [31:0] previous);
     logic [55:0] frame;
     logic [55:0] reply;
     bit got;
-    real rise_ns;
-    real first_edge_ns;
+    int core_edge;
+    longint first_edge;
     real fall_ns;
 
-    $display("access core reset, %0s: %0s of SCRATCH, reset at core edge %0d", label,
-             write ? "write" : "read", core_edge);
     write_register(ADDRESS_SCRATCH, previous);
     frame = request(write, ADDRESS_SCRATCH, data);
     ring_frames.delete();
     access_case = label;
     ring_send(frame);
 
-    // aim the fall
+    // The ring edge that drives the frame's last byte is now, and the request rises REQUEST_RISE_EDGES ring
+    // edges later.
+    core_edge = 0;
+    if (aim != 0) begin
+      aim_core_edge(label, aim, now_ps() + REQUEST_RISE_EDGES * ring_period_ps(), first_edge, core_edge);
+    end
+    $display("access core reset, %0s: %0s of SCRATCH, reset at core edge %0d", label,
+             write ? "write" : "read", core_edge);
+
+    // aim the fall, half a core period before the edge RESET_REACH_EDGES - 1 ahead of the reset's reach
     if (core_edge > 0) begin
-      rise_ns = $realtime + REQUEST_RISE_EDGES * RING_PERIOD_NS;
-      first_edge_ns = last_core_edge_ns
-                      + core_period_ns * ($floor((rise_ns - last_core_edge_ns) / core_period_ns) + 1.0);
-      #(first_edge_ns + (real'(core_edge - RESET_REACH_EDGES) - 0.5) * core_period_ns + aim_shift_ns
-        - $realtime);
+      #((core_edge_ps(first_edge + core_edge - 1) - (2 * RESET_REACH_EDGES - 1) * core_half_ps() - now_ps()) / 1000.0
+        + aim_shift_ns);
     end else begin
       wait (tx_count >= 2);
       @(posedge core_clk);
@@ -1076,9 +1196,10 @@ module wge_tb;
                     32'h5C00_0002);
     access_core_cut("request taken", 3, 1'b0, 32'd0, STATUS_CORE_RESET, 32'h5C00_0003);
     access_core_cut("acknowledge pending", 5, 1'b1, 32'hC0DE_0005, STATUS_CORE_RESET, 32'h5C00_0005);
-    access_core_cut("acknowledge sampled with the reset", 9, 1'b0, 32'd0, STATUS_DONE, 32'h5C00_0009);
-    access_core_cut("acknowledge sampled before the reset", 12, 1'b1, 32'hC0DE_000C, STATUS_DONE,
-                    32'h5C00_000C);
+    access_core_cut("acknowledge sampled with the reset", AIM_ACKNOWLEDGE_WITH_RESET, 1'b0, 32'd0, STATUS_DONE,
+                    32'h5C00_0009);
+    access_core_cut("acknowledge sampled before the reset", AIM_ACKNOWLEDGE_BEFORE_RESET, 1'b1, 32'hC0DE_000C,
+                    STATUS_DONE, 32'h5C00_000C);
     access_core_cut("reply being sent", 0, 1'b0, 32'd0, STATUS_DONE, 32'h5C00_0000);
     wait_set_done();
     check_set_registers();

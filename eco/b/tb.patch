@@ -1,6 +1,6 @@
 --- a/tb/wge_tb.sv
 +++ b/tb/wge_tb.sv
-@@ -731,17 +731,21 @@
+@@ -739,17 +739,21 @@
      $display("registers: ERROR bits and counters");
      start_set("errors", 20, 20, 70);
      wait_set_done();
@@ -27,7 +27,7 @@
      write_register(ADDRESS_CONTROL, 32'd0);
      expect_register(ADDRESS_PERF_PAIRS, expected_pairs, "PERF_PAIRS after CONTROL = 0");
      write_register(ADDRESS_CONTROL, 32'd1);
-@@ -1348,6 +1352,59 @@
+@@ -1582,6 +1586,59 @@
      check_set_registers();
    endtask
  
@@ -87,7 +87,7 @@
    // test selection
    string test_name = "workload";
    int seed = 1;
-@@ -1371,6 +1428,7 @@
+@@ -1605,6 +1662,7 @@
        "registers": test_registers();
        "overflow": test_overflow();
        "overflow_flag": test_overflow_flag();

@@ -37,7 +37,7 @@
      if (fill_total > FILL_DEPTH || rb_total > RB_DEPTH || grad_total > GRAD_DEPTH) begin
        fail_now({"vector set ", name, " is larger than the bench memories"});
      end
-@@ -614,39 +621,41 @@
+@@ -622,39 +629,41 @@
      check_set_registers();
    endtask
  
@@ -96,7 +96,7 @@
                        expected_pairs + expected_runs * OFFSET_STALL_LIMIT));
      end
  
-@@ -654,14 +663,25 @@
+@@ -662,14 +671,25 @@
      first_work = first_tile_done_cycle > first_buffer_done_cycle ? first_tile_done_cycle : first_buffer_done_cycle;
      port_busy = last_beat_cycle - first_work - readout_span_total;
      slack = longint'(START_LATENCY) + longint'(expected_readouts) * longint'(READOUT_LATENCY);
@@ -125,7 +125,7 @@
    // Repeat the workload until the counters pass 16 bits.
    task automatic test_counters(input int rounds);
      logic [31:0] value;
-@@ -675,12 +695,12 @@
+@@ -683,12 +703,12 @@
      expect_register(ADDRESS_PERF_RUNS, rounds * expected_runs, "PERF_RUNS after repeated workloads");
      read_register(ADDRESS_PERF_BUSY, value);
      $display("counters: PERF_BUSY %0d after %0d pairs", value, rounds * expected_pairs);
@@ -140,16 +140,16 @@
        error($sformatf("PERF_STALL_MAX %0d after repeated workloads", value));
      end
      expect_register(ADDRESS_ERROR, 32'd0, "ERROR after repeated workloads");
-@@ -982,7 +1002,7 @@
+@@ -1098,7 +1118,7 @@
    // The reset is held until the reply is in, and the next access starts in the first ring cycle after it.
-   task automatic access_core_cut(input string label, input int core_edge, input bit write,
+   task automatic access_core_cut(input string label, input int aim, input bit write,
                                   input logic [31:0] data, input logic [1:0] want_status,
 -                                 input logic [31:0] previous);
 +                                 input logic [31:0] previous, input string restart = "reset_traffic");
      logic [55:0] frame;
      logic [55:0] reply;
      bit got;
-@@ -1017,7 +1037,7 @@
+@@ -1137,7 +1157,7 @@
  
      // restart the streams once the ports have closed
      repeat (RESET_ENTRY_CYCLES) @(posedge core_clk);
@@ -158,18 +158,18 @@
      grad_index = 0;
      readout_span_total = 0;
  
-@@ -1162,7 +1182,9 @@
-   // run saturates one element, and the bench holds its second beat until a chosen core edge. The
-   // delays are counted in core cycles from a ring edge. On the ECO A RTL the overflow meets the
-   // cycle that takes a read at delay 29, and the bench finds that delay itself within the window.
--  localparam int AIM_CENTRE = 29;
-+  // The offset start of each attempt closes the empty run of offset 31, which no longer drains, so
-+  // the attempt's pair issues 16 cycles earlier and the centre moves to delay 45.
-+  localparam int AIM_CENTRE = 45;
+@@ -1288,7 +1308,9 @@
+   // ends OVERFLOW_LATENCY core edges after the edge that takes the beat, which puts the centre at delay 29
+   // at 1.25 ns. The bench still finds the overflow's delay itself within the window, AIM_REACH core cycles
+   // on each side of the centre.
+-  localparam int OVERFLOW_LATENCY = 44;
++  // The offset start of each attempt closes the empty run of offset 31, which no longer drains, so the
++  // attempt's pair issues 16 cycles earlier: the latency falls to 28 and the centre moves to delay 45.
++  localparam int OVERFLOW_LATENCY = 28;
    localparam int AIM_REACH = 6;
    localparam int AIM_SETTLE_CYCLES = 120;
- 
-@@ -1405,6 +1427,137 @@
+   localparam real AIM_QUEUE_NS = 1.0;
+@@ -1639,6 +1661,153 @@
      check_set_registers();
    endtask
  
@@ -190,17 +190,27 @@
 +  // second beat of a buffer whose end of tile closes an empty run, and RUN_OPEN is low for the cycle
 +  // between that end and the offset start behind it. The bench finds that cycle in the window and
 +  // requires FLUSH_BUSY low at every delay, since an empty close raises no pending close.
-+  localparam int FLUSH_AIM_FIRST = 60;
++  // RUN_OPEN is low in the cycle that ends CLOSE_LATENCY core edges after the edge that takes the beat.
++  // Attempt n aims its read n - FLUSH_AIM_LEAD core cycles from that cycle (aim_centre), so that the
++  // window opens FLUSH_AIM_LEAD cycles ahead of the close, which is delay 60 at 1.25 ns, and holds
++  // FLUSH_AIM_ATTEMPTS cycles.
++  localparam int CLOSE_LATENCY = 6;
++  localparam int FLUSH_AIM_LEAD = 7;
 +  localparam int FLUSH_AIM_ATTEMPTS = 16;
 +
 +  task automatic test_flush_busy_aim();
 +    logic [31:0] value;
 +    logic [1:0] status;
 +    int close_delay;
++    int close_attempt;
 +    bit open_before;
++    int delay;
++    int low;
++    int high;
 +
-+    $display("empty runs: STATUS reads aimed at delays %0d to %0d around an empty close", FLUSH_AIM_FIRST,
-+             FLUSH_AIM_FIRST + FLUSH_AIM_ATTEMPTS - 1);
++    aim_centre_range(CLOSE_LATENCY, low, high);
++    $display("empty runs: STATUS reads aimed at delays %0d to %0d around an empty close", low - FLUSH_AIM_LEAD,
++             high - FLUSH_AIM_LEAD + FLUSH_AIM_ATTEMPTS - 1);
 +    write_register(ADDRESS_CONTROL, 32'd1);
 +    rb_limited = 1'b1;
 +    rb_limit = 1;
@@ -209,21 +219,27 @@
 +    wait (rb_index >= 1);
 +    aim_settle();
 +    close_delay = -1;
++    close_attempt = -1;
 +    open_before = 1'b0;
 +    for (int n = 0; n < FLUSH_AIM_ATTEMPTS; n++) begin
-+      aim_attempt_send(FLUSH_AIM_FIRST + n, request(1'b0, ADDRESS_STATUS, '0), 1'b1);
++      aim_attempt_send(n - FLUSH_AIM_LEAD, CLOSE_LATENCY, "status read", request(1'b0, ADDRESS_STATUS, '0), 1'b1,
++                       delay);
 +      ring_access(1'b0, ADDRESS_STATUS, '0, status, value, 1'b1);
++      aim_case = "";
 +      if (status != STATUS_DONE) error($sformatf("aimed STATUS read: status %0d", status));
-+      $display("empty runs: STATUS at delay %0d reads %08x", FLUSH_AIM_FIRST + n, value);
++      $display("empty runs: STATUS at delay %0d reads %08x", delay, value);
 +      if (value[3] !== 1'b0) begin
 +        error($sformatf("STATUS %08x at delay %0d: FLUSH_BUSY after an empty close with nothing pending",
-+                        value, FLUSH_AIM_FIRST + n));
++                        value, delay));
 +      end
 +      if (value[2] === 1'b1) open_before = 1'b1;
-+      if (value[2] === 1'b0 && open_before && close_delay < 0) close_delay = FLUSH_AIM_FIRST + n;
++      if (value[2] === 1'b0 && open_before && close_delay < 0) begin
++        close_delay = delay;
++        close_attempt = n;
++      end
 +      aim_settle();
 +    end
-+    if (close_delay < 0 || close_delay > FLUSH_AIM_FIRST + FLUSH_AIM_ATTEMPTS - 8) begin
++    if (close_delay < 0 || close_attempt > FLUSH_AIM_ATTEMPTS - 8) begin
 +      error($sformatf("aimed STATUS reads find no empty close early enough in the window (RUN_OPEN low at %0d)",
 +                      close_delay));
 +    end else begin
@@ -307,7 +323,7 @@
    // test selection
    string test_name = "workload";
    int seed = 1;
-@@ -1429,6 +1582,9 @@
+@@ -1663,6 +1832,9 @@
        "overflow": test_overflow();
        "overflow_flag": test_overflow_flag();
        "continue": test_continue();
