@@ -1111,35 +1111,109 @@ signoff-grade: $(FLOORPLAN_DIR)/floorplan.odb $(ECO_PATCH_DIR)/synth.stamp
 signoff-trees: $(ECO_PATCH_DIR)/synth.stamp
 	$(MAKE) --no-print-directory eco-trees
 
-# Phase probe of the aimed core resets on the grade's RTL with revision C's bench: every aim in its phase at
-# 1.25 ns, and at 1.0 ns only the one aimed at the ring's sampling of the acknowledge off its phase, which is
-# why that bench run fails at the grade's period. A late aim at 1.25 ns must miss. The benches' trees are made
-# after the grade's copy, since both copy the RTL.
+# The bench before its aims were derived from the clock periods (BENCH_COMPARE_REF) against the bench now,
+# on the RTL of the base, ECO A, eco_b and revision C, each run of each revision's design.json at 1.25 ns.
+# The logs must be equal line for line but for the new lines that start with AIM, which print a derivation.
+# The comparison script must fail on its bad inputs first (test-checks runs them as well).
+BENCH_COMPARE_REF ?= 34adc56
+BENCH_COMPARE_DIR := $(BUILD)/bench_compare
+BENCH_COMPARE_REVISIONS := base:design.json eco_a:eco/a/design.json eco_b:eco/b/design.json eco_c:eco/c/design.json
+.PHONY: bench-compare
+bench-compare:
+	$(MAKE) --no-print-directory eco-trees
+	@rm -rf $(BENCH_COMPARE_DIR) && mkdir -p $(BENCH_COMPARE_DIR)/old
+	@! $(PYTHON) scripts/bench_compare.py --table $(BENCH_COMPARE_DIR)/bad.rst --ignore "AIM " \
+	    bad=tests/cases/bench_compare_bad/runs.tsv > $(BENCH_COMPARE_DIR)/bad.log 2>&1 || \
+	    { cat $(BENCH_COMPARE_DIR)/bad.log; echo "bench compare: the bad input passed"; exit 1; }
+	@echo "bench compare: the bad input fails: $$(grep -c 'NOT EQUAL' $(BENCH_COMPARE_DIR)/bad.log) runs not equal"
+	git show $(BENCH_COMPARE_REF):tb/wge_tb.sv > $(BENCH_COMPARE_DIR)/old/base.sv
+	@previous=base; for copy in a b c; do \
+	    git show $(BENCH_COMPARE_REF):eco/$$copy/tb.patch > $(BENCH_COMPARE_DIR)/old/$$copy.patch || exit 1; \
+	    cp $(BENCH_COMPARE_DIR)/old/$$previous.sv $(BENCH_COMPARE_DIR)/old/$$copy.sv; \
+	    patch -s $(BENCH_COMPARE_DIR)/old/$$copy.sv < $(BENCH_COMPARE_DIR)/old/$$copy.patch || exit 1; previous=$$copy; \
+	done
+	@printf '%s\n' $(abspath $(RTL_FILES) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv) > $(BENCH_COMPARE_DIR)/base.rtl.f
+	@for copy in a b c; do grep -v '/tb/wge_tb.sv$$' $(ECO_PATCH_DIR)/tree/$$copy/bench.f > $(BENCH_COMPARE_DIR)/eco_$$copy.rtl.f; done
+	@status=0; \
+	for item in $(BENCH_COMPARE_REVISIONS); do \
+	    name=$${item%%:*}; design=$${item#*:}; copy=$${name#eco_}; \
+	    if [ $$name = base ]; then new=$(abspath tb/wge_tb.sv); old=$(BENCH_COMPARE_DIR)/old/base.sv; \
+	    else new=$(ECO_PATCH_DIR)/tree/$$copy/tb/wge_tb.sv; old=$(BENCH_COMPARE_DIR)/old/$$copy.sv; fi; \
+	    mkdir -p $(BENCH_COMPARE_DIR)/$$name; \
+	    { cat $(BENCH_COMPARE_DIR)/$$name.rtl.f; echo $$old; } > $(BENCH_COMPARE_DIR)/$$name/old.f; \
+	    { cat $(BENCH_COMPARE_DIR)/$$name.rtl.f; echo $$new; } > $(BENCH_COMPARE_DIR)/$$name/new.f; \
+	    $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$design \
+	        > $(BENCH_COMPARE_DIR)/$$name/runs.txt || exit 1; \
+	    : > $(BENCH_COMPARE_DIR)/$$name/list.tsv; \
+	    while read -r args; do \
+	        run=$$(echo "$$args" | sed 's/+vectors=[^ ]*//; s/[+= ]\+/_/g; s/^_//; s/_$$//'); \
+	        for bench in old new; do \
+	            $(call four_state,$(BENCH_COMPARE_DIR)/$$name/$$bench.f,wge_tb,$$args +period_ns=1.25,$(BENCH_COMPARE_DIR)/$$name/$${run}_$$bench.log); \
+	        done; \
+	        printf '%s\t%s\t%s\n' "$$args" $(BENCH_COMPARE_DIR)/$$name/$${run}_old.log $(BENCH_COMPARE_DIR)/$$name/$${run}_new.log \
+	            >> $(BENCH_COMPARE_DIR)/$$name/list.tsv; \
+	    done < $(BENCH_COMPARE_DIR)/$$name/runs.txt; \
+	done
+	$(PYTHON) scripts/bench_compare.py --table $(BENCH_COMPARE_DIR)/table.rst --ignore "AIM " \
+	    $(foreach item,$(BENCH_COMPARE_REVISIONS),$(firstword $(subst :, ,$(item)))=$(BENCH_COMPARE_DIR)/$(firstword $(subst :, ,$(item)))/list.tsv)
+	@grep -h "^AIM " $(BENCH_COMPARE_DIR)/*/*_new.log | sed 's/: .*//; s/attempt [0-9]*/attempt N/' | sort | uniq -c
+
+# Phase probes of every aimed reset and access on the grade's RTL with revision C's bench, at 1.25, 1.1 and
+# 1.0 ns (1.1 ns puts a fraction of a core cycle in each ring cycle): the cut accesses of access_core_reset,
+# empty_core_reset, access_ring_reset and empty_ring_reset with tb/access_phase_probe.sv, and the aimed reads
+# and clears of overflow_flag and empty_runs with tb/aim_phase_probe.sv. Each run must pass the bench with
+# the given number of aims, each in its phase. Bad inputs: the same aims one core period late at 1.25 ns
+# must miss, on each probe. The benches' trees are made after the grade's copy, since both copy the RTL.
 GRADE_PROBE_DIR := $(GRADE_DIR)/access_probe
 GRADE_PROBE_SOURCES = $(abspath $(GRADE_RTL) $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv \
-    $(ECO_PATCH_DIR)/tree/c/tb/wge_tb.sv tb/access_phase_probe.sv)
-GRADE_PROBE_ARGS = +test=access_core_reset +seed=11 +vectors=$(ECO_PATCH_DIR)/tree/c/tb/vectors
+    $(ECO_PATCH_DIR)/tree/c/tb/wge_tb.sv)
+GRADE_PROBE_VECTORS = +vectors=$(ECO_PATCH_DIR)/tree/c/tb/vectors
+GRADE_PROBE_PERIODS := 1.25 1.1 1.0
+# probe:test:seed:aims
+GRADE_PROBE_RUNS := access:access_core_reset:11:7 access:empty_core_reset:11:9 access:access_ring_reset:12:4 \
+    access:empty_ring_reset:12:6 aim:overflow_flag:9:17 aim:empty_runs:2:16
 .PHONY: grade-access-probe
 grade-access-probe: grade-rtl
 	$(MAKE) --no-print-directory eco-trees
 	@rm -rf $(GRADE_PROBE_DIR) && mkdir -p $(GRADE_PROBE_DIR)
-	@printf '%s\n' $(GRADE_PROBE_SOURCES) > $(GRADE_PROBE_DIR)/probe.f
-	@echo "grade access probe: 1.25 ns, log in $(GRADE_PROBE_DIR)/period_1.25.log"
-	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.25,$(GRADE_PROBE_DIR)/period_1.25.log); true
-	@grep "^PROBE\|^BENCH" $(GRADE_PROBE_DIR)/period_1.25.log
-	@grep -q "^PROBE PASS: 7 aimed resets, each in its phase" $(GRADE_PROBE_DIR)/period_1.25.log && \
-	    grep -q "^BENCH PASS" $(GRADE_PROBE_DIR)/period_1.25.log || { echo "grade access probe: 1.25 ns is not all in phase"; exit 1; }
-	@echo "grade access probe: 1.0 ns, log in $(GRADE_PROBE_DIR)/period_1.0.log"
-	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.0,$(GRADE_PROBE_DIR)/period_1.0.log); true
-	@grep "^PROBE\|^BENCH" $(GRADE_PROBE_DIR)/period_1.0.log
-	@grep -q "PROBE FAIL: 1 of 7 aimed resets missed their phase" $(GRADE_PROBE_DIR)/period_1.0.log && \
-	    grep -q "^PROBE core reset, acknowledge sampled with the reset: .*ring side 00.*MISSED" $(GRADE_PROBE_DIR)/period_1.0.log || \
-	    { echo "grade access probe: at 1.0 ns the misses are not the one aim at the acknowledge's sampling"; exit 1; }
-	@echo "grade access probe: bad input, a late aim at 1.25 ns, log in $(GRADE_PROBE_DIR)/late.log"
-	@$(call four_state,$(GRADE_PROBE_DIR)/probe.f,wge_tb,$(GRADE_PROBE_ARGS) +period_ns=1.25 +aim_shift_ns=1.25,$(GRADE_PROBE_DIR)/late.log); true
-	@! grep -q "^PROBE PASS" $(GRADE_PROBE_DIR)/late.log || { echo "grade access probe: the late aim passed"; exit 1; }
-	@grep "PROBE FAIL" $(GRADE_PROBE_DIR)/late.log
-	@echo "GRADE ACCESS PROBE PASS: all seven aims in phase at 1.25 ns; at 1.0 ns the aim at the acknowledge's sampling misses it; the late aim fails"
+	@printf '%s\n' $(GRADE_PROBE_SOURCES) $(abspath tb/access_phase_probe.sv) > $(GRADE_PROBE_DIR)/access.f
+	@printf '%s\n' $(GRADE_PROBE_SOURCES) $(abspath tb/aim_phase_probe.sv) > $(GRADE_PROBE_DIR)/aim.f
+	@printf 'period_ns\ttest\tseed\taims\tin_phase\tbench\n' > $(GRADE_PROBE_DIR)/summary.tsv
+	@status=0; \
+	for period in $(GRADE_PROBE_PERIODS); do for run in $(GRADE_PROBE_RUNS); do \
+	    probe=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; rest=$${rest#*:}; seed=$${rest%%:*}; aims=$${rest#*:}; \
+	    log=$(GRADE_PROBE_DIR)/$${test}_$$period.log; \
+	    $(call four_state,$(GRADE_PROBE_DIR)/$$probe.f,wge_tb,+test=$$test +seed=$$seed $(GRADE_PROBE_VECTORS) +period_ns=$$period,$$log); \
+	    inphase=$$(grep -c "^PROBE .*, in phase$$" $$log); bench=$$(grep -q "^BENCH PASS" $$log && echo pass || echo fail); \
+	    printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$period $$test $$seed $$aims $$inphase "$${bench:-none}" >> $(GRADE_PROBE_DIR)/summary.tsv; \
+	    if grep -q "^PROBE PASS: $$aims aimed" $$log && grep -q "^BENCH PASS" $$log; then \
+	        echo "grade access probe: $$period ns $$test, $$aims aims in phase, bench passes"; \
+	    else \
+	        grep "MISSED\|^PROBE F\|^BENCH\|^ERROR" $$log | head -6; \
+	        echo "grade access probe: $$period ns $$test FAIL ($$inphase of $$aims aims in phase), log in $$log"; status=1; \
+	    fi; \
+	done; done; exit $$status
+	@echo "grade access probe: bad inputs, the aims one core period late at 1.25 ns"
+	@for run in access:access_core_reset:11 aim:overflow_flag:9; do \
+	    probe=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; log=$(GRADE_PROBE_DIR)/$${test}_late.log; \
+	    $(call four_state,$(GRADE_PROBE_DIR)/$$probe.f,wge_tb,+test=$$test +seed=$$seed $(GRADE_PROBE_VECTORS) +period_ns=1.25 +aim_shift_ns=1.25,$$log); \
+	    if grep -q "^PROBE PASS" $$log || ! grep -q "PROBE FAIL" $$log; then echo "grade access probe: the late aims of $$test did not miss"; exit 1; fi; \
+	    echo "grade access probe: late $$test: $$(grep -c MISSED $$log) aims missed, $$(grep -o 'PROBE FAIL.*' $$log)"; \
+	done
+	@column -t $(GRADE_PROBE_DIR)/summary.tsv
+	@echo "grade access probe: every run of the grade's bench at each period"
+	@printf '%s\n' $(GRADE_PROBE_SOURCES) > $(GRADE_PROBE_DIR)/bench.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("grade/design.json"))["bench"]["plusargs"]))' \
+	    > $(GRADE_PROBE_DIR)/runs.txt
+	@test -s $(GRADE_PROBE_DIR)/runs.txt || { echo "grade access probe: no bench runs in grade/design.json"; exit 1; }
+	@status=0; \
+	for period in $(GRADE_PROBE_PERIODS); do while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/+vectors=[^ ]*//; s/[+= ]\+/_/g; s/^_//; s/_$$//'); log=$(GRADE_PROBE_DIR)/run_$${name}_$$period.log; \
+	    $(call four_state,$(GRADE_PROBE_DIR)/bench.f,wge_tb,$$args +period_ns=$$period,$$log); \
+	    if grep -q "^BENCH PASS" $$log; then echo "grade bench: $$period ns $$args: pass"; \
+	    else grep -m 3 "^BENCH\|^ERROR" $$log; echo "grade bench: $$period ns $$args FAIL, log in $$log"; status=1; fi; \
+	done < $(GRADE_PROBE_DIR)/runs.txt; done; exit $$status
+	@echo "GRADE ACCESS PROBE PASS: every aim in its phase at $(GRADE_PROBE_PERIODS) ns, every run of the grade's bench passes at each, and the late aims miss"
 
 # One array element synthesized alone at 1.25 and at 1.0 ns, for the cells that the accumulate carry costs at
 # the grade's period

@@ -75,6 +75,13 @@ TESTS = [
     ('power sources: unparsed line',
      ['power_sources.py', '--bumps', os.path.join(POWER_BAD, 'unparsed.csv'), '--check', os.path.join(ROOT, 'signoff', 'wge.power.toml')],
      ['line 2: cannot parse']),
+    ('bench compare: unequal, failing, missing and unparsed runs',
+     ['bench_compare.py', '--table', os.devnull, '--ignore', 'AIM ',
+      'bad=' + os.path.join('tests', 'cases', 'bench_compare_bad', 'runs.tsv')],
+     ["extra_line: NOT EQUAL, line 3 differs", "changed_line: NOT EQUAL, line 2 differs",
+      'aim_in_earlier: NOT EQUAL, the earlier log holds a line with an ignored prefix',
+      'failing: NOT EQUAL, the earlier bench does not pass', 'missing: NOT EQUAL, cannot read a log',
+      'runs.tsv:7: cannot parse the line', 'bad: 1 of 6 runs equal', 'BENCH COMPARE FAIL']),
 ]
 
 
@@ -82,7 +89,7 @@ def main():
     passed = failed = 0
     for name, command, expected in TESTS:
         result = subprocess.run([sys.executable, os.path.join(ROOT, 'scripts', command[0])] + command[1:],
-                                capture_output=True, text=True)
+                                capture_output=True, text=True, cwd=ROOT)
         output = result.stdout + result.stderr
         absent = [text for text in expected if text not in output]
         if result.returncode == 1 and not absent:
