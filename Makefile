@@ -718,6 +718,30 @@ $(HANDOFF_DIR)/$(TOP)_func_%.sdc: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_
 $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(call content,$(SHIFT_SDC)) $(HANDOFF_SDC_SCRIPTS)
 	$(call handoff_sdc,shift,$*,$(SHIFT_SDC))
 
+# The views' session of one corner on sign-off's parasitics, and on the views' parasitics with the input drive
+# put back, to trace a difference between the views' figures and sign-off's. Give the corner and sign-off's
+# output folder of the revision, for example
+# make handoff-views-check HANDOFF_NAME=eco_b HANDOFF_ODB=build/eco_b/final.odb CHECK_CORNER=SS \
+#     SIGNOFF_OUT=build/signoff/wge-eco-b
+CHECK_CORNER ?= SS
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+.PHONY: handoff-views-check
+handoff-views-check: $(HANDOFF_DIR)/$(TOP)_$(CHECK_CORNER).spef $(HANDOFF_DIR)/views.sdc
+	@test -s $(SIGNOFF_OUT)/parasitics/$(CHECK_CORNER).spef || \
+	    { echo "handoff views check: no sign-off parasitics in $(SIGNOFF_OUT)/parasitics"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/views_check
+	@{ cat $(HANDOFF_DIR)/views.sdc; grep '^set_driving_cell ' $(FUNC_SDC); } > $(HANDOFF_DIR)/views_check/driven.sdc
+	@grep -q '^set_driving_cell ' $(HANDOFF_DIR)/views_check/driven.sdc || { echo "handoff views check: no driving cell in $(FUNC_SDC)"; exit 1; }
+	@for case in signoff_spef:$(abspath $(SIGNOFF_OUT)/parasitics/$(CHECK_CORNER).spef):$(abspath $(HANDOFF_DIR)/views.sdc) \
+	        driven:$(abspath $(HANDOFF_DIR)/$(TOP)_$(CHECK_CORNER).spef):$(abspath $(HANDOFF_DIR)/views_check/driven.sdc); do \
+	    name=$${case%%:*}; rest=$${case#*:}; log=$(HANDOFF_DIR)/views_check/$${name}_$(CHECK_CORNER).log; \
+	    HANDOFF_CORNER=$(CHECK_CORNER) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_LIBS="$(call corner_libs,$(CHECK_CORNER))" \
+	        CHECK_SPEF=$${rest%%:*} CHECK_SDC=$${rest#*:} $(call layout,flow/handoff_views_check.tcl,$$log) || { tail -20 $$log; exit 1; }; \
+	    grep -q "^worst slack max" $$log && grep -q "^worst slack min" $$log || { echo "handoff views check: no worst slack in $$log"; exit 1; }; \
+	    echo "handoff views check: $(HANDOFF_NAME) $(CHECK_CORNER), $$name: $$(grep '^worst slack' $$log | tr '\n' ' ')(log in $$log)"; \
+	done
+	@echo "handoff views check: $(HANDOFF_NAME) $(CHECK_CORNER), the views' own session: $$(grep '^worst slack' $(HANDOFF_DIR)/views_$(CHECK_CORNER).log | tr '\n' ' ')"
+
 # Functional constraints without the input drive, because the timing model would count the driving cell
 # into every arc and the top adds its own drivers
 $(HANDOFF_DIR)/views.sdc: $(call content,$(FUNC_SDC))

@@ -39,6 +39,7 @@ run_step "scan shift through every chain of the placed netlist" make scan-shift 
 run_step "early sign-off of the placed design" make early
 run_step "copy of the grade's RTL and the ECO benches" make grade-copy eco-trees
 run_step "sign-off of the grade's RTL and testbench" signoff run signoff/wge_1ghz.toml --only lock,design,bench --out build/signoff-ci-grade
+run_step "aims of the grade's testbench in phase at 1.25, 1.1 and 1.0 ns" make grade-access-probe
 run_step "flow of the grade through placement and its checks" make grade-place
 run_step "early sign-off of the grade's placed design" make grade-early
 
