@@ -955,8 +955,11 @@ module wge_tb;
     return longint'(RING_PERIOD_NS * 1000.0);
   endfunction
 
+  // $realtime goes through a real variable: one simulator takes it as whole time units inside an expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint core_edge_ps(input longint n);

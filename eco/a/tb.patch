@@ -59,7 +59,7 @@
      end else if (taken) begin
        rb_index++;
        last_progress_cycle = core_cycle();
-+      rb_taken_cycle = core_cycle();
++      rb_taken_cycle = core_edge_after(now_ps()) - 1;
        if (rb_index == first_buffer_beats) begin
          first_buffer_done_cycle = core_cycle();
        end
@@ -97,7 +97,7 @@
      expect_register(ADDRESS_STATUS, 32'd0, "STATUS at rest");
      expect_register(ADDRESS_ERROR, 32'd0, "ERROR after reset");
      for (int n = 0; n < 8; n++) begin
-@@ -1215,6 +1233,355 @@
+@@ -1218,6 +1236,355 @@
      check_set_registers();
    endtask
  
@@ -453,7 +453,7 @@
    // test selection
    string test_name = "workload";
    int seed = 1;
-@@ -1223,6 +1590,8 @@
+@@ -1226,6 +1593,8 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("aim_shift_ns=%f", aim_shift_ns));
@@ -462,7 +462,7 @@
      random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      if (random_state == 0) random_state = 1;
      $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, core_period_ns,
-@@ -1234,6 +1603,8 @@
+@@ -1237,6 +1606,8 @@
        "scales": test_stream("scales", 0, 10, 35);
        "mixed": test_stream("mixed", 30, 30, 60);
        "registers": test_registers();

@@ -27,7 +27,7 @@
      write_register(ADDRESS_CONTROL, 32'd0);
      expect_register(ADDRESS_PERF_PAIRS, expected_pairs, "PERF_PAIRS after CONTROL = 0");
      write_register(ADDRESS_CONTROL, 32'd1);
-@@ -1582,6 +1586,59 @@
+@@ -1585,6 +1589,59 @@
      check_set_registers();
    endtask
  
@@ -87,7 +87,7 @@
    // test selection
    string test_name = "workload";
    int seed = 1;
-@@ -1605,6 +1662,7 @@
+@@ -1608,6 +1665,7 @@
        "registers": test_registers();
        "overflow": test_overflow();
        "overflow_flag": test_overflow_flag();

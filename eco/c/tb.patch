@@ -140,7 +140,7 @@
        error($sformatf("PERF_STALL_MAX %0d after repeated workloads", value));
      end
      expect_register(ADDRESS_ERROR, 32'd0, "ERROR after repeated workloads");
-@@ -1098,7 +1118,7 @@
+@@ -1101,7 +1121,7 @@
    // The reset is held until the reply is in, and the next access starts in the first ring cycle after it.
    task automatic access_core_cut(input string label, input int aim, input bit write,
                                   input logic [31:0] data, input logic [1:0] want_status,
@@ -149,7 +149,7 @@
      logic [55:0] frame;
      logic [55:0] reply;
      bit got;
-@@ -1137,7 +1157,7 @@
+@@ -1140,7 +1160,7 @@
  
      // restart the streams once the ports have closed
      repeat (RESET_ENTRY_CYCLES) @(posedge core_clk);
@@ -158,7 +158,7 @@
      grad_index = 0;
      readout_span_total = 0;
  
-@@ -1288,7 +1308,9 @@
+@@ -1291,7 +1311,9 @@
    // ends OVERFLOW_LATENCY core edges after the edge that takes the beat, which puts the centre at delay 29
    // at 1.25 ns. The bench still finds the overflow's delay itself within the window, AIM_REACH core cycles
    // on each side of the centre.
@@ -169,7 +169,7 @@
    localparam int AIM_REACH = 6;
    localparam int AIM_SETTLE_CYCLES = 120;
    localparam real AIM_QUEUE_NS = 1.0;
-@@ -1639,6 +1661,153 @@
+@@ -1642,6 +1664,153 @@
      check_set_registers();
    endtask
  
@@ -323,7 +323,7 @@
    // test selection
    string test_name = "workload";
    int seed = 1;
-@@ -1663,6 +1832,9 @@
+@@ -1666,6 +1835,9 @@
        "overflow": test_overflow();
        "overflow_flag": test_overflow_flag();
        "continue": test_continue();
