@@ -1,7 +1,7 @@
 Design review
 =============
 
-The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. The fourth set (C1 to C6) holds the findings on the plan of ECO C, the metal-only change that closes an empty run without a drain, and each is covered by a run of the ECO C testbench or by its run record. Nothing was run in either review. Every case below was worked by hand, and each fix is now part of the specification.
+The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. The fourth set (C1 to C6) holds the findings on the plan of ECO C, the metal-only change that closes an empty run without a drain, and each is covered by a run of the ECO C testbench or by its run record. The fifth set (G1 to G5) holds the findings on the plan of the 1 GHz grade, each with the run that covers it and its result, and G6 a fault of the bench that the grade's sign-off found. Nothing was run in the reviews. Every case below was worked by hand, and each fix is now part of the specification.
 
 The covering tests are runs of the top-level testbench, selected by ``+test=NAME``, and run records in runs/.
 
@@ -149,6 +149,36 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - low
      - The spares left in each group by type are written before the change is mapped and after it, and committed with the run record. The change takes eight: six from the drain group beside the close stage, one OR2 from the gather's and one AO21 from the register file's.
      - Run record ECO C, section Spares, with the lists runs/10-eco-c-spares-before.tsv and runs/10-eco-c-spares-after.tsv: 172 left before, 164 after
+   * - G1
+     - The first limits of the 1 GHz grade scaled the port budgets to 400, 448 and 496 ps. The requirement gives 500, 560 and 620 ps, because a neighbour at 1 GHz keeps its clock-to-output and the wire between the blocks, so the scaled budgets relax a target. At 500 ps the fill path has 460 ps inside against about 474 ps used at 800 MHz, the rulebook inputs fall from 650 to 400 ps inside and the outputs from 590 to 340 ps.
+     - high
+     - The grade's limits and constraints keep the requirement's budgets of 500, 560 and 620 ps. The fix also planned to move the first fill registers next to the west pins and register the rulebook inputs and every output at the pins, in case the ports fell short. The trial placement met every port budget with revision C's RTL (runs/, 1 GHz grade trial), so no register was moved and the grade's RTL is revision C's.
+     - Port slacks of the grade, routed, SS (runs/, 1 GHz grade closure): fill inputs +173.2 ps, rulebook inputs +102.6 ps, ``grad_tready`` +67.3 ps, ``rb_tready`` +63.5 ps in the flow's report, and sign-off's port checks passed, with the worst output at +80.8 ps
+   * - G2
+     - The plan kept the 800 MHz outline and let the array strip rise to 52 to 55%, though a starting utilization of 46% is a target that the grade keeps. A full 64-bit prefix carry costs about 300 cells an element, about 19,000 in all, which would put the strip at 60 to 65% and the core near 49%.
+     - high
+     - The outline follows from 46% at the grade's first synthesis, and is fixed at its RTL freeze. The 800 MHz outline is kept only if the cells fit it at 46%. An adder for the accumulate, chosen for few cells, is added only if a path calls for it, after one element has been synthesized on its own.
+     - One element synthesized alone (``make grade-element``): 539 cells at 1.25 ns and 536 at 1.0 ns, so the period chose no carry structure. The grade's first synthesis: 68,923 cells, core 45.9% and strip 47.1% at the start, so the 800 MHz outline is kept (runs/, 1 GHz grade trial); the specification states the RTL freeze
+   * - G3
+     - The plan locked the testbench and the model with the patches of ECO A and ECO B only, so the grade's function check, revision C's bench (PERF_BUSY about 16 lower for each empty run, a stall of about 13 before an empty run), could change while the speed is pushed.
+     - high
+     - The patches of ECO C to the bench and the model are locked too. While the grade was closed the lock held the bench, the model and the patches of all three ECOs. For the correction in G6 the bench and its patches left the lock, and the model, its patches of all three ECOs and the vectors stay in it.
+     - The lock check of sign-off and CI: it passes on the grade (3 of 3 items) with the model and vectors unchanged. The bench's change at 1.25 ns is shown by ``make bench-compare`` (G6)
+   * - G4
+     - A flush stage added for the leading-zero count would move the write-back of the last column one cycle later and every gradient beat after it, against the plan's claim of unchanged cycle behaviour. ECO A's overflow event of the bank addition would move into the new stage, and if it kept the old stage's valid qualifier, the last value's overflow of a drain would be lost and a stale sum would set the flag at the next drain.
+     - medium
+     - The flush keeps its depth where leading-zero anticipation allows. A stage added all the same is stated in the specification, the bench must pass with it, and the overflow event keeps its valid qualifier in the new stage.
+     - The grade's flush is revision C's, with its depth: no path of the trial called for a stage (runs/, 1 GHz grade trial). Revision C's bench passes on the grade at 1.0 ns, ``test=overflow`` (overflows at each row of the last column of a drain) and ``test=workload`` among its runs, in the grade's sign-off (runs/, 1 GHz grade closure)
+   * - G5
+     - The budget of about 850 ps of logic counted 30 ps of on-chip variation. 5% of the data path alone is about 45 ps, and the unshared clock adds up to 10 ps, which leaves about 825 ps. Every register path loses exactly 250 ps against 800 MHz, so the three closest paths are not the whole work.
+     - medium
+     - The stages are sized against about 825 ps, and the work list is every path with less than 250 ps of slack in routed revision C.
+     - The grade's trial (runs/, 1 GHz grade trial), revision C's RTL placed at 1.0 ns: 0, 569 and 4,484 of 20,210 endpoints under 0, 100 and 250 ps, against 2,065 under 250 ps in routed revision C at 1.25 ns, and no path needing an RTL change. Routed, sign-off gives +47.5 ps of setup slack at SS
+   * - G6
+     - Found at the grade's sign-off, not by a review. Three bench runs (``empty_runs``, ``overflow_flag``, ``empty_core_reset``) aimed register reads and core resets at constant core-cycle delays from a ring edge, which hold only at 8 core cycles a ring cycle (1.25 ns). At 1.0 ns they failed on revision C's unchanged RTL, and coverage and mutants could not run.
+     - high
+     - Every such aim is derived from the two clock periods, the ring's part in ring edges and the core's in core edges, with the same stimulus at 1.25 ns (Testbench, Aims at any core period). A ring edge within 10 ps of a core edge stops the bench with the reason. Two phase probes judge each aim.
+     - ``make bench-compare``: at 1.25 ns, 48 of 48 runs of the base, ECO A, eco_b and revision C give the same log as before, but for the new lines that print a derivation. ``make grade-access-probe``: 59 aims, each in its phase, at 1.25, 1.1 and 1.0 ns on revision C's RTL, and all 12 runs of the grade's bench pass at each period (runs/, Aims at any core period)
 
 Budgets
 -------

@@ -54,6 +54,10 @@ Note the following before you time the block with these views:
 - The views are written in the functional mode, so ``scan_en`` and ``scan_mode`` have no arcs. Time the shift mode at the top with the netlist, the parasitics and the shift-mode constraints.
 - The views hold no power data.
 - The kit's extraction rules hold a single RC model, so the three parasitics files come from the same model. Of their 2.97 million lines, the TT file differs from the SS file in 69 and the FF file in 365, in the fifth or sixth digit of a value or the numbering of a coupling node.
+- The views' own sessions report slacks that differ from sign-off's, for two causes. ``make handoff-views-check`` runs the views' session of one corner again on sign-off's parasitics, and on the views' parasitics with the constraints' driving cell put back, and reports the worst path of each.
+
+  - Parasitics. The views' SPEF comes from the router's own extraction, and sign-off extracts the routed DEF with OpenROAD's extractor and the same rules file. On the nets of the worst setup path of the revision with both ECOs and of revision C (``u_gather.queue_head[0]`` to ``u_fill.gradient_address[11]``), the router's capacitances are 1 to 7% higher (8.20 against 7.96 fF at the first output), and the 22 stages lose 24.8 ps. Functional setup at SS in the views' session is then +17.2 ps on the revision with both ECOs and +16.8 ps on revision C, against +42.5 and +42.8 ps in sign-off. With sign-off's parasitics loaded, the same session gives +42.1 and +42.4 ps. The clock latencies, derates and constraints agree. The views are right for what they are, the router's extraction, but at SS they time these paths up to 25 ps slower than sign-off does.
+  - Driving cell. The views' constraints leave out ``set_driving_cell``, so in the views' session every input switches in zero time. On the grade at FF, the worst hold path is then ``fill_tdata[187]`` into ``u_fill.hold_feature[59]`` at +9.5 ps, against +12.0 ps in sign-off. With the driving cell put back, the same session gives +12.3 ps (+12.0 ps on sign-off's parasitics), on ``u_rulebook.list_write_data[18]`` to ``u_rulebook.hold_entry[15]``, as in sign-off. The views are right: their input arcs take your driver's transition. Time hold at the top with your real drivers, and not with ideal transitions at the block's inputs.
 
 Placement and pins
 ------------------
@@ -439,7 +443,7 @@ What differs from revision C:
 - Pins and outline. None. The grade keeps the die of 237.384 x 183.600 um, every macro's place and the base's pin placement, and its LEF abstract is revision C's, line for line, so it drops into revision C's slot. Sign-off found no change of ports, pins, pin order or outline against routed revision C. The masks differ on every layer, since the cells are placed and routed anew.
 - Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 199.4 to 229.4 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.0 to 20.8 ps before the register mean.
 - Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +173.2 ps (fill inputs), +102.6 ps (rulebook inputs), +67.3 ps (``grad_tready``) and +63.5 ps (``rb_tready``) at SS.
-- Timing. Sign-off gives setup slack of +47.5 ps at SS, +158.2 ps at TT and +197.9 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +38.6 ps and the worst hold slack at FF +9.5 ps, against +12.0 ps in sign-off, so allow for the smaller figure when you time hold at the top.
+- Timing. Sign-off gives setup slack of +47.5 ps at SS, +158.2 ps at TT and +197.9 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +38.6 ps and the worst hold slack at FF +9.5 ps, against +12.0 ps in sign-off. The hold figure is lower because the views' session has no driving cell on the inputs (Views); put back, it gives +12.3 ps.
 - Power. 94.2 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.14% of the supply (limit 3%), with the grid of the 800 MHz revisions.
 - Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Three aimed tests of revision C's testbench fail at 1.0 ns, because they count the crossing in core cycles for 1.25 ns (runs/, 1 GHz grade closure). They stand open, and so do the coverage and mutant checks at 1.0 ns.
 
