@@ -160,7 +160,7 @@ Overflow tests
 
 In ``overflow_scale_change`` the flush keeps running for the last run at scale 127 while the next run accumulates, so the lanes round the new sums at the old scale and add them to the last bank word read. None of these is a drained value, and a flag that they set is false.
 
-``test=overflow_flag`` times overflows against register accesses with the ``overflow_aim`` set. Each attempt is a pair-list buffer of two beats whose run saturates one element. The bench queues a frame at a ring edge and lets the buffer's second beat go a chosen number of core cycles later, so the overflow moves against the access one core cycle at a time. A read returns the flag before its cycle's update, so reads aimed at delays 23 to 35 return 1 up to delay 28 and 0 from delay 29 on, and delay 29 is the one at which the overflow meets the access. The bench finds that delay itself and fails unless the reads step once from 1 to 0 within the window. Clears aimed at delays 28, 29 and 30 must then leave the flag set. The test goes on with an overflow between the read and the clear, a clear with no read since the overflow, a read whose reply a ring reset drops, a core reset and a ring reset with the flag set, and an overflow during a ring reset.
+``test=overflow_flag`` times overflows against register accesses with the ``overflow_aim`` set. Each attempt is a pair-list buffer of two beats whose run saturates one element. The bench queues a frame at a ring edge and lets the buffer's second beat go a chosen number of core cycles later, so the overflow moves against the access one core cycle at a time. A read returns the flag before its cycle's update, so reads aimed at delays 23 to 35 return 1 up to delay 28 and 0 from delay 29 on, and delay 29 is the one at which the overflow meets the access. The bench finds that delay itself and fails unless the reads step once from 1 to 0 within the window. These delays are those at 1.25 ns: the bench derives the centre from the two clock periods, the overflow's latency and the ring's crossing (Testbench, Aims at any core period). Clears aimed at delays 28, 29 and 30 must then leave the flag set. The test goes on with an overflow between the read and the clear, a clear with no read since the overflow, a read whose reply a ring reset drops, a core reset and a ring reset with the flag set, and an overflow during a ring reset.
 
 Continue tests
 ~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ ECO C changes only timing and the busy and stall counts, so most of its tests re
      - Every filled run followed by an empty one, in one pair-list buffer and one tile
      - ``PERF_STALL_MAX`` is 14 (specification, ECO C)
    * - ``flush_busy_aim``
-     - 16 empty closes with nothing pending, each an end of tile that the bench times against a read of STATUS, as in ``test=overflow_flag``. The reads are aimed at delays 60 to 75. ``RUN_OPEN`` is low in the one cycle between the end of tile and the offset start behind it, which the bench finds at delay 67.
+     - 16 empty closes with nothing pending, each an end of tile that the bench times against a read of STATUS, as in ``test=overflow_flag``. The reads are aimed at delays 60 to 75 at 1.25 ns, derived from the clock periods as the overflow's aims are. ``RUN_OPEN`` is low in the one cycle between the end of tile and the offset start behind it, which the bench finds at delay 67.
      - ``FLUSH_BUSY`` low at every delay
 
 ``test=empty_core_reset`` and ``test=empty_ring_reset`` stream the ``empty_traffic`` set, whose pair-list buffers each end in an empty run. The bench holds the rulebook inside a buffer, so the gather waits with an empty run open while the fill goes on, and then cuts a SCRATCH access with the reset, as the aimed resets do (Testbench, section Aimed resets). The core resets are aimed at the acknowledge pending (a write) and the request taken (a read), and restart the set, which is then held again. The ring resets are aimed at the request raised and the acknowledge seen, both writes. After each, a register access starts in the first ``ring_clk`` cycle after the release (core) or in the fourth (ring), and the set is checked after the last one, ``PERF_RUNS`` included. A scratch copy of the bench with a probe that reads inside the block, which is not kept in the project, showed that at each of the four resets a run was open and had issued no pair.
