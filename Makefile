@@ -1239,6 +1239,22 @@ grade-access-probe: grade-rtl
 	done < $(GRADE_PROBE_DIR)/runs.txt; done; exit $$status
 	@echo "GRADE ACCESS PROBE PASS: every aim in its phase at $(GRADE_PROBE_PERIODS) ns, every run of the grade's bench passes at each, and the late aims miss"
 
+# The three survivors of sign-off's mutant check on the grade, answered on the grade's RTL, which is revision C's:
+# the same proofs and carry test as for the base (make mutant-proof, make counter-carry), run by a make of
+# their own in a tree that holds the grade's RTL in rtl/. The register file of revision C has three more
+# inputs, which the carry test's copy ties low (tests/mutants/counter_carry_tb_revision_c.patch).
+GRADE_ANSWER_DIR := $(GRADE_DIR)/mutant_answers
+.PHONY: grade-mutant-answers
+grade-mutant-answers: grade-rtl
+	@rm -rf $(GRADE_ANSWER_DIR) && mkdir -p $(GRADE_ANSWER_DIR)/tree/tests
+	cp -r $(GRADE_SOURCE_DIR)/rtl $(GRADE_ANSWER_DIR)/tree/rtl
+	cp -r tests/mutants $(GRADE_ANSWER_DIR)/tree/tests/mutants
+	patch -s -p1 -d $(GRADE_ANSWER_DIR)/tree < tests/mutants/counter_carry_tb_revision_c.patch
+	ln -s $(abspath tools) $(GRADE_ANSWER_DIR)/tree/tools
+	$(MAKE) --no-print-directory -C $(GRADE_ANSWER_DIR)/tree -f $(abspath Makefile) BUILD=$(abspath $(GRADE_ANSWER_DIR)/build) \
+	    mutant-proof counter-carry
+	@echo "GRADE MUTANT ANSWERS PASS: on the grade's RTL the two mutants equal their units, the stall counter mutant fails the carry test, and the bad patches differ"
+
 # One array element synthesized alone at 1.25 and at 1.0 ns, for the cells that the accumulate carry costs at
 # the grade's period
 GRADE_ELEMENT_DIR := $(GRADE_DIR)/element
