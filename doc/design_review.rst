@@ -153,7 +153,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The first limits of the 1 GHz grade scaled the port budgets to 400, 448 and 496 ps. The requirement gives 500, 560 and 620 ps, because a neighbour at 1 GHz keeps its clock-to-output and the wire between the blocks, so the scaled budgets relax a target. At 500 ps the fill path has 460 ps inside against about 474 ps used at 800 MHz, the rulebook inputs fall from 650 to 400 ps inside and the outputs from 590 to 340 ps.
      - high
      - The grade's limits and constraints keep the requirement's budgets of 500, 560 and 620 ps. The fix also planned to move the first fill registers next to the west pins and register the rulebook inputs and every output at the pins, in case the ports fell short. The trial placement met every port budget with revision C's RTL (runs/, 1 GHz grade trial), so no register was moved and the grade's RTL is revision C's.
-     - Port slacks of the grade, routed, SS (runs/, 1 GHz grade closure): fill inputs +173.2 ps, rulebook inputs +102.6 ps, ``grad_tready`` +67.3 ps, ``rb_tready`` +63.5 ps in the flow's report, and sign-off's port checks passed, with the worst output at +80.8 ps
+     - Port slacks of the grade, routed, SS (runs/, 1 GHz grade closure): fill inputs +173.2 ps, rulebook inputs +102.6 ps, ``grad_tready`` +67.3 ps, ``rb_tready`` +63.5 ps in the flow's report, and +80.8 ps on the worst output path (``rb_tready``) in sign-off at SS
    * - G2
      - The plan kept the 800 MHz outline and let the array strip rise to 52 to 55%, though a starting utilization of 46% is a target that the grade keeps. A full 64-bit prefix carry costs about 300 cells an element, about 19,000 in all, which would put the strip at 60 to 65% and the core near 49%.
      - high
