@@ -445,15 +445,14 @@ What differs from revision C:
 - Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +173.2 ps (fill inputs), +102.6 ps (rulebook inputs), +67.3 ps (``grad_tready``) and +63.5 ps (``rb_tready``) at SS.
 - Timing. Sign-off gives setup slack of +47.5 ps at SS, +158.2 ps at TT and +197.9 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +38.6 ps and the worst hold slack at FF +9.5 ps, against +12.0 ps in sign-off. The hold figure is lower because the views' session has no driving cell on the inputs (Views); put back, it gives +12.3 ps.
 - Power. 94.2 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.14% of the supply (limit 3%), with the grid of the 800 MHz revisions.
-- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Three aimed tests of revision C's testbench fail at 1.0 ns, because they count the crossing in core cycles for 1.25 ns (runs/, 1 GHz grade closure). They stand open, and so do the coverage and mutant checks at 1.0 ns.
+- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Revision C's testbench passes at 1.0 ns, with its aims at register accesses derived from the two clock periods, and so do coverage (lines 100%, branches 99.1%) and the mutant check (93.3% of all, 95.0% of control), as on revision C at 1.25 ns (runs/, Aims at any core period).
 
 What you time differently: use the grade's own Liberty and hand-off constraints, at a 1.0 ns ``core_clk``. Do not scale revision C's views. The grade's shift-mode constraints hold the flip-flops' scan enables, not ``scan_en``, at 1 (Hand-off constraints).
 
 Open items
 ----------
 
-- Nothing is open in sign-off of the 800 MHz revisions: the base, ECO A, the revision with both ECOs and revision C each passed the release sign-off from a clean checkout (runs/, Release 1.1). The items below are limits of the views and of what was run, not failures, but for the first.
-- The 1 GHz grade is not signed off for release. Three runs of revision C's testbench fail at 1.0 ns because their aims count the register ring's crossing in core cycles for 1.25 ns, and the coverage and mutant checks cannot run past them (The 1 GHz grade). Every other check of its sign-off passed.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2). The items below are limits of the views and of what was run, not failures.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
