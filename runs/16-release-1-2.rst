@@ -17,6 +17,15 @@ The builds took 46 min 45 s (05:24 to 06:11), against 1 h 9 min in the last run.
 
 The sign-off runs took 2 h 44 min (06:11 to 08:55). Each passed with the release bars, no pending row and every recorded figure within the record. The lock check is not applicable in a clone, which has no locked copy beside it; it passed in the working checkout in the grade's run with ``--record`` (below). Most of each sign-off's time went to single-threaded builds of the bench in its simulator (its faults and gate-level checks), during which the load fell to about 1.5.
 
+Lines of the grade's sign-off report in this run (report.json, checks slack, coverage and mutants)::
+
+  setup/func/SS | 0.047476 ns (at least 0), u_array.g_row[6].g_column[3].u_mac.position[2]$_DFF_P_/QN to u_array.g_row[6].g_column[3].u_mac.sum[39]$_SDFF_PP0_/D
+  output_setup/func/SS | 0.080809 ns (at least 0), u_rulebook.rb_tready$_DFF_P_/QN to rb_tready
+  hold/func/FF | 0.011976 ns (at least 0), u_rulebook.list_write_data[18]$_DFFE_PP_/QN to u_rulebook.hold_entry[15]$_DFFE_PP_/SI
+  setup/shift/SS | 0.12204 ns (at least 0), core_rst_n to u_ring.u_core_reset_to_ring.first_stage$_DFF_P_/D
+  coverage: 100 % (at least 90), 757 of 757 covered
+  mutants: 93.333 % (at least 85), 28 of 30 caught; 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
 Routed DEFs
 -----------
 

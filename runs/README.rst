@@ -159,3 +159,21 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9
+   * - `Aims at any core period <15-grade-aims.rst>`_, bench aims derived from the clock periods
+     - be235c4, 6660347
+     - bench and phase probes, 48 of 48 runs equal at 1.25 ns, 59 aims in phase at 1.25, 1.1 and 1.0 ns
+     - not run (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Release 1.2 <16-release-1-2.rst>`_, all five configurations
+     - 95a7840
+     - release sign-off from a clean checkout, PASS on all five
+     - +54.6, +54.7, +42.5, +42.8, +47.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9
