@@ -1265,3 +1265,35 @@ grade-element: grade-rtl
 	$(call synthesize_unit,$(GRADE_ELEMENT_DIR)/1000,wge_mac,$(GRADE_SOURCE_DIR)/rtl/wge_mac.sv,constraints/wge_1ghz_unit.sdc) || \
 	    { tail -20 $(GRADE_ELEMENT_DIR)/1000/synth.log; exit 1; }
 	@for period in 1250 1000; do echo "grade element at $$period ps:"; grep -v '^#' $(GRADE_ELEMENT_DIR)/$$period/results.rpt; done
+
+# Revision D: revision C's area measured before any change. The whole block at the base's synthesis settings,
+# counted by unit, by region and by the parts of the array and the flush; one element by function, inside the
+# block and alone; the array alone. The element alone is synthesized twice: with the unit constraints of the ECO
+# estimates, which clock only clk and so leave the accumulate loop untimed, and with both of its clocks.
+REVD_DIR := $(BUILD)/revd
+REVD_MEASURE_DIR := $(REVD_DIR)/measure
+REVD_ELEMENT := u_array.g_row[3].g_column[3].u_mac.
+REVC_RTL = $(addprefix $(GRADE_SOURCE_DIR)/,$(RTL_LIST))
+.PHONY: revd-measure
+revd-measure: grade-rtl
+	$(MAKE) --no-print-directory BUILD=$(REVD_MEASURE_DIR)/block RTL_FILES="$(REVC_RTL)" synth
+	$(PYTHON) scripts/area_by_unit.py --netlist $(REVD_MEASURE_DIR)/block/synth/$(TOP).v --top $(TOP) \
+	    --liberty $(SS_LIBS) $(MACRO_LIBS) > $(REVD_MEASURE_DIR)/area_by_unit.rpt
+	$(PYTHON) scripts/element_functions.py --netlist $(REVD_MEASURE_DIR)/block/synth/$(TOP).v --top $(TOP) \
+	    --prefix '$(REVD_ELEMENT)' --liberty $(SS_LIBS) > $(REVD_MEASURE_DIR)/element_in_block.rpt
+	$(call synthesize_unit,$(REVD_MEASURE_DIR)/element_one_clock,wge_mac,$(GRADE_SOURCE_DIR)/rtl/wge_mac.sv,eco/unit.sdc) || \
+	    { tail -20 $(REVD_MEASURE_DIR)/element_one_clock/synth.log; exit 1; }
+	$(call synthesize_unit,$(REVD_MEASURE_DIR)/element_two_clocks,wge_mac,$(GRADE_SOURCE_DIR)/rtl/wge_mac.sv,constraints/wge_d_unit.sdc) || \
+	    { tail -20 $(REVD_MEASURE_DIR)/element_two_clocks/synth.log; exit 1; }
+	$(call synthesize_unit,$(REVD_MEASURE_DIR)/array,wge_array,$(addprefix $(GRADE_SOURCE_DIR)/rtl/,wge_array.sv wge_mac.sv wge_clock_gate.sv),constraints/wge_d_unit.sdc) || \
+	    { tail -20 $(REVD_MEASURE_DIR)/array/synth.log; exit 1; }
+	for unit in element_one_clock element_two_clocks; do \
+	    $(PYTHON) scripts/element_functions.py --netlist $(REVD_MEASURE_DIR)/$$unit/wge_mac.v --top wge_mac \
+	        --liberty $(SS_LIBS) > $(REVD_MEASURE_DIR)/$$unit.rpt || exit 1; done
+	$(PYTHON) scripts/area_by_unit.py --netlist $(REVD_MEASURE_DIR)/array/wge_array.v --top wge_array \
+	    --liberty $(SS_LIBS) > $(REVD_MEASURE_DIR)/array_alone.rpt
+	@cat $(REVD_MEASURE_DIR)/area_by_unit.rpt $(REVD_MEASURE_DIR)/element_in_block.rpt \
+	    $(REVD_MEASURE_DIR)/element_one_clock.rpt $(REVD_MEASURE_DIR)/element_two_clocks.rpt
+	@grep "^total" $(REVD_MEASURE_DIR)/array_alone.rpt | sed 's/^total/array alone, total/'
+	@grep -h "worst slack" $(REVD_MEASURE_DIR)/element_one_clock/results.rpt $(REVD_MEASURE_DIR)/element_two_clocks/results.rpt \
+	    $(REVD_MEASURE_DIR)/array/results.rpt
