@@ -621,3 +621,48 @@ In a rulebook where every filled run is followed by an empty one, within one buf
 The upper bound stays pairs + 24 x runs, because every closed run keeps its 24-cycle allowance. On the workload the change removes the 16 drain cycles of each of its 29 empty runs, and ECO patches (section Empty-run tests) gives the figures before and after.
 
 Nothing else changes: the ``ERROR`` bits, ``OVERFLOW``, the readout, the order of tile releases, the resets and the ring behave as in ECO B.
+
+Revision D
+~~~~~~~~~~
+
+Revision D is revision C with less standard-cell area in a smaller outline, at 800 MHz, to every target of this specification. The level is ``wge_d``, with the configuration ``signoff/wge_d.toml`` and the limits ``signoff/wge_d.limits.toml``. It keeps revision C's function bit for bit, its register map and counters, and in the functional mode every port and every ring-visible register behaves as in revision C in every cycle. Revision C's testbench, phase probes, model and vectors are used unchanged. Revision D's RTL changes are patches on revision C's RTL that make applies to a copy. The released revisions and the 1 GHz grade are not edited for it.
+
+The aim is a standard-cell area at least 10% below revision C's, counted as the outline counts it (Liberty areas, every flip-flop priced as its scan twin), at revision C's synthesis settings and with the same 200 spares. Revision C synthesizes to 67,098 cells and 9,081.2 um2, so 10% is about 910 um2 (runs/, revision D measurement). The array holds 70% of it, the flush 17% and the readout 4%.
+
+Measurement
+^^^^^^^^^^^
+
+One element of the array synthesizes to 767 cells inside the block and to 539 alone with the unit constraints of the ECO estimates. The 228 cells between them are all in the element's 64-bit add: those constraints clock only ``clk``, and the accumulators run on the gated ``accumulate_clk``, so alone the accumulate loop is untimed and the add is a plain carry chain (128 cells). Timed alone with both clocks it takes 240 cells, and inside the block, where the loop carries the worst estimated path, 369. Outside the 64 elements the array holds only 656 cells. An element in the block holds 97.8 um2: 29.6 um2 of registers (64 accumulator and 17 product-stage flip-flops), 33.9 um2 of add, 18.2 um2 of alignment, 7.9 um2 of drain multiplexer and reset, 5.7 um2 of product logic and 2.5 um2 of flags and output inverters.
+
+Plan of changes
+^^^^^^^^^^^^^^^
+
+Each change is screened on one element or the array alone, and kept only on its saving when the block is synthesized whole. The savings below are expectations from the screens and from cell counts, not results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected saving (um2)
+     - What it costs or risks
+   * - 1. Special-value flags from shared registers. The three flags of each element's product stage (NaN, +infinity, -infinity) go, and each element forms them from a second stage of the row and column operand registers (48 flip-flops for the whole array). The flags feed only the sticky flag registers, not the accumulate loop.
+     - about 50 (192 flip-flops out, 48 in)
+     - A retimed register: a sequential proof from reset.
+   * - 2. Accumulate add built for the form of its addend. The addend is a 7-bit window at one of 44 positions, with a sign fill above it. The add is written as a window add and an increment or decrement of the bits above it selected by the window's carry, in place of a generic 64-bit add, so that the loop meets 1.25 ns with fewer cells than the block's synthesis gives (369 cells, 33.9 um2).
+     - 0 to 450 (up to the 7.0 um2 an element between the block and the element timed alone)
+     - Only the block's synthesis and placement show it. Registers unchanged: a combinational proof.
+   * - 3. Accumulators without a synchronous reset. After a core reset the array runs one drain of zeros inside the 64-cycle bank clear, during which the streams are held off already, and the flush discards that drain.
+     - about 70 (screened: 70.9 on the array alone)
+     - The accumulators differ from revision C's during the bank clear: a sequential proof from reset. The four-state check after reset must still pass.
+   * - 4. Whole product stage from shared registers. The product, position and sign registers of every element also go, and each element computes its product from the second stage of operand registers in the accumulate cycle.
+     - about 300 beyond change 1 (screened: 368.0 on the array alone, with change 1 in it)
+     - The 4x3 multiply and the 6-bit exponent add enter the accumulate loop, about 170 ps by the estimate, against +54 ps of routed slack in revision C. Kept only if the loop still closes with change 2 and without more cells than it saves.
+   * - 5. One more read of the bank word in place of the held upper half. The flush reads each word again in the cycle after its first read, so the 128 flip-flops that hold the upper half and their multiplexer go.
+     - about 55
+     - Three bank accesses in 8 cycles in place of two, with the write-back still within 7 cycles of the first read and no read of the word after its write-back. More bank read power.
+
+With every change at its expected figure the saving is about 525 um2 (5.8%) without change 2 and up to about 975 um2 (10.7%) with it. Change 2 and change 4 decide whether 10% is reached. Two changes were considered and left out: splitting the alignment across the product stage costs 45.7 um2 more than it saves (screened), and the readout's skid buffer and output register are the two slots that keep the bank's two-cycle read at full rate with ``grad_tready`` from a flip-flop, so removing one changes the gradient stream's timing.
+
+Nothing of the function is cut. The array keeps 8 columns, every element a one-cycle accumulate and an exact 64-bit sum, the flush its depth and its bound of 7 cycles from bank read to write-back, and the scan and clock gating stay full. A register is merged with another only where the equivalence proof shows the two equal (next state, enable, clock gate, reset). A register that is removed or retimed needs a sequential proof from reset with no free cut, or the change is not made. New structure that the testbench does not reach gets unit tests that reach it, with results from the model's arithmetic.
+
+The floorplan is drawn by the same scripts from revision D's first synthesis after its last RTL change: aspect 1.3, the whole core at 46%, the array strip at 46% by the array's own cells, and each channel sized by the cells of the units that live in it. Revision D's RTL freeze is declared here when that outline is fixed.
