@@ -661,7 +661,7 @@ Each change is screened on one element or the array alone, and kept only on its 
      - about 55
      - Three bank accesses in 8 cycles in place of two, with the write-back still within 7 cycles of the first read and no read of the word after its write-back. More bank read power.
 
-With every change at its expected figure the saving is about 525 um2 (5.8%) without change 2 and up to about 975 um2 (10.7%) with it. Change 2 and change 4 decide whether 10% is reached. Two changes were considered and left out: splitting the alignment across the product stage costs 45.7 um2 more than it saves (screened), and the readout's skid buffer and output register are the two slots that keep the bank's two-cycle read at full rate with ``grad_tready`` from a flip-flop, so removing one changes the gradient stream's timing.
+With every change at its expected figure the saving is about 475 um2 (5.2%) without change 2 and up to about 925 um2 (10.2%) with it. Change 2 and change 4 decide whether 10% is reached. Two changes were considered and left out: splitting the alignment across the product stage costs 45.7 um2 more than it saves (screened), and the readout's skid buffer and output register are the two slots that keep the bank's two-cycle read at full rate with ``grad_tready`` from a flip-flop, so removing one changes the gradient stream's timing.
 
 Nothing of the function is cut. The array keeps 8 columns, every element a one-cycle accumulate and an exact 64-bit sum, the flush its depth and its bound of 7 cycles from bank read to write-back, and the scan and clock gating stay full. A register is merged with another only where the equivalence proof shows the two equal (next state, enable, clock gate, reset). A register that is removed or retimed needs a sequential proof from reset with no free cut, or the change is not made. New structure that the testbench does not reach gets unit tests that reach it, with results from the model's arithmetic.
 
