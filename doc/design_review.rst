@@ -1,7 +1,7 @@
 Design review
 =============
 
-The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. The fourth set (C1 to C6) holds the findings on the plan of ECO C, the metal-only change that closes an empty run without a drain, and each is covered by a run of the ECO C testbench or by its run record. The fifth set (G1 to G5) holds the findings on the plan of the 1 GHz grade, each with the run that covers it and its result, and G6 a fault of the bench that the grade's sign-off found. Nothing was run in the reviews. Every case below was worked by hand, and each fix is now part of the specification.
+The first review (R1 to R10) was carried out on the plan before any design work, by reviewers who had no part in the plan and read only the customer's requirements and the plan. They worked concrete cases through it in three directions: ordinary operation, limits and mode changes, and the budgets. The second set (S1 to S5) holds cases found later by reading the plan and the requirements. The third set (E1 to E6) holds the ECO provisions, reviewed again before the ECOs were built, and each is covered by a run of the ECO revision's own testbench or sign-off. The fourth set (C1 to C6) holds the findings on the plan of ECO C, the metal-only change that closes an empty run without a drain, and each is covered by a run of the ECO C testbench or by its run record. The fifth set (G1 to G5) holds the findings on the plan of the 1 GHz grade, each with the run that covers it and its result, and G6 a fault of the bench that the grade's sign-off found. The sixth set (D1 to D5) holds the findings on the first plan of revision D, the area recovery of revision C in a smaller outline, and D6 onward those of the review of revision D's plan of changes, which read only the requirements, the plan and the measurement that it rests on. Nothing was run in the reviews. Every case below was worked by hand, and each fix is now part of the specification.
 
 The covering tests are runs of the top-level testbench, selected by ``+test=NAME``, and run records in runs/.
 
@@ -179,6 +179,31 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - high
      - Every such aim is derived from the two clock periods, the ring's part in ring edges and the core's in core edges, with the same stimulus at 1.25 ns (Testbench, Aims at any core period). A ring edge within 10 ps of a core edge stops the bench with the reason. Two phase probes judge each aim.
      - ``make bench-compare``: at 1.25 ns, 48 of 48 runs of the base, ECO A, eco_b and revision C give the same log as before, but for the new lines that print a derivation. ``make grade-access-probe``: 59 aims, each in its phase, at 1.25, 1.1 and 1.0 ns on revision C's RTL, and all 12 runs of the grade's bench pass at each period (runs/, Aims at any core period)
+   * - D1
+     - The area plan kept the channels at revision C's widths and let the strip take the whole cut. A core of about 41,300 um2 at aspect 1.3 is about 6 um narrower and 5 um lower than revision C's. If the saving came from the flush, the strip would keep its cells in about 1,500 um2 less and start near 51% against its own 46% target.
+     - medium
+     - Every region is sized by its own cells as in revision C: the strip to 46% by the array's cells, and each channel by the units that live in it. The lost height comes out of the gaps between stacked macros. The east gap, which holds the adders, the readout and 259 gradient pins, is judged at global route.
+     - Revision D's outline report (core, strip and channels) and its global-route congestion: not yet run. The region areas of revision C are in the revision D measurement record (runs/)
+   * - D2
+     - A register R between logic cones A and B is removed. With R cut on both sides of the proof, both B cones see one free input and compare equal, so a revision in which B gets A's value a cycle early passes. Cut on one side only, a correct revision fails.
+     - medium
+     - Two registers are merged only where the proof shows them equal (next state, enable, clock gate, reset). A removed or retimed register needs a sequential proof from reset with no free cut, or the change is not made.
+     - Equivalence of revision D's RTL with revision C's: not yet run, since no change has been made
+   * - D3
+     - A new structure, such as an up/down counter over the upper bits of a sum, has mutants that only a run crossing 2^29 kills, which the locked vectors may not hold. With the testbench locked, a survivor cannot get a better test there, and the sign-off's mutant or coverage figure fails.
+     - medium
+     - New structure that the testbench does not reach gets unit tests that reach it, with results from the model's arithmetic. Revision D's coverage and mutant figures are given beside revision C's, and any shortfall is listed with its reason.
+     - Revision D's unit tests and its sign-off coverage and mutant figures: not yet run
+   * - D4
+     - The rule that every port behaves as in revision C in every cycle fails at ``scan_out`` in the shift mode as soon as one flip-flop is removed, because the chain is shorter.
+     - low
+     - Cycle-exact behaviour is required in the functional mode. The chains are stitched from revision D's own flip-flops, and their lengths are stated.
+     - Revision D's scan shift simulation through every chain: not yet run
+   * - D5
+     - One element synthesized alone gives 539 cells, against 767 an element in the array, so about 14,600 cells were thought to exist only when the array is synthesized whole (operand buses, drain chain, enables). A change judged on one element can save there and cost in the array.
+     - low
+     - An element or a unit alone screens a change, and the array and the block synthesized whole decide it. The measurement placed the 228 cells inside the element: the element alone had its accumulate loop untimed, and only 656 cells of the array lie outside the 64 elements.
+     - Revision D measurement (runs/): the element by function alone and in the block, and the array alone. Each kept change with its whole-block saving: not yet made
 
 Budgets
 -------

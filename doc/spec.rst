@@ -650,7 +650,7 @@ Each change is screened on one element or the array alone, and kept only on its 
      - A retimed register: a sequential proof from reset.
    * - 2. Accumulate add built for the form of its addend. The addend is a 7-bit window at one of 44 positions, with a sign fill above it. The add is written as a window add and an increment or decrement of the bits above it selected by the window's carry, in place of a generic 64-bit add, so that the loop meets 1.25 ns with fewer cells than the block's synthesis gives (369 cells, 33.9 um2).
      - 0 to 450 (up to the 7.0 um2 an element between the block and the element timed alone)
-     - Only the block's synthesis and placement show it. Registers unchanged: a combinational proof.
+     - Only the block's synthesis and placement show it. A first form, the alignment in two steps (a 14-bit window placed at one of six byte positions), saved 71.8 um2 on the array alone and lost 50 ps of estimated slack. Registers unchanged: a combinational proof.
    * - 3. Accumulators without a synchronous reset. After a core reset the array runs one drain of zeros inside the 64-cycle bank clear, during which the streams are held off already, and the flush discards that drain.
      - about 70 (screened: 70.9 on the array alone)
      - The accumulators differ from revision C's during the bank clear: a sequential proof from reset. The four-state check after reset must still pass.

@@ -204,7 +204,7 @@ The add grows from 128 cells with the loop untimed to 240 with it timed alone an
 Candidate changes, screened
 ---------------------------
 
-Four candidates were screened on hand-edited copies of the element and the array in the build folder, which are not committed and not functionally complete (the valid and enable timing was not moved with the registers). They give area and a slack estimate only, and no candidate is kept on a screen.
+Five candidates were screened on hand-edited copies of the element and the array in the build folder, which are not committed and not functionally complete (the valid and enable timing was not moved with the registers). They give area and a slack estimate only, and no candidate is kept on a screen.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +233,12 @@ Four candidates were screened on hand-edited copies of the element and the array
      - 6,226.7
      - +45.7
      - -54
+   * - Alignment in two steps: the product shifted by the three low position bits into a 14-bit window, and the window placed at one of six byte positions by a decoded select (registers unchanged)
+     - 6,109.2
+     - -71.8
+     - -107
 
-Moving the product stage to shared registers saves the most, because 920 flip-flops go, but it puts the 4x3 multiply and the exponent add into the accumulate cycle, and the slack estimate falls by about 170 ps on a loop that meets timing by +54 ps after routing in revision C. Splitting the alignment across the product stage costs more than it saves. The plan that follows from these figures is in the specification (Revision D, Plan of changes).
+Moving the product stage to shared registers saves the most, because 920 flip-flops go, but it puts the 4x3 multiply and the exponent add into the accumulate cycle, and the slack estimate falls by about 170 ps on a loop that meets timing by +54 ps after routing in revision C. Splitting the alignment across the product stage costs more than it saves. The two-step alignment saves 71.8 um2 on the array alone (one element alone: 90.4 against 91.4 um2), and its slack estimate falls by 50 ps, so it is a candidate for the add's change, to be judged with the block synthesized whole. The plan that follows from these figures is in the specification (Revision D, Plan of changes).
 
 Figures not measured here
 -------------------------
