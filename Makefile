@@ -1297,3 +1297,43 @@ revd-measure: grade-rtl
 	@grep "^total" $(REVD_MEASURE_DIR)/array_alone.rpt | sed 's/^total/array alone, total/'
 	@grep -h "worst slack" $(REVD_MEASURE_DIR)/element_one_clock/results.rpt $(REVD_MEASURE_DIR)/element_two_clocks/results.rpt \
 	    $(REVD_MEASURE_DIR)/array/results.rpt
+
+# Revision D: revision C's RTL with revd/rtl.patch, in its own build folder
+REVD_SOURCE_DIR := $(REVD_DIR)/src
+REVD_RTL := $(addprefix $(REVD_SOURCE_DIR)/,$(RTL_LIST))
+REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD_DIR) RTL_FILES="$(REVD_RTL)"
+.PHONY: revd-rtl revd-synth revd-area revd-equiv-rtl
+revd-rtl: $(REVD_SOURCE_DIR)/rtl.stamp
+$(REVD_SOURCE_DIR)/rtl.stamp: $(GRADE_SOURCE_DIR)/rtl.stamp $(call content,revd/rtl.patch)
+	@rm -rf $(REVD_SOURCE_DIR) && mkdir -p $(REVD_SOURCE_DIR)
+	cp -r $(GRADE_SOURCE_DIR)/rtl $(REVD_SOURCE_DIR)/
+	patch -s -p1 -d $(REVD_SOURCE_DIR) < revd/rtl.patch
+	@touch $@
+
+revd-synth: revd-rtl
+	$(REVD_MAKE) synth
+
+# Area by unit beside revision C's, as the outline counts it (spares not included on either side)
+revd-area: revd-synth revd-measure
+	$(PYTHON) scripts/area_by_unit.py --netlist $(REVD_DIR)/synth/$(TOP).v --top $(TOP) \
+	    --liberty $(SS_LIBS) $(MACRO_LIBS) > $(REVD_DIR)/area_by_unit.rpt
+	$(PYTHON) scripts/element_functions.py --netlist $(REVD_DIR)/synth/$(TOP).v --top $(TOP) \
+	    --prefix '$(REVD_ELEMENT)' --liberty $(SS_LIBS) > $(REVD_DIR)/element_in_block.rpt
+	$(PYTHON) scripts/area_by_unit.py --netlist $(REVD_DIR)/synth/$(TOP).v --against $(REVD_MEASURE_DIR)/block/synth/$(TOP).v \
+	    --top $(TOP) --liberty $(SS_LIBS) $(MACRO_LIBS) > $(REVD_DIR)/area_against_revc.rpt
+	@cat $(REVD_DIR)/area_against_revc.rpt
+	@cat $(REVD_DIR)/element_in_block.rpt
+
+# Revision D's synthesized netlist proved equal to revision C's RTL. This holds only while revision D keeps
+# every register of revision C; a removed or retimed register needs a sequential proof instead.
+REVD_EQUIV_DIR := $(REVD_DIR)/equiv_revc
+revd-equiv-rtl: RTL_FILES = $(abspath $(REVC_RTL))
+revd-equiv-rtl: revd-synth grade-rtl
+	@rm -rf $(REVD_EQUIV_DIR) && mkdir -p $(REVD_EQUIV_DIR)/in
+	$(call equivalence_reference,$(REVD_EQUIV_DIR)/in/ref.v,$(REVD_EQUIV_DIR)/reference.log) || \
+	    { tail -20 $(REVD_EQUIV_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(REVD_DIR)/synth/$(TOP).v > $(REVD_EQUIV_DIR)/in/net.v
+	cp -r $(REVD_DIR)/synth/stages $(REVD_EQUIV_DIR)/in/stages
+	$(call equivalence_job,$(REVD_EQUIV_DIR)/job.yaml)
+	$(call equivalence,$$(realpath $(REVD_EQUIV_DIR)),job.yaml,equiv.log) || { tail -20 $(REVD_EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -3 $(REVD_EQUIV_DIR)/equiv.log

@@ -47,13 +47,22 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--top', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--against', help='a reference netlist of the same top, to compare with')
     args = parser.parse_args()
 
     areas = read_areas(args.liberty)
+    units, parts, macro_area = count(args.netlist, args.top, areas)
+    if args.against:
+        compare(units, count(args.against, args.top, areas)[0], args)
+        return
+    report(units, parts, macro_area, args)
+
+
+def count(netlist, top, areas):
     units = defaultdict(lambda: [0, 0, 0.0])
     parts = defaultdict(lambda: [0, 0, 0.0])
     macro_area = 0.0
-    for cell, name in read_instances(args.netlist, args.top):
+    for cell, name in read_instances(netlist, top):
         if cell not in areas:
             sys.exit('area_by_unit: no Liberty area for %s' % cell)
         if cell.startswith('fakeram'):
@@ -71,8 +80,25 @@ def main():
             table[key][1] += flop
             table[key][2] += area
     if not units:
-        sys.exit('area_by_unit: no cells found in %s' % args.netlist)
+        sys.exit('area_by_unit: no cells found in %s' % netlist)
+    return units, parts, macro_area
 
+
+def compare(units, reference, args):
+    """Area by unit of the netlist against that of a reference netlist."""
+    print('area by unit: %s against %s, flops priced as scan twins' % (args.netlist, args.against))
+    print('%-36s %12s %12s %10s %8s' % ('unit', 'reference', 'this', 'change', 'change'))
+    totals = [0.0, 0.0]
+    for unit in sorted(set(units) | set(reference), key=lambda u: -reference[u][2]):
+        before, after = reference[unit][2], units[unit][2]
+        totals = [totals[0] + before, totals[1] + after]
+        print('%-36s %12.1f %12.1f %+10.1f %+7.1f%%' % (unit, before, after, after - before,
+                                                     100.0 * (after - before) / before if before else 0.0))
+    print('%-36s %12.1f %12.1f %+10.1f %+7.1f%%' % ('total', totals[0], totals[1], totals[1] - totals[0],
+                                                 100.0 * (totals[1] - totals[0]) / totals[0]))
+
+
+def report(units, parts, macro_area, args):
     print('area by unit: %s, flops priced as scan twins' % args.netlist)
     print('%-64s %8s %8s %12s' % ('unit', 'cells', 'flops', 'area_um2'))
     total = [0, 0, 0.0]
