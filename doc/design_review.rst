@@ -204,6 +204,36 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - low
      - An element or a unit alone screens a change, and the array and the block synthesized whole decide it. The measurement placed the 228 cells inside the element: the element alone had its accumulate loop untimed, and only 656 cells of the array lie outside the 64 elements.
      - Revision D measurement (runs/): the element by function alone and in the block, and the array alone. Each kept change with its whole-block saving: not yet made
+   * - D6
+     - 10% of 9,081.2 um2 is 908 um2. Changes 1, 3, 4 and 5 of the plan at their expected figures give 50 + 70 + 300 + 55 = 475 um2, so the add's change must give 433 um2, 97% of its ceiling of 7.0 um2 an element. That ceiling is the add of the element timed alone, which already misses its estimate by 42 ps, and change 4 takes about 173 ps more from the loop and change 3 about 27 ps, against +54 ps of routed slack in revision C.
+     - high
+     - The add's change counts at its measured whole-block saving only, and the plan states that its changes are expected to give about 5%, not 10%. Change 3's loss of estimated slack is added to the loop's budget. Where the saving comes short of 10%, the best figure stands with what limits it.
+     - Revision D's first change, the two-step alignment, measured whole: 119.6 um2 (1.3%), with the block's slack estimate at -162 ps against -164 ps (runs/, revision D measurement)
+   * - D7
+     - Changes 2 and 4 are decided by placement, but the only outline is drawn after the last RTL change. Placed in revision C's outline, revision D's cells would fill it to about 41%, not 46%, so the loop would be shown to close in a looser placement than the frozen one, and a failure after the freeze would change the area after the outline is fixed.
+     - medium
+     - Each candidate set gets a provisional outline at 46% from its own synthesis, drawn by the same scripts, and changes 2 and 4 are decided on placed slack there before the freeze. A loop that fails after the freeze reopens the freeze.
+     - Provisional outlines of the candidate sets: not yet run
+   * - D8
+     - The add's change is claimed to need only a combinational proof. The 6-bit position register has 64 codes for 44 positions, and at a combinational cut codes 44 to 63 are free. A window logic written for 44 positions differs from revision C's at a code that is never reached, and the proof fails.
+     - medium
+     - The two-step alignment places the window at all eight byte positions, so that it gives revision C's addend for every one of the 64 codes, and its saving is measured with that logic.
+     - ``make revd-equiv-rtl``: revision D's synthesized netlist equal to revision C's RTL (exit 0) with the eight byte positions
+   * - D9
+     - Change 5 removes 128 flip-flops, so it needs a sequential proof from reset. With the bank macro as a box its read data is a free input in every cycle, and the proof cannot show that the second read returns what the held upper half held, which is a free cut.
+     - medium
+     - Change 5 is proved with a behavioural model of the bank macro in both designs (64 words, registered read, no write mask), or it is not made.
+     - Not yet made
+   * - D10
+     - Without their reset the accumulators are unknown after a core reset in a four-state simulation. If the post-reset drain is discarded only at the bank write, the converters and adders work on unknown values, and ECO A's overflow event sets the sticky ``OVERFLOW`` flag to unknown, which the four-state check fails and which differs from revision C.
+     - medium
+     - The post-reset drain runs with the lane valid held low from the drain lanes onward, so that no converter, adder, flag or counter takes it. A four-state case and a ring read of ``OVERFLOW`` in the first cycle after the bank clear cover it.
+     - Not yet made
+   * - D11
+     - The measurement said that the 228 cells between the element in the block and alone are all in the add. The add grows by 241 cells, and the other functions shrink by a net 13 (the output inverters by 20).
+     - low
+     - The specification and the record give both figures.
+     - Revision D measurement (runs/)
 
 Budgets
 -------

@@ -632,7 +632,7 @@ The aim is a standard-cell area at least 10% below revision C's, counted as the 
 Measurement
 ^^^^^^^^^^^
 
-One element of the array synthesizes to 767 cells inside the block and to 539 alone with the unit constraints of the ECO estimates. The 228 cells between them are all in the element's 64-bit add: those constraints clock only ``clk``, and the accumulators run on the gated ``accumulate_clk``, so alone the accumulate loop is untimed and the add is a plain carry chain (128 cells). Timed alone with both clocks it takes 240 cells, and inside the block, where the loop carries the worst estimated path, 369. Outside the 64 elements the array holds only 656 cells. An element in the block holds 97.8 um2: 29.6 um2 of registers (64 accumulator and 17 product-stage flip-flops), 33.9 um2 of add, 18.2 um2 of alignment, 7.9 um2 of drain multiplexer and reset, 5.7 um2 of product logic and 2.5 um2 of flags and output inverters.
+One element of the array synthesizes to 767 cells inside the block and to 539 alone with the unit constraints of the ECO estimates. Between them lie 228 cells. The element's 64-bit add grows by 241 cells and the other functions shrink by a net 13: those constraints clock only ``clk``, and the accumulators run on the gated ``accumulate_clk``, so alone the accumulate loop is untimed and the add is a plain carry chain (128 cells). Timed alone with both clocks it takes 240 cells, and inside the block, where the loop carries the worst estimated path, 369. Outside the 64 elements the array holds only 656 cells. An element in the block holds 97.8 um2: 29.6 um2 of registers (64 accumulator and 17 product-stage flip-flops), 33.9 um2 of add, 18.2 um2 of alignment, 7.9 um2 of drain multiplexer and reset, 5.7 um2 of product logic and 2.5 um2 of flags and output inverters.
 
 Plan of changes
 ^^^^^^^^^^^^^^^
@@ -650,7 +650,7 @@ Each change is screened on one element or the array alone, and kept only on its 
      - A retimed register: a sequential proof from reset.
    * - 2. Accumulate add built for the form of its addend. The addend is a 7-bit window at one of 44 positions, with a sign fill above it. The add is written as a window add and an increment or decrement of the bits above it selected by the window's carry, in place of a generic 64-bit add, so that the loop meets 1.25 ns with fewer cells than the block's synthesis gives (369 cells, 33.9 um2).
      - 0 to 450 (up to the 7.0 um2 an element between the block and the element timed alone)
-     - Only the block's synthesis and placement show it. A first form, the alignment in two steps (a 14-bit window placed at one of six byte positions), saved 71.8 um2 on the array alone and lost 50 ps of estimated slack. Registers unchanged: a combinational proof.
+     - Only the block's synthesis and placement show it. Registers unchanged: a combinational proof, so the logic must give revision C's addend for all 64 codes of the position register, not only the 44 that occur.
    * - 3. Accumulators without a synchronous reset. After a core reset the array runs one drain of zeros inside the 64-cycle bank clear, during which the streams are held off already, and the flush discards that drain.
      - about 70 (screened: 70.9 on the array alone)
      - The accumulators differ from revision C's during the bank clear: a sequential proof from reset. The four-state check after reset must still pass.
@@ -661,8 +661,23 @@ Each change is screened on one element or the array alone, and kept only on its 
      - about 55
      - Three bank accesses in 8 cycles in place of two, with the write-back still within 7 cycles of the first read and no read of the word after its write-back. More bank read power.
 
-With every change at its expected figure the saving is about 475 um2 (5.2%) without change 2 and up to about 925 um2 (10.2%) with it. Change 2 and change 4 decide whether 10% is reached. Two changes were considered and left out: splitting the alignment across the product stage costs 45.7 um2 more than it saves (screened), and the readout's skid buffer and output register are the two slots that keep the bank's two-cycle read at full rate with ``grad_tready`` from a flip-flop, so removing one changes the gradient stream's timing.
+With changes 1, 3, 4 and 5 at their expected figures the saving is about 475 um2 (5.2%). Change 2 would have to give almost all of its ceiling for 10%, on a loop that change 4 and change 3 slow by about 170 and 30 ps by the estimate, so it counts only at its measured whole-block saving, and the plan as it stands is expected to give about 5 to 7%, not 10%. Where the saving comes short of 10%, the best figure stands with what limits it.
+
+Changes 2 and 4 are decided on placed slack. Each candidate set gets a provisional outline at 46% from its own synthesis, drawn by the same scripts, and is placed there before the freeze. A loop that fails after the freeze reopens it. Change 3 holds the lane valid low from the drain lanes onward during the post-reset drain, so that no converter, adder, flag or counter takes the unknown accumulators. Change 5 is proved with a behavioural model of the bank macro in both designs, or it is not made. Two changes were considered and left out: splitting the alignment across the product stage costs 45.7 um2 more than it saves (screened), and the readout's skid buffer and output register are the two slots that keep the bank's two-cycle read at full rate with ``grad_tready`` from a flip-flop, so removing one changes the gradient stream's timing.
 
 Nothing of the function is cut. The array keeps 8 columns, every element a one-cycle accumulate and an exact 64-bit sum, the flush its depth and its bound of 7 cycles from bank read to write-back, and the scan and clock gating stay full. A register is merged with another only where the equivalence proof shows the two equal (next state, enable, clock gate, reset). A register that is removed or retimed needs a sequential proof from reset with no free cut, or the change is not made. New structure that the testbench does not reach gets unit tests that reach it, with results from the model's arithmetic.
 
 The floorplan is drawn by the same scripts from revision D's first synthesis after its last RTL change: aspect 1.3, the whole core at 46%, the array strip at 46% by the array's own cells, and each channel sized by the cells of the units that live in it. Revision D's RTL freeze is declared here when that outline is fixed.
+
+Changes made
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Whole-block saving (um2)
+     - Proof
+   * - 2, first form: the alignment in two steps. The three low position bits shift the product into a 14-bit window, and a select decoded from the three high bits places the window at one of eight byte positions, so each aligned bit has at most two sources.
+     - 119.6 (1.3%), from 9,081.2 to 8,961.6; 64,819 cells against 67,098
+     - Revision D's synthesized netlist equal to revision C's RTL, every register kept (``make revd-equiv-rtl``)

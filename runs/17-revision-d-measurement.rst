@@ -112,7 +112,7 @@ In each lane the converter holds 987 to 1,007 cells (145.8 to 147.1 um2, 154 fli
 The array whole against one element alone
 -----------------------------------------
 
-Every element in the block synthesizes to the same 767 cells and 97.8 um2, so the 64 elements hold 49,088 cells, and only 656 cells of the array lie outside them. The 230 cells an element between the array (767) and one element alone (539) are therefore inside the element, not in the operand buses or the drain lanes.
+Every element in the block synthesizes to the same 767 cells and 97.8 um2, so the 64 elements hold 49,088 cells, and only 656 cells of the array lie outside them. The 228 cells an element between the array (767) and one element alone (539) are therefore inside the element, not in the operand buses or the drain lanes.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ The unit constraints of the ECO estimates clock only ``clk``. The accumulators r
      - 767
      - 97.80
 
-The add grows from 128 cells with the loop untimed to 240 with it timed alone and to 369 inside the block, 241 cells in all, while every other function stays within a few cells. Inside the block the accumulate loop carries the block's worst estimated path (``u_mac.position`` to ``u_mac.sum[47]``, -164 ps), so the add is built for speed there, and it costs 33.9 um2 an element against 26.9 um2 timed alone and 15.9 um2 untimed. The function is attributed by ``scripts/element_functions.py`` from the netlist's connections: a cell belongs to the product stage when it reaches only the product registers, to the alignment when it reaches the accumulators and is fed by the product registers alone, to the drain multiplexer when it is fed by the west neighbour, the shift enable or the reset, and to the add otherwise, split by the accumulator bits that it reaches. A cell that reaches none of these groups stops the script.
+The add grows from 128 cells with the loop untimed to 240 with it timed alone and to 369 inside the block, 241 cells in all, and the other functions shrink by a net 13 (the output inverters by 20). Inside the block the accumulate loop carries the block's worst estimated path (``u_mac.position`` to ``u_mac.sum[47]``, -164 ps), so the add is built for speed there, and it costs 33.9 um2 an element against 26.9 um2 timed alone and 15.9 um2 untimed. The function is attributed by ``scripts/element_functions.py`` from the netlist's connections: a cell belongs to the product stage when it reaches only the product registers, to the alignment when it reaches the accumulators and is fed by the product registers alone, to the drain multiplexer when it is fed by the west neighbour, the shift enable or the reset, and to the add otherwise, split by the accumulator bits that it reaches. A cell that reaches none of these groups stops the script.
 
 Candidate changes, screened
 ---------------------------
@@ -240,9 +240,44 @@ Five candidates were screened on hand-edited copies of the element and the array
 
 Moving the product stage to shared registers saves the most, because 920 flip-flops go, but it puts the 4x3 multiply and the exponent add into the accumulate cycle, and the slack estimate falls by about 170 ps on a loop that meets timing by +54 ps after routing in revision C. Splitting the alignment across the product stage costs more than it saves. The two-step alignment saves 71.8 um2 on the array alone (one element alone: 90.4 against 91.4 um2), and its slack estimate falls by 50 ps, so it is a candidate for the add's change, to be judged with the block synthesized whole. The plan that follows from these figures is in the specification (Revision D, Plan of changes).
 
+First change, measured whole
+----------------------------
+
+The two-step alignment was then written as revision D's first patch (``revd/rtl.patch``), with the window placed at all eight byte positions so that every code of the position register gives revision C's addend, and the block was synthesized whole with it by ``make revd-area`` at commit 7dd2ad3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+     - Revision D, first change
+   * - Cells
+     - 67,098
+     - 64,819
+   * - Cell area, flip-flops as scan twins (um2)
+     - 9,081.2
+     - 8,961.6 (-119.6, -1.3%)
+   * - Array (um2)
+     - 6,369.1
+     - 6,250.1 (-119.0)
+   * - One element in the block: cells, area (um2)
+     - 767, 97.80
+     - 732, 95.94
+   * - Alignment, add (cells)
+     - 169, 369
+     - 164, 346
+   * - Block's worst slack estimate (ps)
+     - -164
+     - -162
+
+Inside the block the change saves 1.86 um2 an element against 0.96 um2 on the element alone and 1.12 um2 on the array alone, so the screen understated it. ``make revd-equiv-rtl`` proved the synthesized netlist of revision D equal to revision C's RTL::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
+  free (not paired one to one), assuming inputs held at constants: scan_en=0
+
 Figures not measured here
 -------------------------
 
 - Spare cells, taps and the placed area: these come from revision D's floorplan.
-- Timing after placement of any candidate.
+- Timing after placement of any candidate, the first change included.
 - The flush's candidate (a second read of the bank word in place of the held upper half) was not screened.
