@@ -270,10 +270,7 @@ The two-step alignment was then written as revision D's first patch (``revd/rtl.
      - -164
      - -162
 
-Inside the block the change saves 1.86 um2 an element against 0.96 um2 on the element alone and 1.12 um2 on the array alone, so the screen understated it. ``make revd-equiv-rtl`` proved the synthesized netlist of revision D equal to revision C's RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
-  free (not paired one to one), assuming inputs held at constants: scan_en=0
+Inside the block the change saves 1.86 um2 an element against 0.96 um2 on the element alone and 1.12 um2 on the array alone, so the screen understated it. ``make revd-equiv-rtl`` proved the synthesized netlist of revision D equal to revision C's RTL, with ``scan_en`` held at 0 and the ten macros compared at their pins (the verdict's line is among the log excerpts of tools/README.rst).
 
 Figures not measured here
 -------------------------
