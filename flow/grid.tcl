@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Straps over logic and macros. The M5 offset keeps every strap clear of the ends of the SRAMs' M4 supply
 # bars: at 0.3 a VSS strap overlapped the bar ends of the two west 256x64 SRAMs by only 40 nm, too little
 # for a via, and 110 vias failed. Offsets from 1.31 to 2.59 um leave no strap across a bar end.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.95
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh to the bumps. M8 and M9 carry no signals, so they are dense: a bump feeds a single point of a

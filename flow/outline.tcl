@@ -73,8 +73,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set tap_area [expr {$rows * ($core_width / (2 * $tap_distance) + 4) * $tap_area_each}]
 }
 
-# Round the core to the macro grid
-set core_height [snap_up $core_height $macro_grid_y]
+# Round the core to the macro grid: the height to the nearest step, so that the start stays closest to its
+# target, and the width up
+set core_height [expr {round($core_height / $macro_grid_y) * $macro_grid_y}]
 set core_width [snap_up [expr {$core_height * $aspect_ratio}] $macro_grid_x]
 
 # Keep the core of an earlier outline where the settings give one
@@ -133,6 +134,42 @@ set pairlist_right_x [snap_down [expr {$tile_right_x + $tile_width - $pairlist_w
 set west_edge [expr {max($tile_right_x + $tile_width, $pairlist_right_x + $pairlist_width)}]
 set bank_right_x [snap_down [expr {$core_width - $bank_width}] $macro_grid_x]
 set bank_left_x [snap_down [expr {$bank_right_x - $east_channel - $bank_width}] $macro_grid_x]
+set east_edge $bank_left_x
+
+# Keep the M5 straps clear of every macro's halo edges. The rails stop at a halo, so a rail via on a strap
+# that crosses a halo edge, or stands within the clearance on the rails' side of it, is cut short and fails.
+# Strap centres lie at the offset from the core's edge, a VDD and VSS pair every pitch. An edge outside the
+# core meets no rail.
+proc strap_near {low high} {
+    if {$high <= 0 || $low >= $::core_width} { return 0 }
+    set first [expr {int(floor(($low - $::strap_offset) / $::strap_pitch)) - 1}]
+    for {set pair $first} {$pair <= $first + 3} {incr pair} {
+        foreach centre [list [expr {$::strap_offset + $pair * $::strap_pitch}] \
+                             [expr {$::strap_offset + $pair * $::strap_pitch + $::strap_width + $::strap_spacing}]] {
+            if {$centre - $::strap_width / 2 < $high && $centre + $::strap_width / 2 > $low} { return 1 }
+        }
+    }
+    return 0
+}
+proc clear_of_straps {name x width} {
+    for {set step 0} {$step <= 40} {incr step} {
+        foreach direction {-1 1} {
+            set moved [expr {$x + $direction * $step * $::macro_grid_x}]
+            set left [expr {$moved - $::macro_halo_x}]
+            set right [expr {$moved + $width + $::macro_halo_x}]
+            if {![strap_near [expr {$left - $::strap_clearance}] $left] && ![strap_near $right [expr {$right + $::strap_clearance}]]} {
+                if {$step > 0} { puts "outline: $name moved by [format %.3f [expr {$moved - $x}]] um clear of the M5 straps" }
+                return $moved
+            }
+        }
+    }
+    error "outline: no place for $name near x = $x clear of the M5 straps"
+}
+set tile_right_x [clear_of_straps "tile column, east pair" $tile_right_x $tile_width]
+set pairlist_right_x [clear_of_straps "pair-list column, east macro" $pairlist_right_x $pairlist_width]
+set bank_left_x [clear_of_straps "bank column, west pair" $bank_left_x $bank_width]
+set bank_right_x [clear_of_straps "bank column, east pair" $bank_right_x $bank_width]
+set west_edge [expr {max($tile_right_x + $tile_width, $pairlist_right_x + $pairlist_width)}]
 set east_edge $bank_left_x
 
 set tile_top_y [expr {$core_height - [snap_up $tile_height $macro_grid_y]}]

@@ -35,6 +35,14 @@ set clock_layers M4-M7
 # Power grid
 set bump_pitch 50.0
 set bump_pad 16.0
+# M5 straps over logic and macros: a VDD and VSS pair every pitch, and the room for a rail via between a
+# strap and a macro's halo edge. A strap 0.05 um from a halo edge got all its rail vias, one 0.012 um from it
+# none.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.95
+set strap_clearance 0.04
 # M8 and M9 mesh: strap width, and the pitch of a VDD and VSS pair
 set mesh_width 1.6
 set mesh_pitch 6.0
