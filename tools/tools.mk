@@ -134,3 +134,29 @@ define equivalence_differs
 	cd $(1) && { eqcheck --config $(2) > $(3) 2>&1; status=$$?; \
 	    [ $$status -eq 1 ] || { echo "equivalence: $(1) ended with exit $$status, not 1 (different)"; exit 1; }; }
 endef
+
+# Sequential equivalence job, both designs compared from a reset of both domains with no register paired:
+# $(1) job file. It serves where registers are removed or retimed. Scan is held off in both designs. The reset
+# is held for 32 ticks, the specification's shortest core reset (4 ring cycles, 32 core cycles at 1.25 ns).
+define equivalence_job_reset
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: reset"; \
+	  echo "registers: free"; \
+	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 32"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, ring_clk]"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: [$(TAP_MASTER)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(1)
+endef
