@@ -1335,5 +1335,32 @@ revd-equiv-rtl: revd-synth grade-rtl
 	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(REVD_DIR)/synth/$(TOP).v > $(REVD_EQUIV_DIR)/in/net.v
 	cp -r $(REVD_DIR)/synth/stages $(REVD_EQUIV_DIR)/in/stages
 	$(call equivalence_job,$(REVD_EQUIV_DIR)/job.yaml)
-	$(call equivalence,$$(realpath $(REVD_EQUIV_DIR)),job.yaml,equiv.log) || { tail -20 $(REVD_EQUIV_DIR)/equiv.log; exit 1; }
+	$(call equivalence,$$(realpath $(REVD_EQUIV_DIR)),job.yaml,equiv.log) || { tail -20 $(abspath $(REVD_EQUIV_DIR))/equiv.log; exit 1; }
 	@tail -3 $(REVD_EQUIV_DIR)/equiv.log
+
+# Revision D through placement, in an outline drawn from its own synthesis at 46%
+.PHONY: revd-place revd-early
+revd-place: revd-rtl
+	$(REVD_MAKE) ci-flow
+revd-early: revd-place
+	$(REVD_MAKE) early EARLY_CONFIG=signoff/$(TOP)_d.toml
+
+# The same proof from a reset of both domains, with no register paired, for changes that remove or retime
+# registers. No register is cut free: each design starts from its own reset state.
+REVD_EQUIV_RESET_DIR ?= $(REVD_DIR)/equiv_revc_reset
+.PHONY: revd-equiv-reset
+revd-equiv-reset: RTL_FILES = $(abspath $(REVC_RTL))
+revd-equiv-reset: revd-synth grade-rtl
+	@rm -rf $(REVD_EQUIV_RESET_DIR) && mkdir -p $(REVD_EQUIV_RESET_DIR)/in
+	$(call equivalence_reference,$(REVD_EQUIV_RESET_DIR)/in/ref.v,$(REVD_EQUIV_RESET_DIR)/reference.log) || \
+	    { tail -20 $(REVD_EQUIV_RESET_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py --ports scan_out < $(REVD_DIR)/synth/$(TOP).v > $(REVD_EQUIV_RESET_DIR)/in/net.v
+	cp -r $(REVD_DIR)/synth/stages $(REVD_EQUIV_RESET_DIR)/in/stages
+	$(call equivalence_job_reset,$(REVD_EQUIV_RESET_DIR)/job.yaml)
+	$(call equivalence,$$(realpath $(REVD_EQUIV_RESET_DIR)),job.yaml,equiv.log) || { tail -20 $(abspath $(REVD_EQUIV_RESET_DIR))/equiv.log; exit 1; }
+	@tail -3 $(REVD_EQUIV_RESET_DIR)/equiv.log
+
+# Four-state check of revision D: no control output unknown after reset, with its bad input
+.PHONY: revd-xcheck
+revd-xcheck: revd-rtl
+	$(REVD_MAKE) xcheck XCHECK_BAD_FILE=$(REVD_SOURCE_DIR)/rtl/wge_fill.sv

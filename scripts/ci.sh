@@ -42,6 +42,8 @@ run_step "sign-off of the grade's RTL and testbench" signoff run signoff/wge_1gh
 run_step "aims of the grade's testbench in phase at 1.25, 1.1 and 1.0 ns" make grade-access-probe
 run_step "flow of the grade through placement and its checks" make grade-place
 run_step "early sign-off of the grade's placed design" make grade-early
+run_step "flow of revision D through placement and its checks" make revd-place
+run_step "early sign-off of revision D's placed design" make revd-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
