@@ -183,7 +183,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The area plan kept the channels at revision C's widths and let the strip take the whole cut. A core of about 41,300 um2 at aspect 1.3 is about 6 um narrower and 5 um lower than revision C's. If the saving came from the flush, the strip would keep its cells in about 1,500 um2 less and start near 51% against its own 46% target.
      - medium
      - Every region is sized by its own cells as in revision C: the strip to 46% by the array's cells, and each channel by the units that live in it. The lost height comes out of the gaps between stacked macros. The east gap, which holds the adders, the readout and 259 gradient pins, is judged at global route.
-     - Revision D's outline report (core, strip and channels) and its global-route congestion: not yet run. The region areas of revision C are in the revision D measurement record (runs/)
+     - Revision D's outline from the synthesis of changes 1 and 2 (runs/, revision D measurement): core 230.256 x 177.120 um, 2.16 um lower, strip 79.346 um at 46.1%, channels 10.496, 26.062 and 40.460 um, each sized by its own units. Congestion at global route: not yet run
    * - D2
      - A register R between logic cones A and B is removed. With R cut on both sides of the proof, both B cones see one free input and compare equal, so a revision in which B gets A's value a cycle early passes. Cut on one side only, a correct revision fails.
      - medium
@@ -208,12 +208,12 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - 10% of 9,081.2 um2 is 908 um2. Changes 1, 3, 4 and 5 of the plan at their expected figures give 50 + 70 + 300 + 55 = 475 um2, so the add's change must give 433 um2, 97% of its ceiling of 7.0 um2 an element. That ceiling is the add of the element timed alone, which already misses its estimate by 42 ps, and change 4 takes about 173 ps more from the loop and change 3 about 27 ps, against +54 ps of routed slack in revision C.
      - high
      - The add's change counts at its measured whole-block saving only, and the plan states that its changes are expected to give about 5%, not 10%. Change 3's loss of estimated slack is added to the loop's budget. Where the saving comes short of 10%, the best figure stands with what limits it.
-     - Revision D's first change, the two-step alignment, measured whole: 119.6 um2 (1.3%), with the block's slack estimate at -162 ps against -164 ps (runs/, revision D measurement)
+     - Changes measured whole (runs/, revision D measurement): the two-step alignment 119.6 um2 and the shared flag terms 83.0 um2 more, 202.6 um2 (2.2%) in all
    * - D7
      - Changes 2 and 4 are decided by placement, but the only outline is drawn after the last RTL change. Placed in revision C's outline, revision D's cells would fill it to about 41%, not 46%, so the loop would be shown to close in a looser placement than the frozen one, and a failure after the freeze would change the area after the outline is fixed.
      - medium
      - Each candidate set gets a provisional outline at 46% from its own synthesis, drawn by the same scripts, and changes 2 and 4 are decided on placed slack there before the freeze. A loop that fails after the freeze reopens the freeze.
-     - Provisional outlines of the candidate sets: not yet run
+     - The outline of changes 1 and 2, placed: setup WNS +18.8 ps with ideal clocks (runs/, revision D measurement). Change 4 was not placed, and the outline is not frozen
    * - D8
      - The add's change is claimed to need only a combinational proof. The 6-bit position register has 64 codes for 44 positions, and at a combinational cut codes 44 to 63 are free. A window logic written for 44 positions differs from revision C's at a code that is never reached, and the proof fails.
      - medium
@@ -228,7 +228,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - Without their reset the accumulators are unknown after a core reset in a four-state simulation. If the post-reset drain is discarded only at the bank write, the converters and adders work on unknown values, and ECO A's overflow event sets the sticky ``OVERFLOW`` flag to unknown, which the four-state check fails and which differs from revision C.
      - medium
      - The post-reset drain runs with the lane valid held low from the drain lanes onward, so that no converter, adder, flag or counter takes it. A four-state case and a ring read of ``OVERFLOW`` in the first cycle after the bank clear cover it.
-     - Not yet made
+     - Change 3 was written as a shift of zeros during the core reset with the drain valid low, and then taken out: the sequential proof from reset found the bank macros' write-data pins different in cycles without a write, because the flush's data registers take the unknown accumulators from the drain lanes (specification, Revision D)
    * - D11
      - The measurement said that the 228 cells between the element in the block and alone are all in the add. The add grows by 241 cells, and the other functions shrink by a net 13 (the output inverters by 20).
      - low

@@ -681,3 +681,8 @@ Changes made
    * - 2, first form: the alignment in two steps. The three low position bits shift the product into a 14-bit window, and a select decoded from the three high bits places the window at one of eight byte positions, so each aligned bit has at most two sources.
      - 119.6 (1.3%), from 9,081.2 to 8,961.6; 64,819 cells against 67,098
      - Revision D's synthesized netlist equal to revision C's RTL, every register kept (``make revd-equiv-rtl``)
+   * - 1: the special-value flags from shared registers. Each row keeps its NaN and zero terms and each column its infinity and NaN terms in a register of the product stage (32 flip-flops), and each element forms its three flags from them and its own sign register, in place of three flip-flops.
+     - 83.0 more (202.6 in all, 2.2%); 9,063 flip-flops against 9,223
+     - Sequential, from a reset of both domains with no register paired (``make revd-equiv-reset``)
+
+Change 3 was written and then taken out. Without their reset, the accumulators hold their power-up values until the shift during the core reset clears them, and in the meantime the drain lanes carry those values into the flush, whose data registers load every cycle. The sequential proof from reset then found the bank macros' write-data pins different from revision C's in cycles without a write, during the reset and after it. No written word and no port differs, but the proof compares the macros at their pins in every cycle, and the change is not made without a proof. A form that holds the drain lanes at zero while the array is not draining would add about 256 gates and was not tried. Its whole-block figure was 63.9 um2 (8,814.8 um2 with changes 1 and 2).

@@ -272,9 +272,82 @@ The two-step alignment was then written as revision D's first patch (``revd/rtl.
 
 Inside the block the change saves 1.86 um2 an element against 0.96 um2 on the element alone and 1.12 um2 on the array alone, so the screen understated it. ``make revd-equiv-rtl`` proved the synthesized netlist of revision D equal to revision C's RTL, with ``scan_en`` held at 0 and the ten macros compared at their pins (the verdict's line is among the log excerpts of tools/README.rst).
 
+Second change and a third one taken out
+---------------------------------------
+
+The second patch forms each element's three special-value flags from registers kept once per row (NaN, zero) and per column (infinity, NaN), in place of three flip-flops in every element (192 out, 32 in). The third removed the synchronous reset of the accumulators and their flags, and shifted zeros through the array during the core reset instead. Both were measured by ``make revd-area``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changes
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Against revision C
+   * - Alignment in two steps
+     - 64,819
+     - 9,223
+     - 8,961.6
+     - -119.6 (-1.3%)
+   * - and the shared flag terms
+     - 64,406
+     - 9,063
+     - 8,878.7
+     - -202.6 (-2.2%)
+   * - and the accumulators without reset
+     - 63,178
+     - 9,063
+     - 8,814.8
+     - -266.5 (-2.9%); the array 283.2 less, the flush 16.7 more
+
+The third change was taken out. Its sequential proof from a reset of both domains (``make revd-equiv-reset``) ended NOT-EQUIVALENT within 25 time steps of reset, at the write-data pins of the bank macros, with the array's shift enables and the first column's accumulators among the suspects. The trace shows the reset still held: the flush's data registers load every cycle from the drain lanes, which carry the accumulators' power-up values until the shift has cleared them, so the macros' write data differ from revision C's in cycles in which nothing is written. The change is not made without a proof (specification, Revision D). The four-state check of that version passed, with the east column's accumulator watched, and failed as it should with the shift during reset taken out.
+
+Outline and placement
+---------------------
+
+The floorplan of revision D's synthesis (changes 1 and 2) by ``make revd-place`` first failed twice, and the outline script was changed for both causes:
+
+- With the core height always rounded up to the 2.16 um macro grid, revision D's 8,878.7 um2 gave the same core as revision C and a start at 45.0%, which the floorplan check fails (target 46% within one point). The height is now rounded to the nearest step.
+- With the channels resized, the east pair-list macro's west halo edge fell on a VSS strap of M5 (and with the reset change also a bank's), and 260 rail vias failed (``grid: 260 vias failed``). Each macro column is now moved by whole placement sites until no strap stands within 0.04 um of a halo edge on the rails' side, since a strap 0.05 um from one got every via in the base and one 0.012 um from one got none.
+
+Neither rule moves anything in the base: its floorplan DEF built with and without the change is byte-identical. The grade and the ECO revisions take the base's macro places and core, so they are not changed either, but their floorplans were not rebuilt here.
+
+.. image:: 17-revision-d-placement.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+     - Revision D
+   * - Core (um)
+     - 233.064 x 179.280
+     - 230.256 x 177.120
+   * - Die (um2)
+     - 43,583.7 (237.384 x 183.600)
+     - 42,561.5 (234.576 x 181.440), 2.3% less
+   * - Core utilization at start
+     - 45.4% (the base's floorplan)
+     - 46.1%
+   * - Array strip: width (um), utilization at start
+     - 80.534, 46.0%
+     - 79.346, 46.1%
+   * - Channels (um): tile, pair list, bank
+     - 10.712, 26.278, 41.864
+     - 10.496, 26.062, 40.460
+   * - Placed, ideal clocks: setup WNS func and shift (ps), hold WNS at FF before the tree (ps)
+     - (not rebuilt)
+     - +18.8, +359.6, -14.0
+   * - Placed cells, area (um2), SLVT share
+     - (not rebuilt)
+     - 66,151, 9,080.6, 3.7%
+
+The height comes out of the gaps between the stacked macros, as planned. The array placed at 44.1% of its strip by its own cells, with none of them outside it. Congestion was not judged: no global route was run.
+
 Figures not measured here
 -------------------------
 
-- Spare cells, taps and the placed area: these come from revision D's floorplan.
 - Timing after placement of any candidate, the first change included.
 - The flush's candidate (a second read of the bank word in place of the held upper half) was not screened.
