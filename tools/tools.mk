@@ -138,6 +138,8 @@ endef
 # Sequential equivalence job, both designs compared from a reset of both domains with no register paired:
 # $(1) job file. It serves where registers are removed or retimed. Scan is held off in both designs. The reset
 # is held for 32 ticks, the specification's shortest core reset (4 ring cycles, 32 core cycles at 1.25 ns).
+# Registers that no reset sets (the product stage, the crossing's hold registers) take values chosen after the
+# reset, since the proof found no relation for them with their power-up values held.
 define equivalence_job_reset
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -149,6 +151,7 @@ define equivalence_job_reset
 	  echo "registers: free"; \
 	  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 32"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, ring_clk]"; \
