@@ -1364,3 +1364,39 @@ revd-equiv-reset: revd-synth grade-rtl
 .PHONY: revd-xcheck
 revd-xcheck: revd-rtl
 	$(REVD_MAKE) xcheck XCHECK_BAD_FILE=$(REVD_SOURCE_DIR)/rtl/wge_fill.sv
+
+# Revision D's layout: clock tree, routing, GDS and the layout's own checks, in its own build folder
+.PHONY: revd-layout
+revd-layout: revd-rtl
+	$(REVD_MAKE) layout slack-by-unit
+
+# Revision C's bench on revision C's RTL and on revision D's, every run of revision D's design description at
+# 1.25 ns, log for log
+REVD_COMPARE_DIR := $(REVD_DIR)/bench_compare
+.PHONY: revd-bench-compare
+revd-bench-compare: revd-rtl
+	$(MAKE) --no-print-directory eco-trees
+	@rm -rf $(REVD_COMPARE_DIR) && mkdir -p $(REVD_COMPARE_DIR)
+	cp $(ECO_PATCH_DIR)/tree/c/bench.f $(REVD_COMPARE_DIR)/revc.f
+	sed 's#^$(abspath $(ECO_PATCH_DIR))/c/rtl/#$(abspath $(REVD_SOURCE_DIR))/rtl/#' $(REVD_COMPARE_DIR)/revc.f > $(REVD_COMPARE_DIR)/revd.f
+	@test $$(grep -c '$(abspath $(REVD_SOURCE_DIR))/rtl/' $(REVD_COMPARE_DIR)/revd.f) -eq $(words $(RTL_LIST)) || \
+	    { echo "revd bench compare: revision D's RTL is not in the file list"; exit 1; }
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' revd/design.json \
+	    > $(REVD_COMPARE_DIR)/runs.txt
+	@: > $(REVD_COMPARE_DIR)/list.tsv; \
+	while read -r args; do \
+	    run=$$(echo "$$args" | sed 's/+vectors=[^ ]*//; s/[+= ]\+/_/g; s/^_//; s/_$$//'); \
+	    for design in revc revd; do \
+	        $(call four_state,$(REVD_COMPARE_DIR)/$$design.f,wge_tb,$$args +period_ns=1.25,$(REVD_COMPARE_DIR)/$${run}_$$design.log); \
+	    done; \
+	    printf '%s\t%s\t%s\n' "$$args" $(REVD_COMPARE_DIR)/$${run}_revc.log $(REVD_COMPARE_DIR)/$${run}_revd.log \
+	        >> $(REVD_COMPARE_DIR)/list.tsv; \
+	done < $(REVD_COMPARE_DIR)/runs.txt
+	$(PYTHON) scripts/bench_compare.py --table $(REVD_COMPARE_DIR)/table.rst revd=$(REVD_COMPARE_DIR)/list.tsv
+
+# Revision D's hand-off views and their constraints check
+.PHONY: revd-handoff revd-handoff-sdc-check
+revd-handoff: revd-layout
+	$(REVD_MAKE) handoff HANDOFF_NAME=wge_d
+revd-handoff-sdc-check: revd-handoff
+	$(REVD_MAKE) handoff-sdc-check HANDOFF_NAME=wge_d

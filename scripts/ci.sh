@@ -44,6 +44,7 @@ run_step "flow of the grade through placement and its checks" make grade-place
 run_step "early sign-off of the grade's placed design" make grade-early
 run_step "flow of revision D through placement and its checks" make revd-place
 run_step "early sign-off of revision D's placed design" make revd-early
+run_step "revision D's sign-off power sources match its floorplan" python3 scripts/power_sources.py --bumps build/revd/layout/floorplan/bumps.csv --check signoff/wge_d.power.toml
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

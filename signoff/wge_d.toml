@@ -1,4 +1,4 @@
-include = ["signoff/wge_d.limits.toml", "signoff/wge.power.toml"]
+include = ["signoff/wge_d.limits.toml", "signoff/wge_d.power.toml"]
 name = "wge-d"
 design = "revd/design.json"
 
