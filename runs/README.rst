@@ -177,3 +177,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9
+   * - `Revision D: area measured, changes, outline <17-revision-d-measurement.rst>`_
+     - b3260ee to e3b2f69
+     - synthesis of revision C and of revision D's changes, then revision D placed in its own outline
+     - +18.8 (placed, ideal clocks)
+     - 0
+     - -14.0 (before the tree)
+     - not run
+     - not run
+     - 9,081.2 and 8,878.7 (synthesized, flip-flops as scan twins); 9,080.6 placed
