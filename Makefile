@@ -1400,3 +1400,9 @@ revd-handoff: revd-layout
 	$(REVD_MAKE) handoff HANDOFF_NAME=wge_d
 revd-handoff-sdc-check: revd-handoff
 	$(REVD_MAKE) handoff-sdc-check HANDOFF_NAME=wge_d
+
+# Revision D's own checks on its routed netlist: the four-state check and the scan shift through every chain
+.PHONY: revd-checks
+revd-checks: revd-layout
+	$(REVD_MAKE) xcheck-netlist
+	$(REVD_MAKE) scan-shift
