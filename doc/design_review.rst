@@ -193,12 +193,12 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - A new structure, such as an up/down counter over the upper bits of a sum, has mutants that only a run crossing 2^29 kills, which the locked vectors may not hold. With the testbench locked, a survivor cannot get a better test there, and the sign-off's mutant or coverage figure fails.
      - medium
      - New structure that the testbench does not reach gets unit tests that reach it, with results from the model's arithmetic. Revision D's coverage and mutant figures are given beside revision C's, and any shortfall is listed with its reason.
-     - Revision D's unit tests and its sign-off coverage and mutant figures: not yet run
+     - Sign-off on revision D's RTL: lines 100%, branches 99.1%, mutants 93.3% of all and 95.0% of control, as revision C; eight mutants fell on the changed lines and were caught (runs/, revision D first layout). The two changes add no structure that the bench does not reach, so no unit test was added
    * - D4
      - The rule that every port behaves as in revision C in every cycle fails at ``scan_out`` in the shift mode as soon as one flip-flop is removed, because the chain is shorter.
      - low
      - Cycle-exact behaviour is required in the functional mode. The chains are stitched from revision D's own flip-flops, and their lengths are stated.
-     - Revision D's scan shift simulation through every chain: not yet run
+     - Revision D's scan shift through every chain of its routed netlist: eight core chains of 1,121 flip-flops and a ring chain of 109, 9,077 in all, each shifting as its chain file says (runs/, revision D first layout)
    * - D5
      - One element synthesized alone gives 539 cells, against 767 an element in the array, so about 14,600 cells were thought to exist only when the array is synthesized whole (operand buses, drain chain, enables). A change judged on one element can save there and cost in the array.
      - low

@@ -686,3 +686,12 @@ Changes made
      - Sequential, from a reset of both domains with no register paired (``make revd-equiv-reset``)
 
 Change 3 was written and then taken out. Without their reset, the accumulators hold their power-up values until the shift during the core reset clears them, and in the meantime the drain lanes carry those values into the flush, whose data registers load every cycle. The sequential proof from reset then found the bank macros' write-data pins different from revision C's in cycles without a write, during the reset and after it. No written word and no port differs, but the proof compares the macros at their pins in every cycle, and the change is not made without a proof. A form that holds the drain lanes at zero while the array is not draining would add about 256 gates and was not tried. Its whole-block figure was 63.9 um2 (8,814.8 um2 with changes 1 and 2).
+
+Outline and scan
+^^^^^^^^^^^^^^^^
+
+The outline script draws revision D's outline from the synthesis of changes 1 and 2: 8,878.7 um2 of cells, 9,783.5 um2 of macros and about 165 um2 of taps, at 46% and aspect 1.3, give a core of 230.256 x 177.120 um and a die of 234.576 x 181.440 um. The core's height is rounded to the nearest step of the 2.16 um macro grid, not up, since rounding up left revision D's start at 45.0%. The lost height comes out of the gaps between the stacked macros. The strip is 79.346 um wide and starts at 46.1% by the array's own cells. The channels are 10.496 um (tile), 26.062 um (pair list) and 40.460 um (bank), each sized by the units that live in it. The outline also keeps every macro's halo edge at least 0.04 um from an M5 strap on the rails' side, which moved the east pair-list macro by one placement site. The base's outline is unchanged by both rules.
+
+Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,121 flip-flops and one ring chain of 109, 9,077 in all with the spares.
+
+Revision D's RTL is not frozen and its outline is not fixed, because its area falls short of the aim. They are declared here once the last change is made.

@@ -50,7 +50,16 @@ Results
 
 The worst setup path is still the accumulate loop (``u_mac.position[4]`` to ``u_mac.sum[35]``, +42.9 ps), and 382 of the array's 10,908 endpoints lie within 100 ps, against the flush's 7 (slack by unit, ``build/revd/layout/route/slack_by_unit.tsv``). The congested gcell edges lie at x = 193 um, y = 86 to 97 um, in the east gap between the bank pairs, on flush and readout nets, where the review of the plan expected them. The array centre shows none.
 
-Not run in this record: the sign-off checks of coverage, mutants, gate-level simulation, faults, the frozen comparison with routed revision C (whose database was not rebuilt in this build folder), and the record; the hand-off views; the scan shift simulation. Sign-off's physical and timing checks follow below.
+Function
+--------
+
+Revision C's testbench was run on revision D's RTL in two ways. ``make revd-bench-compare`` ran every one of the 12 runs of revision D's design description in the four-state simulator on revision C's RTL and on revision D's, and all 12 logs are equal line for line (``bench compare: revd: 12 of 12 runs equal, 0 derivation lines set aside``). Sign-off's bench check (``signoff run signoff/wge_d.toml --only lock,design,bench``) passed 16 of 16 items in 703 s, with ``bench_busy_cycles=10529``, ``bench_offset_stall_max=20``, 7,316 pairs and 216 offsets, as revision C. The bench's own check at the rulebook and gradient ports agrees with the counters read over the ring in the workload run, as it must to pass.
+
+Sign-off's coverage and mutant checks (``--only coverage,mutants``) passed on revision D's RTL with the same figures as revision C's in release 1.1: lines 100% (764 of 764), branches 99.1% (348 of 351), 93.3% of all mutants (28 of 30) and 95.0% of control mutants (19 of 20). Eight of the drawn mutants fell on the lines that revision D changes (the product-stage registers, the new flag terms, the addend, the drain count), and the bench caught each of them. The three survivors lie in units that revision D does not change (``wge_fp32_add`` bit 27 of the aligned difference, the ring's reset synchronizer output, bit 13 of the upper stall counter), and are the three that revision C's answers cover (``make grade-mutant-answers``: two proved equal, one killed by the carry test), on RTL that is byte for byte revision C's in those units. Those answers were not run again on revision D's tree.
+
+The project's own checks on the routed netlist (``make revd-checks``) passed: the four-state check from a defined and from an unknown start, with its bad input failing on ``fill_tready``, and the scan shift through every chain, with its three bad inputs failing. Revision D's chains are stitched from its own flip-flops: eight core chains of 1,121 flip-flops and a ring chain of 109, 9,077 in all (``SCAN SHIFT PASS: 9 chains, 9077 flops, 4740 shifts each``).
+
+Not run in this record: the sign-off checks of gate-level simulation, faults, the frozen comparison with routed revision C (whose database was not rebuilt in this build folder), and the record. Sign-off's physical and timing checks follow below.
 
 Sign-off checks
 ---------------

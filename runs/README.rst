@@ -186,3 +186,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - not run
      - not run
      - 9,081.2 and 8,878.7 (synthesized, flip-flops as scan twins); 9,080.6 placed
+   * - `Revision D: first layout <18-revision-d-layout.rst>`_
+     - cd25746, 94aa52f
+     - routed in revision D's outline; sign-off's timing, power, DRC, LVS and routing checks pass
+     - +53.1
+     - 0
+     - +12.2
+     - 1 gcell edge by 1 track, free tracks
+     - 0
+     - 9,330.6
