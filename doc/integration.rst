@@ -452,15 +452,15 @@ What you time differently: use the grade's own Liberty and hand-off constraints,
 Revision D
 ----------
 
-Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is in progress and not signed off: the figures below are from its first layout (runs/, revision D first layout), which passed the sign-off checks of timing, power, drop, DRC, LVS and routing, but not yet the whole sign-off. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, and its pin table is ``doc/pin_table_wge_d.rst``.
+Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is in progress and not signed off: the figures below are from its first layout (runs/, revision D first layout), which passed the sign-off checks of timing, power, drop, DRC, LVS and routing, but not yet the whole sign-off. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
 
 What differs from revision C:
 
 - Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C (ports and pin order) has not run yet.
 - Clocks. Insertion delay at SS is 214.2 to 246.7 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.5 to 22.2 ps before the register mean.
 - Port budgets. They are unchanged. In sign-off at SS the worst port paths keep +305.1 ps (fill inputs), +345.1 ps (rulebook inputs), +231.0 ps (``grad_tready``), +255.1 ps (``rb_tready``), +337.8 ps (``fill_tready``) and +317.3 ps (gradient outputs).
-- Timing. Sign-off gives setup slack of +53.1 ps at SS in the functional mode (revision C +42.8 ps) and hold slack of +12.2 ps at FF.
-- Power. 75.0 mW at TT on the testbench's workload (revision C 75.2 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is taken on revision D's own bump feed points (runs/, revision D first layout).
+- Timing. Sign-off gives setup slack of +53.1 ps at SS in the functional mode (revision C +42.8 ps) and hold slack of +12.2 ps at FF. In the views' own sessions the worst setup slack at SS is +42.8 ps and the worst hold slack at FF +12.3 ps; the setup figure is lower because the views' parasitics come from the router's extraction (Views).
+- Power. 75.0 mW at TT on the testbench's workload (revision C 75.2 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.63% on VDD and 1.64% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
 - Function. Revision C's testbench gives revision C's log on revision D's RTL in every one of its 12 runs, and the busy and stall figures are the same (10,529 cycles, 20 cycles).
 
 Open items
@@ -475,3 +475,8 @@ Pin table
 ---------
 
 .. include:: pin_table.rst
+
+Pin table of revision D
+-----------------------
+
+.. include:: pin_table_wge_d.rst

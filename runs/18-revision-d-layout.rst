@@ -94,4 +94,4 @@ Sign-off checks
 
 The worst setup endpoint at SS is ``u_mac.sum[35]`` of element (2, 7), the accumulate loop. The worst hold endpoint at FF is the scan input of a spare flip-flop (``spare_registers_24/SI``).
 
-The run's static drop used the power sources of the base's floorplan, which do not belong to revision D's smaller die (1.69% on VDD and 1.73% on VSS, not valid). Revision D now has its own sources from its floorplan (``signoff/wge_d.power.toml``, made by ``scripts/power_sources.py``), and the drop is taken again with them below.
+The run's static drop used the power sources of the base's floorplan, which do not belong to revision D's smaller die (1.69% on VDD and 1.73% on VSS, not valid). Revision D now has its own sources from its floorplan (``signoff/wge_d.power.toml``, made by ``scripts/power_sources.py``: 220 VDD and 280 VSS feed points under the 20 bumps), and ``--only power,ir`` with them gave ``PASS  ir  2 of 2 items passed``: 1.63% (11.4 mV, at ``u_feature_0``) on VDD and 1.64% (11.5 mV, at ``u_gradient_0``) on VSS, against 1.67% and 1.72% for revision C. Both rest on the stated SRAM powers and are estimates.

@@ -153,3 +153,20 @@ modes = ["func"]
 from = ["u_core_reset_sync.reset_pipe[2]", "u_ring_reset_sync.reset_pipe[2]"]
 reason = "each domain's synchronized reset, taken into the other domain through a two-stage synchronizer so that the side that stays up closes an open access"
 
+
+# Hand-off views of revision D (make revd-handoff): each committed copy must equal the one just built
+[[rebuilt]]
+committed = "handoff/wge_d/wge.lef"
+built = "$revd/handoff/wge_d/wge.lef"
+
+[[rebuilt]]
+committed = "handoff/wge_d/wge_SS.lib"
+built = "$revd/handoff/wge_d/wge_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/wge_d/wge_TT.lib"
+built = "$revd/handoff/wge_d/wge_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/wge_d/wge_FF.lib"
+built = "$revd/handoff/wge_d/wge_FF.lib"
