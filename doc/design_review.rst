@@ -188,7 +188,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - A register R between logic cones A and B is removed. With R cut on both sides of the proof, both B cones see one free input and compare equal, so a revision in which B gets A's value a cycle early passes. Cut on one side only, a correct revision fails.
      - medium
      - Two registers are merged only where the proof shows them equal (next state, enable, clock gate, reset). A removed or retimed register needs a sequential proof from reset with no free cut, or the change is not made.
-     - Equivalence of revision D's RTL with revision C's: not yet run, since no change has been made
+     - Change 2 (alignment) proved with every register paired (``make revd-equiv-rtl``, exit 0). Change 3 (accumulators without reset) failed its sequential proof from reset and was taken out. Change 1 (flags from shared registers), which moves registers, has no proof yet: the sequential proof from reset ran out of its budget (runs/, revision D measurement), so it is open and does not stay at the freeze without one. The replace-mode proof, which pairs registers, gave no answer on change 1, as it must for a moved register
    * - D3
      - A new structure, such as an up/down counter over the upper bits of a sum, has mutants that only a run crossing 2^29 kills, which the locked vectors may not hold. With the testbench locked, a survivor cannot get a better test there, and the sign-off's mutant or coverage figure fails.
      - medium

@@ -683,7 +683,7 @@ Changes made
      - Revision D's synthesized netlist equal to revision C's RTL, every register kept (``make revd-equiv-rtl``)
    * - 1: the special-value flags from shared registers. Each row keeps its NaN and zero terms and each column its infinity and NaN terms in a register of the product stage (32 flip-flops), and each element forms its three flags from them and its own sign register, in place of three flip-flops.
      - 83.0 more (202.6 in all, 2.2%); 9,063 flip-flops against 9,223
-     - Sequential, from a reset of both domains with no register paired (``make revd-equiv-reset``)
+     - Open. The sequential proof from a reset of both domains with no register paired (``make revd-equiv-reset``) ran out of its budget twice (about 2,370 s each), once with the registers that no reset sets held at their power-up values and once chosen after the reset, and a proof in the settled mode found no relation between the registers. None found a difference. Without a proof the change does not stay at the freeze: it needs a hint that relates each element's old flags to the row and column registers, or a proof by another tool, or it is taken out.
 
 Change 3 was written and then taken out. Without their reset, the accumulators hold their power-up values until the shift during the core reset clears them, and in the meantime the drain lanes carry those values into the flush, whose data registers load every cycle. The sequential proof from reset then found the bank macros' write-data pins different from revision C's in cycles without a write, during the reset and after it. No written word and no port differs, but the proof compares the macros at their pins in every cycle, and the change is not made without a proof. A form that holds the drain lanes at zero while the array is not draining would add about 256 gates and was not tried. Its whole-block figure was 63.9 um2 (8,814.8 um2 with changes 1 and 2).
 

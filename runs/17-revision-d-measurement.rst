@@ -301,6 +301,8 @@ The second patch forms each element's three special-value flags from registers k
      - 8,814.8
      - -266.5 (-2.9%); the array 283.2 less, the flush 16.7 more
 
+The second change moves registers, so it needs a sequential proof. With every register paired (``make revd-equiv-rtl``) the proof gave no answer, naming the 192 element flags as registers without a partner, which is what a moved register must give. From a reset of both domains with none paired (``make revd-equiv-reset``, reset held 32 ticks) it ran out of its budget at about 2,370 s, first with the registers that no reset sets held at their power-up values and then with them chosen after the reset, and a proof in the settled mode ended at once without a relation between the registers. None of the three found a difference, and none is a proof, so the second change is open (specification, Revision D). The tools' log excerpts give the verdicts.
+
 The third change was taken out. Its sequential proof from a reset of both domains (``make revd-equiv-reset``) ended NOT-EQUIVALENT within 25 time steps of reset, at the write-data pins of the bank macros, with the array's shift enables and the first column's accumulators among the suspects. The trace shows the reset still held: the flush's data registers load every cycle from the drain lanes, which carry the accumulators' power-up values until the shift has cleared them, so the macros' write data differ from revision C's in cycles in which nothing is written. The change is not made without a proof (specification, Revision D). The four-state check of that version passed, with the east column's accumulator watched, and failed as it should with the shift during reset taken out.
 
 Outline and placement
