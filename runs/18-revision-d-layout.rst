@@ -95,3 +95,8 @@ Sign-off checks
 The worst setup endpoint at SS is ``u_mac.sum[35]`` of element (2, 7), the accumulate loop. The worst hold endpoint at FF is the scan input of a spare flip-flop (``spare_registers_24/SI``).
 
 The run's static drop used the power sources of the base's floorplan, which do not belong to revision D's smaller die (1.69% on VDD and 1.73% on VSS, not valid). Revision D now has its own sources from its floorplan (``signoff/wge_d.power.toml``, made by ``scripts/power_sources.py``: 220 VDD and 280 VSS feed points under the 20 bumps), and ``--only power,ir`` with them gave ``PASS  ir  2 of 2 items passed``: 1.63% (11.4 mV, at ``u_feature_0``) on VDD and 1.64% (11.5 mV, at ``u_gradient_0``) on VSS, against 1.67% and 1.72% for revision C. Both rest on the stated SRAM powers and are estimates.
+
+Hand-off views
+--------------
+
+``make revd-handoff-sdc-check`` built revision D's views (LEF abstract, Liberty, SPEF and stand-alone constraints at SS, TT and FF, netlist, GDS, pin table) and timed the hand-off constraints against the project's: ``HANDOFF SDC CHECK PASS: wge_d, 6 hand-off files agree with the project's constraints or sign-off, and 10 bad inputs fail``. In the functional mode 996 port reports agree within 0.001 ps. The shift mode was compared with the three rows of this layout's sign-off run, added to ``handoff/shift_signoff.tsv`` by ``scripts/shift_signoff_table.py``; the first attempt failed for want of those rows. The views' own sessions give +42.8 ps of setup slack at SS and +12.3 ps of hold slack at FF, against +53.1 ps and +12.2 ps in sign-off, the setup difference coming from the router's extraction, as for the earlier revisions. The LEF abstract and the Liberty files are committed in ``handoff/wge_d``.
