@@ -163,3 +163,28 @@ define equivalence_job_reset
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(1)
 endef
+
+# Sequential proof job of one unit from its reset, no register paired: $(1) job file, $(2) top, $(3) clock,
+# $(4) reset map, $(5) reset ticks, $(6) constants map. Registers that no reset sets take values chosen after
+# the reset, as in the block's job. The unit's libraries are those of the mutant proofs.
+define unit_equivalence_job_reset
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(2)"; \
+	  echo "verilog_design2_top: $(2)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(MUTANT_LIBS)))]"; \
+	  echo "mode: reset"; \
+	  echo "registers: free"; \
+	  echo "reset: $(4)"; \
+	  echo "reset_cycles: $(5)"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(3)]"; \
+	  echo "constants: $(6)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(1)
+endef
