@@ -1360,6 +1360,41 @@ revd-equiv-reset: revd-synth grade-rtl
 	$(call equivalence,$$(realpath $(REVD_EQUIV_RESET_DIR)),job.yaml,equiv.log) || { tail -20 $(abspath $(REVD_EQUIV_RESET_DIR))/equiv.log; exit 1; }
 	@tail -3 $(REVD_EQUIV_RESET_DIR)/equiv.log
 
+# Revision C's array against revision D's, the unit that revision D's patch changes, by a sequential proof from
+# the array's own reset with no register paired and scan held off: revision C's RTL as the reference and a
+# netlist of revision D's array as the candidate. It stands for the whole block only while the patch touches no
+# file outside the array's sources, which the first step checks. The bad input, a flag register that loads one
+# cycle early, must be found different.
+REVD_ARRAY_SOURCES := rtl/wge_array.sv rtl/wge_mac.sv rtl/wge_clock_gate.sv
+REVD_EQUIV_ARRAY_DIR := $(REVD_DIR)/equiv_array
+REVD_ARRAY_BAD_PATCH := tests/cases/revd_array_bad/nan_flag_early.patch
+# Proof of revision C's array against a netlist of one copy of revision D's: $(1) folder, $(2) copy's folder
+define revd_array_proof
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(call unit_reference,wge_array,$(1)/in/ref.v,$(1)/reference.log,$(addprefix $(abspath $(GRADE_SOURCE_DIR))/,$(REVD_ARRAY_SOURCES))) || \
+	    { tail -20 $(1)/reference.log; exit 1; }
+	$(call unit_netlist,wge_array,$(1)/in/net.v,$(1)/in/stages,$(1)/netlist.log,$(addprefix $(abspath $(2))/,$(REVD_ARRAY_SOURCES))) || \
+	    { tail -20 $(1)/netlist.log; exit 1; }
+	$(call unit_equivalence_job_reset,$(1)/job.yaml,wge_array,clk,{reset: 1},4,{scan_en: 0})
+endef
+.PHONY: revd-equiv-array
+revd-equiv-array: revd-rtl grade-rtl
+	@touched=$$(sed -n 's#^+++ b/##p' revd/rtl.patch | sort -u); \
+	for file in $$touched; do echo " $(REVD_ARRAY_SOURCES) " | grep -q " $$file " || \
+	    { echo "revd equiv array: revd/rtl.patch changes $$file, outside the array's sources"; exit 1; }; done; \
+	echo "revd equiv array: the patch changes $$(echo $$touched | tr '\n' ' ')inside the array's sources"
+	$(call revd_array_proof,$(REVD_EQUIV_ARRAY_DIR)/proof,$(REVD_SOURCE_DIR))
+	$(call equivalence,$$(realpath $(REVD_EQUIV_ARRAY_DIR)/proof),job.yaml,equiv.log) || \
+	    { tail -20 $(REVD_EQUIV_ARRAY_DIR)/proof/equiv.log; exit 1; }
+	@tail -1 $(REVD_EQUIV_ARRAY_DIR)/proof/equiv.log
+	@rm -rf $(REVD_EQUIV_ARRAY_DIR)/bad_copy && mkdir -p $(REVD_EQUIV_ARRAY_DIR)/bad_copy
+	cp -r $(REVD_SOURCE_DIR)/rtl $(REVD_EQUIV_ARRAY_DIR)/bad_copy/
+	patch -s -p1 -d $(REVD_EQUIV_ARRAY_DIR)/bad_copy < $(REVD_ARRAY_BAD_PATCH)
+	$(call revd_array_proof,$(REVD_EQUIV_ARRAY_DIR)/bad,$(REVD_EQUIV_ARRAY_DIR)/bad_copy)
+	$(call equivalence_differs,$$(realpath $(REVD_EQUIV_ARRAY_DIR)/bad),job.yaml,equiv.log)
+	@tail -1 $(REVD_EQUIV_ARRAY_DIR)/bad/equiv.log
+	@echo "REVD EQUIV ARRAY PASS: revision D's array equals revision C's from reset, and the bad copy differs"
+
 # Four-state check of revision D: no control output unknown after reset, with its bad input
 .PHONY: revd-xcheck
 revd-xcheck: revd-rtl
