@@ -183,12 +183,12 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - The area plan kept the channels at revision C's widths and let the strip take the whole cut. A core of about 41,300 um2 at aspect 1.3 is about 6 um narrower and 5 um lower than revision C's. If the saving came from the flush, the strip would keep its cells in about 1,500 um2 less and start near 51% against its own 46% target.
      - medium
      - Every region is sized by its own cells as in revision C: the strip to 46% by the array's cells, and each channel by the units that live in it. The lost height comes out of the gaps between stacked macros. The east gap, which holds the adders, the readout and 259 gradient pins, is judged at global route.
-     - Revision D's outline from the synthesis of changes 1 and 2 (runs/, revision D measurement): core 230.256 x 177.120 um, 2.16 um lower, strip 79.346 um at 46.1%, channels 10.496, 26.062 and 40.460 um, each sized by its own units. Congestion at global route: not yet run
+     - Revision D's outline from the synthesis of changes 1 and 2 (runs/, revision D measurement): core 230.256 x 177.120 um, 2.16 um lower, strip 79.346 um at 46.1%, channels 10.496, 26.062 and 40.460 um, each sized by its own units. The global route's log, read after the routed run, shows no congested gcell edge at the array centre, and in the east gap one edge over by one track at the first route and two by two at the end, with free tracks beside them (runs/, revision D first layout)
    * - D2
      - A register R between logic cones A and B is removed. With R cut on both sides of the proof, both B cones see one free input and compare equal, so a revision in which B gets A's value a cycle early passes. Cut on one side only, a correct revision fails.
      - medium
      - Two registers are merged only where the proof shows them equal (next state, enable, clock gate, reset). A removed or retimed register needs a sequential proof from reset with no free cut, or the change is not made.
-     - Change 2 (alignment) proved with every register paired (``make revd-equiv-rtl``, exit 0). Change 3 (accumulators without reset) failed its sequential proof from reset and was taken out. Change 1 (flags from shared registers), which moves registers, has no proof yet: the sequential proof from reset ran out of its budget (runs/, revision D measurement), so it is open and does not stay at the freeze without one. The replace-mode proof, which pairs registers, gave no answer on change 1, as it must for a moved register
+     - Change 2 (alignment) proved with every register paired (``make revd-equiv-rtl``, exit 0). Change 3 (accumulators without reset) failed its sequential proof from reset and was taken out. Change 1 (flags from shared registers), which moves registers, is proved on the array, the only unit that the patch changes, by a sequential proof from the array's reset with no register paired (``make revd-equiv-array``, exit 0), whose bad copy with a flag register loaded one cycle early is found different. The same proof on the whole block ran out of its budget twice (runs/, revision D measurement). The replace-mode proof, which pairs registers, gave no answer on change 1, as it must for a moved register
    * - D3
      - A new structure, such as an up/down counter over the upper bits of a sum, has mutants that only a run crossing 2^29 kills, which the locked vectors may not hold. With the testbench locked, a survivor cannot get a better test there, and the sign-off's mutant or coverage figure fails.
      - medium
@@ -203,7 +203,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - One element synthesized alone gives 539 cells, against 767 an element in the array, so about 14,600 cells were thought to exist only when the array is synthesized whole (operand buses, drain chain, enables). A change judged on one element can save there and cost in the array.
      - low
      - An element or a unit alone screens a change, and the array and the block synthesized whole decide it. The measurement placed the 228 cells inside the element: the element alone had its accumulate loop untimed, and only 656 cells of the array lie outside the 64 elements.
-     - Revision D measurement (runs/): the element by function alone and in the block, and the array alone. Each kept change with its whole-block saving: not yet made
+     - Revision D measurement (runs/): the element by function alone and in the block, and the array alone. Each kept change with its whole-block saving: 119.6 um2 (change 2) and 83.0 um2 (change 1) (specification, Revision D)
    * - D6
      - 10% of 9,081.2 um2 is 908 um2. Changes 1, 3, 4 and 5 of the plan at their expected figures give 50 + 70 + 300 + 55 = 475 um2, so the add's change must give 433 um2, 97% of its ceiling of 7.0 um2 an element. That ceiling is the add of the element timed alone, which already misses its estimate by 42 ps, and change 4 takes about 173 ps more from the loop and change 3 about 27 ps, against +54 ps of routed slack in revision C.
      - high
@@ -213,7 +213,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - Changes 2 and 4 are decided by placement, but the only outline is drawn after the last RTL change. Placed in revision C's outline, revision D's cells would fill it to about 41%, not 46%, so the loop would be shown to close in a looser placement than the frozen one, and a failure after the freeze would change the area after the outline is fixed.
      - medium
      - Each candidate set gets a provisional outline at 46% from its own synthesis, drawn by the same scripts, and changes 2 and 4 are decided on placed slack there before the freeze. A loop that fails after the freeze reopens the freeze.
-     - The outline of changes 1 and 2, placed: setup WNS +18.8 ps with ideal clocks (runs/, revision D measurement). Change 4 was not placed, and the outline is not frozen
+     - The outline of changes 1 and 2, placed: setup WNS +18.8 ps with ideal clocks (runs/, revision D measurement), and routed: +53.1 ps at SS in sign-off (runs/, revision D first layout). Change 4 was not placed, since its estimate alone was about 170 ps on the loop. The RTL and the outline are frozen at changes 1 and 2 (specification, Revision D, RTL freeze)
    * - D8
      - The add's change is claimed to need only a combinational proof. The 6-bit position register has 64 codes for 44 positions, and at a combinational cut codes 44 to 63 are free. A window logic written for 44 positions differs from revision C's at a code that is never reached, and the proof fails.
      - medium
@@ -223,7 +223,7 @@ The covering tests are runs of the top-level testbench, selected by ``+test=NAME
      - Change 5 removes 128 flip-flops, so it needs a sequential proof from reset. With the bank macro as a box its read data is a free input in every cycle, and the proof cannot show that the second read returns what the held upper half held, which is a free cut.
      - medium
      - Change 5 is proved with a behavioural model of the bank macro in both designs (64 words, registered read, no write mask), or it is not made.
-     - Not yet made
+     - Change 5 was not written (specification, Revision D, RTL freeze), so no proof was needed
    * - D10
      - Without their reset the accumulators are unknown after a core reset in a four-state simulation. If the post-reset drain is discarded only at the bank write, the converters and adders work on unknown values, and ECO A's overflow event sets the sticky ``OVERFLOW`` flag to unknown, which the four-state check fails and which differs from revision C.
      - medium

@@ -680,10 +680,10 @@ Changes made
      - Proof
    * - 2, first form: the alignment in two steps. The three low position bits shift the product into a 14-bit window, and a select decoded from the three high bits places the window at one of eight byte positions, so each aligned bit has at most two sources.
      - 119.6 (1.3%), from 9,081.2 to 8,961.6; 64,819 cells against 67,098
-     - Revision D's synthesized netlist equal to revision C's RTL, every register kept (``make revd-equiv-rtl``)
+     - Revision D's synthesized netlist equal to revision C's RTL, every register kept (``make revd-equiv-rtl``, run with this change alone). With change 1 in, the array proof of change 1 covers it too.
    * - 1: the special-value flags from shared registers. Each row keeps its NaN and zero terms and each column its infinity and NaN terms in a register of the product stage (32 flip-flops), and each element forms its three flags from them and its own sign register, in place of three flip-flops.
      - 83.0 more (202.6 in all, 2.2%); 9,063 flip-flops against 9,223
-     - Open. The sequential proof from a reset of both domains with no register paired (``make revd-equiv-reset``) ran out of its budget twice (about 2,370 s each), once with the registers that no reset sets held at their power-up values and once chosen after the reset, and a proof in the settled mode found no relation between the registers. None found a difference. Without a proof the change does not stay at the freeze: it needs a hint that relates each element's old flags to the row and column registers, or a proof by another tool, or it is taken out.
+     - Revision D's array equal to revision C's by a sequential proof from the array's own reset (4 ticks), with no register paired, registers without a reset chosen after the reset and scan held off: revision C's RTL of the array against a netlist of revision D's (``make revd-equiv-array``, EQUIVALENT, with the Lean checker's acceptance of the certificate; 2 min 33 s with its bad copy, a row's NaN term loaded one cycle early, found different at ``drain_flags``). The patch changes only the array's sources, which the target checks first, so the rest of the block is revision C's text. The same proof on the whole block from a reset of both domains (``make revd-equiv-reset``) ran out of its budget twice, at about 2,370 s each, and found no difference.
 
 Change 3 was written and then taken out. Without their reset, the accumulators hold their power-up values until the shift during the core reset clears them, and in the meantime the drain lanes carry those values into the flush, whose data registers load every cycle. The sequential proof from reset then found the bank macros' write-data pins different from revision C's in cycles without a write, during the reset and after it. No written word and no port differs, but the proof compares the macros at their pins in every cycle, and the change is not made without a proof. A form that holds the drain lanes at zero while the array is not draining would add about 256 gates and was not tried. Its whole-block figure was 63.9 um2 (8,814.8 um2 with changes 1 and 2).
 
@@ -694,4 +694,15 @@ The outline script draws revision D's outline from the synthesis of changes 1 an
 
 Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,121 flip-flops and one ring chain of 109, 9,077 in all with the spares.
 
-Revision D's RTL is not frozen and its outline is not fixed, because its area falls short of the aim. They are declared here once the last change is made.
+RTL freeze
+^^^^^^^^^^
+
+Revision D's RTL is frozen at ``revd/rtl.patch`` as commit cd25746 left it, with changes 1 and 2, and its outline is fixed as drawn above from the synthesis of that patch. The freeze is declared at the commit that adds this section. A change to the patch after it reopens the outline and every figure of revision D.
+
+The area stands at 8,878.7 um2, 2.2% below revision C's, against the aim of 10% (pending row ``revd_cell_area``). Three sets of changes were measured in the whole block or screened on the array, and each misses 10%:
+
+- changes 1 and 2: 202.6 um2 (2.2%), kept;
+- changes 1, 2 and 3: 266.5 um2 (2.9%), taken out, because the sequential proof from reset found the bank macros' write-data pins different;
+- changes 1 and 4, screened on the array alone: 368.0 um2 less (4.1% of revision C's block area), not made, because the product stage in the accumulate loop costs about 170 ps by the estimate, against +53.1 ps of revision D's routed slack at SS (runs/, revision D first layout).
+
+Change 5 was not written: its expected 55 um2 (0.6%) could not bring any of the three sets to 10%. What limits the area is the element itself: 64 accumulators of 64 bits, their exact add in one cycle at 1.25 ns, and a scan flip-flop for each register bit, which together hold about 64 of the element's 97.8 um2 and which the specification keeps.

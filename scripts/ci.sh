@@ -45,6 +45,7 @@ run_step "early sign-off of the grade's placed design" make grade-early
 run_step "flow of revision D through placement and its checks" make revd-place
 run_step "early sign-off of revision D's placed design" make revd-early
 run_step "revision D's sign-off power sources match its floorplan" python3 scripts/power_sources.py --bumps build/revd/layout/floorplan/bumps.csv --check signoff/wge_d.power.toml
+run_step "revision D's array equal to revision C's from reset, and its bad copy different" make revd-equiv-array
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
