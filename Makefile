@@ -396,9 +396,9 @@ unit-run:
 # SIGNOFF_ARGS=--release (make release) applies the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c $(TOP)_1ghz
-.PHONY: signoff signoff-builds signoff-base signoff-ecos signoff-grade signoff-trees release handoff-eco-b handoff-eco-c eco-trees
-signoff-builds: signoff-base signoff-ecos signoff-grade signoff-trees
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco_a $(TOP)_eco_b $(TOP)_eco_c $(TOP)_1ghz $(TOP)_d
+.PHONY: signoff signoff-builds signoff-base signoff-ecos signoff-grade signoff-revd signoff-trees release handoff-eco-b handoff-eco-c eco-trees
+signoff-builds: signoff-base signoff-ecos signoff-grade signoff-revd signoff-trees
 
 # The lines of builds, signoff-base, signoff-ecos, signoff-grade and signoff-trees, are at the end of this file
 
@@ -1130,6 +1130,11 @@ signoff-ecos: layout $(ECO_PATCH_DIR)/synth.stamp
 
 signoff-grade: $(FLOORPLAN_DIR)/floorplan.odb $(ECO_PATCH_DIR)/synth.stamp
 	$(MAKE) --no-print-directory grade grade-checks grade-handoff grade-handoff-sdc-check
+
+# Revision D: its layout, its own checks and its views. It reads the grade's copy of revision C's RTL, which the
+# grade's line makes, so it starts after that line.
+signoff-revd: signoff-grade
+	$(MAKE) --no-print-directory revd-layout revd-checks revd-handoff revd-handoff-sdc-check
 
 # The ECO benches' trees, whose make copies the RTL too
 signoff-trees: $(ECO_PATCH_DIR)/synth.stamp
