@@ -452,11 +452,11 @@ What you time differently: use the grade's own Liberty and hand-off constraints,
 Revision D
 ----------
 
-Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is in progress and not signed off: the figures below are from its first layout (runs/, revision D first layout), which passed the sign-off checks of timing, power, drop, DRC, LVS and routing, but not yet the whole sign-off. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
+Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``, runs/, Revision D: sign-off), and the figures below are from that run. Release 1.3, which adds it to the release, has not been made yet. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
 
 What differs from revision C:
 
-- Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C (ports and pin order) has not run yet.
+- Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C finds 0 changes of ports and of pin order.
 - Clocks. Insertion delay at SS is 214.2 to 246.7 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.5 to 22.2 ps before the register mean.
 - Port budgets. They are unchanged. In sign-off at SS the worst port paths keep +305.1 ps (fill inputs), +345.1 ps (rulebook inputs), +231.0 ps (``grad_tready``), +255.1 ps (``rb_tready``), +337.8 ps (``fill_tready``) and +317.3 ps (gradient outputs).
 - Timing. Sign-off gives setup slack of +53.1 ps at SS in the functional mode (revision C +42.8 ps) and hold slack of +12.2 ps at FF. In the views' own sessions the worst setup slack at SS is +42.8 ps and the worst hold slack at FF +12.3 ps; the setup figure is lower because the views' parasitics come from the router's extraction (Views).
@@ -466,7 +466,7 @@ What differs from revision C:
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2). The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2), and revision D passed its sign-off in the working checkout (runs/, Revision D: sign-off) but has not yet been through a release run. The items below are limits of the views and of what was run, not failures.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.

@@ -195,3 +195,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 1 gcell edge by 1 track, free tracks
      - 0
      - 9,330.6
+   * - `Revision D: sign-off <19-revision-d-signoff.rst>`_
+     - 512a428
+     - RTL frozen, array proved from reset, rebuilt to GDS; whole sign-off with --record, PASS
+     - +53.1
+     - 0
+     - +12.2
+     - 1 gcell edge by 1 track, free tracks (the same layout as the first)
+     - 0
+     - 9,330.6

@@ -35,6 +35,24 @@ wge-1ghz,setup_slack_ns,0.047476
 wge-1ghz,synth_cells,68923
 wge-1ghz,timed_endpoints,40389
 wge-1ghz,wire_length_um,500025
+wge-d,array_excess_cycles,-1971
+wge-d,bench_busy_cycles,10529
+wge-d,bench_offset_stall_max,20
+wge-d,bench_offsets,216
+wge-d,bench_pairs,7316
+wge-d,cell_area_um2,9330.6
+wge-d,core_area_um2,40782.9
+wge-d,die_area_um2,42561.5
+wge-d,excepted_endpoints,440
+wge-d,exceptions,28
+wge-d,hold_slack_ns,0.012154
+wge-d,max_delays_ns,1.25
+wge-d,period_ns,1.25
+wge-d,power_mw,74.9949
+wge-d,setup_slack_ns,0.053104
+wge-d,synth_cells,64396
+wge-d,timed_endpoints,39730
+wge-d,wire_length_um,485034
 wge-eco-a,array_excess_cycles,-1605
 wge-eco-a,bench_busy_cycles,11231
 wge-eco-a,bench_offset_stall_max,20
