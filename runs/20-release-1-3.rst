@@ -1,0 +1,115 @@
+Release 1.3
+===========
+
+The release run of the six configurations, revision D added: ``make -j6 release SIGNOFF_JOBS=14`` (``make signoff SIGNOFF_ARGS=--release``) on a clean clone of commit f4d5092, with ``build`` a link to an empty folder, started at 19:19.
+
+The machine has 15 cores and 47 GB. Release 1.2's builds at ``make -j5`` kept the load near 7.5 and left room, and revision D adds a line of builds (layout, checks, views and their constraints check) that starts after the grade's, so this run took ``-j6``: at most two layout runs of eight threads at once, or one with hand-off sessions of two threads each. Memory in use was 13 GB when read at 19:29, during the hand-off sessions. The sign-off runs come one at a time after every build, each with 14 of the 15 cores.
+
+The builds took 50 min 40 s (19:19 to 20:10). Then ``signoff run CONFIG -j 14 --release`` ran on each configuration in turn. CI ran on a second clean clone of the same commit beside the first two sign-off runs (below), which slowed them.
+
+::
+
+  SIGNOFF PASS wge: 30 passed; not applicable: lock, frozen, antenna, levels              (20 min 3 s)
+  SIGNOFF PASS wge-eco-a: 30 passed; not applicable: lock, antenna, rebuilt, levels       (28 min 4 s)
+  SIGNOFF PASS wge-eco-b: 31 passed; not applicable: lock, antenna, levels                (31 min 28 s)
+  SIGNOFF PASS wge-eco-c: 31 passed; not applicable: lock, antenna, levels                (65 min 9 s)
+  wge-1ghz: still running when this record was written
+  wge-d: still running when this record was written
+
+
+Routed DEFs
+-----------
+
+sha256 of the routed DEFs, first 16 digits. The references are release 1.2's (runs/16-release-1-2.rst) for the five earlier configurations, and revision D's sign-off run for revision D (runs/19-revision-d-signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Reference
+     - This run
+   * - Base
+     - 85b387c74cecb85c (release 1.2)
+     - 85b387c74cecb85c
+   * - ECO A
+     - 1f3c6b9b33f3c82c (release 1.2)
+     - 1f3c6b9b33f3c82c
+   * - Both ECOs
+     - 75769fc017c58822 (release 1.2)
+     - 75769fc017c58822
+   * - Revision C
+     - f62d9107b5fac3d6 (release 1.2)
+     - f62d9107b5fac3d6
+   * - 1 GHz grade
+     - d986001389d1b4d6 (release 1.2)
+     - d986001389d1b4d6
+   * - Revision D
+     - 4136c2cc5c7655a3 (sign-off run)
+     - 4136c2cc5c7655a3
+
+All six are byte-identical to their references, so the five earlier DEFs are release 1.2's.
+
+Figures of the sign-off runs
+----------------------------
+
+From each run's report.json:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS, func and shift (ps)
+     - Hold at FF (ps)
+     - Lines, branches
+     - Mutants (all, control)
+     - Busy cycles, offset stall max
+     - Power at TT (mW), IR drop
+   * - Base
+     - +54.6, +253.0
+     - +12.0
+     - 99.6%, 98.3%
+     - 93.3%, 95.0%
+     - 11,231, 20
+     - 75.2, 1.72%
+   * - ECO A
+     - +54.7, +241.3
+     - +12.0
+     - 99.6%, 98.3%
+     - 93.3%, 95.0%
+     - 11,231, 20
+     - 75.1, 1.72%
+   * - Both ECOs
+     - +42.5, +205.5
+     - +12.0
+     - 100.0%, 98.9%
+     - 93.3%, 95.0%
+     - 10,993, 20
+     - 75.1, 1.72%
+   * - Revision C
+     - +42.8, +197.6
+     - +12.0
+     - 100.0%, 99.1%
+     - 93.3%, 95.0%
+     - 10,529, 20
+     - 75.2, 1.72%
+   * - 1 GHz grade, at 1.0 ns
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+   * - Revision D
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+
+
+
+CI
+--
+
+``.ci/run`` with an empty home folder passed on a clean clone of commit f4d5092 (20:12 to 20:46, 33 min 32 s): 22 steps passed and none failed, revision D's array proof among them.
