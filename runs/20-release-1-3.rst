@@ -13,7 +13,7 @@ The builds took 50 min 40 s (19:19 to 20:10). Then ``signoff run CONFIG -j 14 --
   SIGNOFF PASS wge-eco-a: 30 passed; not applicable: lock, antenna, rebuilt, levels       (28 min 4 s)
   SIGNOFF PASS wge-eco-b: 31 passed; not applicable: lock, antenna, levels                (31 min 28 s)
   SIGNOFF PASS wge-eco-c: 31 passed; not applicable: lock, antenna, levels                (65 min 9 s)
-  wge-1ghz: still running when this record was written
+  SIGNOFF PASS wge-1ghz: 31 passed; not applicable: lock, antenna, levels                 (55 min 13 s)
   wge-d: still running when this record was written
 
 
@@ -93,12 +93,12 @@ From each run's report.json:
      - 10,529, 20
      - 75.2, 1.72%
    * - 1 GHz grade, at 1.0 ns
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +47.5, +122.0
+     - +12.0
+     - 100.0%, 99.1%
+     - 93.3%, 95.0%
+     - 10,529, 20
+     - 94.2, 2.14%
    * - Revision D
      - not finished
      - not finished
