@@ -452,7 +452,7 @@ What you time differently: use the grade's own Liberty and hand-off constraints,
 Revision D
 ----------
 
-Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``, runs/, Revision D: sign-off), and the figures below are from that run. Release 1.3, which adds it to the release, has not been made yet. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
+Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``, runs/, Revision D: sign-off), and the figures below are from that run. Release 1.3 rebuilt it byte for byte and passed its sign-off with the release bars (runs/, Release 1.3). Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
 
 What differs from revision C:
 
@@ -466,7 +466,7 @@ What differs from revision C:
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2), and revision D passed its sign-off in the working checkout (runs/, Revision D: sign-off) but has not yet been through a release run. The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2), and all six, revision D among them, passed the release sign-off of release 1.3 from a clean checkout (runs/, Release 1.3). The items below are limits of the views and of what was run, not failures.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.

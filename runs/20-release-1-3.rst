@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-The release run of the six configurations, revision D added: ``make -j6 release SIGNOFF_JOBS=14`` (``make signoff SIGNOFF_ARGS=--release``) on a clean clone of commit f4d5092, with ``build`` a link to an empty folder, started at 19:19.
+The release run of the six configurations, revision D added: ``make -j6 release SIGNOFF_JOBS=14`` (``make signoff SIGNOFF_ARGS=--release``) on a clean clone of commit f4d5092, with ``build`` a link to an empty folder. It took 5 h 5 min on this machine (19:19 to 00:24), and every configuration ended in SIGNOFF PASS.
 
 The machine has 15 cores and 47 GB. Release 1.2's builds at ``make -j5`` kept the load near 7.5 and left room, and revision D adds a line of builds (layout, checks, views and their constraints check) that starts after the grade's, so this run took ``-j6``: at most two layout runs of eight threads at once, or one with hand-off sessions of two threads each. Memory in use was 13 GB when read at 19:29, during the hand-off sessions. The sign-off runs come one at a time after every build, each with 14 of the 15 cores.
 
@@ -14,8 +14,10 @@ The builds took 50 min 40 s (19:19 to 20:10). Then ``signoff run CONFIG -j 14 --
   SIGNOFF PASS wge-eco-b: 31 passed; not applicable: lock, antenna, levels                (31 min 28 s)
   SIGNOFF PASS wge-eco-c: 31 passed; not applicable: lock, antenna, levels                (65 min 9 s)
   SIGNOFF PASS wge-1ghz: 31 passed; not applicable: lock, antenna, levels                 (55 min 13 s)
-  wge-d: still running when this record was written
+  SIGNOFF PASS wge-d: 31 passed; not applicable: lock, antenna, levels                    (54 min 19 s)
 
+
+The sign-off runs took 4 h 14 min (20:10 to 00:24), against 2 h 44 min for five in release 1.2; revision C's and the grade's ran about 18 and 9 minutes longer than in that run. Each passed with the release bars, no pending row and every recorded figure within the record (the record check: 0 figures missing from runs/signoff.csv, 0 recorded figures not measured), revision D's against the record that its sign-off run wrote at commit 512a428. The lock check is not applicable in a clone, which has no locked copy beside it; it passed in the working checkout in revision D's run with ``--record``.
 
 Routed DEFs
 -----------
@@ -100,12 +102,12 @@ From each run's report.json:
      - 10,529, 20
      - 94.2, 2.14%
    * - Revision D
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +53.1, +293.5
+     - +12.2
+     - 100.0%, 99.1%
+     - 93.3%, 95.0%
+     - 10,529, 20
+     - 75.0, 1.64%
 
 
 

@@ -204,3 +204,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 1 gcell edge by 1 track, free tracks (the same layout as the first)
      - 0
      - 9,330.6
+   * - `Release 1.3 <20-release-1-3.rst>`_, all six configurations
+     - f4d5092
+     - release sign-off from a clean checkout, PASS on all six
+     - +54.6, +54.7, +42.5, +42.8, +47.5, +53.1
+     - 0
+     - +12.0, +12.0, +12.0, +12.0, +12.0, +12.2
+     - 0
+     - 0
+     - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9, 9,330.6
