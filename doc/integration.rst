@@ -466,7 +466,7 @@ What differs from revision C:
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C and the 1 GHz grade each passed the release sign-off from a clean checkout (runs/, Release 1.2), and all six, revision D among them, passed the release sign-off of release 1.3 from a clean checkout (runs/, Release 1.3). The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C, the 1 GHz grade and revision D each passed the release sign-off of release 1.3 from a clean checkout (runs/, Release 1.3). Revision D's area stays 2.2% below revision C's against the 10% aimed at. The items below are limits of the views and of what was run, not failures.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
 - The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.

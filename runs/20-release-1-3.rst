@@ -16,8 +16,7 @@ The builds took 50 min 40 s (19:19 to 20:10). Then ``signoff run CONFIG -j 14 --
   SIGNOFF PASS wge-1ghz: 31 passed; not applicable: lock, antenna, levels                 (55 min 13 s)
   SIGNOFF PASS wge-d: 31 passed; not applicable: lock, antenna, levels                    (54 min 19 s)
 
-
-The sign-off runs took 4 h 14 min (20:10 to 00:24), against 2 h 44 min for five in release 1.2; revision C's and the grade's ran about 18 and 9 minutes longer than in that run. Each passed with the release bars, no pending row and every recorded figure within the record (the record check: 0 figures missing from runs/signoff.csv, 0 recorded figures not measured), revision D's against the record that its sign-off run wrote at commit 512a428. The lock check is not applicable in a clone, which has no locked copy beside it; it passed in the working checkout in revision D's run with ``--record``.
+The sign-off runs took 4 h 14 min (20:10 to 00:24), against 2 h 44 min for five in release 1.2; revision C's and the grade's ran about 18 and 9 minutes longer than in that run. Each passed with the release bars, no sign-off pending row (the project's own row ``revd_cell_area`` in tb/pending, which names no check, stands) and every recorded figure within the record (the record check: 0 figures missing from runs/signoff.csv, 0 recorded figures not measured), revision D's against the record that its sign-off run wrote at commit 512a428. The lock check is not applicable in a clone, which has no locked copy beside it; it passed in the working checkout in revision D's run with ``--record``.
 
 Routed DEFs
 -----------
@@ -65,7 +64,7 @@ From each run's report.json:
      - Lines, branches
      - Mutants (all, control)
      - Busy cycles, offset stall max
-     - Power at TT (mW), IR drop
+     - Power at TT (mW), IR drop (worse of VDD and VSS)
    * - Base
      - +54.6, +253.0
      - +12.0
@@ -109,7 +108,23 @@ From each run's report.json:
      - 10,529, 20
      - 75.0, 1.64%
 
+Lines of revision D's and the grade's sign-off reports in this run (report.json, checks slack, coverage, mutants and ir)::
 
+  wge-d    setup/func/SS  | 0.053104 ns (at least 0), u_array.g_row[2].g_column[7].u_mac.position[0]$_DFF_P_/QN to u_array.g_row[2].g_column[7].u_mac.sum[35]$_SDFF_PP0_/D
+  wge-d    output_setup/func/SS | 0.25508 ns (at least 0), u_rulebook.rb_tready$_DFF_P_/QN to rb_tready
+  wge-d    hold/func/FF   | 0.012154 ns (at least 0), spare_registers_26/QN to spare_registers_24/SI
+  wge-d    setup/shift/SS | 0.29351 ns (at least 0), core_rst_n to u_ring.u_core_reset_to_ring.first_stage$_DFF_P_/D
+  wge-d    lines | 100 % (at least 90), 764 of 764 covered;  branches | 99.145 % (at least 90), 348 of 351 covered
+  wge-d    mutants all | 93.333 % (at least 85), 28 of 30 caught;  control | 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  wge-d    drop/VDD | 1.6336 % (at most 3), 11.4 mV;  drop/VSS | 1.637 % (at most 3), 11.5 mV
+  wge-1ghz setup/func/SS  | 0.047476 ns (at least 0), u_array.g_row[6].g_column[3].u_mac.position[2]$_DFF_P_/QN to u_array.g_row[6].g_column[3].u_mac.sum[39]$_SDFF_PP0_/D
+  wge-1ghz hold/func/FF   | 0.011976 ns (at least 0), u_rulebook.list_write_data[18]$_DFFE_PP_/QN to u_rulebook.hold_entry[15]$_DFFE_PP_/SI
+  wge-1ghz drop/VDD | 2.0779 % (at most 3), 14.5 mV;  drop/VSS | 2.144 % (at most 3), 15 mV
+
+.. image:: 18-revision-d-routed.png
+   :width: 600
+
+The picture is revision D's routed layout from its first layout record; this run's DEF of revision D is byte-identical to its sign-off run's, whose small picture equals that one byte for byte (runs/19-revision-d-signoff.rst).
 
 CI
 --
