@@ -169,7 +169,7 @@ A tile is 256 points. Each point has 8 feature channels in FP8 E4M3 and 8 gradie
 
 ``fill_tuser`` is the tile's scale s, a signed 8-bit integer. Every value that the tile contributes is multiplied by 2^s. The block takes it from the beat that closes the tile. A tile is closed by the beat that carries ``fill_tlast``, or by its 128th beat, whichever comes first. A tile closed early leaves its later points as they were, and the rulebook must not name them. A beat after the 128th without ``fill_tlast`` starts the next tile.
 
-The block has two tile buffers, each a feature memory, a gradient memory and a scale register. The fill writes a free buffer while the gather reads the other. A closed tile is loaded. The gather takes loaded tiles in the order in which they were filled and releases a tile when its end-of-tile marker has passed the tile read, so a buffer is refilled only after its last pair has been read. ``fill_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``fill_tready`` is high in at most every second cycle.
+The block has two tile buffers, each a feature memory, a gradient memory and a scale register. The fill writes a free buffer while the gather reads the other. A closed tile is loaded. The gather takes loaded tiles in the order in which they were filled and releases a tile when its end-of-tile marker has passed the tile read, so a buffer is refilled only after its last pair has been read. ``fill_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``fill_tready`` is low in the cycle after each transfer.
 
 Rulebook
 --------
@@ -233,7 +233,7 @@ An entry whose two valid bits are both clear is a marker. Its payload holds a co
 
 Closing a run drains the array and adds the run's sums into the bank words of its offset. A marker that finds no open run closes nothing. An empty run, opened and closed with no pair between, adds +0.0 into its words. With ECO C it closes without a drain and adds nothing, which leaves the same words. Offsets 27 to 31 are accepted and flush into bank words that no readout sends or clears. Pairs that arrive with no open run are dropped, and ``ERROR.PAIR_OUTSIDE_RUN`` is set.
 
-A pair-list buffer holds 256 entries. ``rb_tlast`` closes it, and so does its 128th beat. The next beat starts the other buffer. Every buffer must start with a marker: a run longer than a buffer continues in the next one after a continue or offset-start marker of the same offset, and this revision converts and adds such a run once for each part. The block has two buffers. The reader writes one while the gather reads the other, and a buffer is free again once the gather has read its last entry. ``rb_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``rb_tready`` is high in at most every second cycle.
+A pair-list buffer holds 256 entries. ``rb_tlast`` closes it, and so does its 128th beat. The next beat starts the other buffer. Every buffer must start with a marker of any code. A run goes on in the next buffer only after a continue or offset-start marker of its offset, which then comes first, and this revision converts and adds such a run once for each part. The block has two buffers. The reader writes one while the gather reads the other, and a buffer is free again once the gather has read its last entry. ``rb_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``rb_tready`` is low in the cycle after each transfer.
 
 The gather reads a closed buffer entry by entry and issues one pair per cycle. It waits for a loaded tile before it processes a pair or an offset-start, continue or end-of-tile marker. Unused markers, reserved codes and readout markers need no tile. The gather starts no new run and no readout while a drain or a readout is in progress.
 
@@ -255,7 +255,7 @@ A stall after the last boundary of a workload is counted once the next boundary 
 
 With ECO C an empty run closes without a drain, and its boundary is the cycle in which the register file sees its close, two cycles after its closing marker acts. Within one pair-list buffer a non-empty run followed by an empty run then stalls 14 cycles, so the 16-cycle minimum holds only between two non-empty runs. ``PERF_BUSY`` lies between pairs + 16 x non-empty runs and pairs + 24 x runs. The specification derives both figures (section ECO provisions, ECO C).
 
-.. list-table:: Latencies in ``core_clk`` cycles, counted from the rising edge that transfers the beat named
+.. list-table:: Latencies in ``core_clk`` cycles, counted from the rising edge that transfers the beat named to the rising edge that begins the event's cycle (for ``grad_tvalid``, the edge at which it rises)
    :header-rows: 1
    :widths: 70 30
 
@@ -267,6 +267,8 @@ With ECO C an empty run closes without a drain, and its boundary is the cycle in
      - 5
    * - Offset stall between two non-empty runs in one buffer
      - 17
+   * - Offset stall of a non-empty run followed by an empty run, and of that empty run, in one buffer (without ECO C)
+     - 17 and 16
    * - Offset stall of a non-empty run followed by an empty run in one buffer (ECO C)
      - 14
    * - Offset stall of an empty run followed by a non-empty run in one buffer (ECO C)
@@ -274,11 +276,13 @@ With ECO C an empty run closes without a drain, and its boundary is the cycle in
    * - Last drain cycle before a readout to the first ``grad_tvalid``
      - 13
    * - Last readout beat to the next pair entering the array
-     - 5
+     - 4
    * - ``core_rst_n`` rising to the first ``fill_tready`` or ``rb_tready``
      - 68 or 69
 
-A pair enters the array in the cycle in which it is multiplied, and is accumulated in the next. Unused and reserved entries are read at one entry a cycle and count as busy cycles like any other wait of the gather. A readout sends at most two beats in three cycles. A ring reply starts in the sixth ``ring_clk`` cycle after the last byte of its request.
+When a readout marker is taken before the first pair of the run ahead of it has entered the array, the cycles in which the array waits for that pair are not busy, so the stall before that run reads one or two cycles less.
+
+A pair enters the array in the cycle in which it is multiplied, and is accumulated in the next. Unused and reserved entries are read at one entry a cycle and count as busy cycles like any other wait of the gather, so each delays the next pair by at most one cycle. A readout sends at most two beats in three cycles. A ring reply starts in the sixth ``ring_clk`` cycle after the last byte of its request.
 
 The block counts these in the performance counters below. The testbench figures ``busy_cycles``, ``pairs``, ``offsets`` and ``offset_stall_max`` are read from those counters.
 
@@ -341,7 +345,7 @@ Registers are 32 bits wide and live in the core domain. A read returns the value
    * - 0x02
      - ``STATUS``
      - RO
-     - Bit 0 ``CLEARING``: the bank clear after reset is running. Bit 1 ``TILE_LOADED``: the gather holds a loaded tile. Bit 2 ``RUN_OPEN``. Bit 3 ``FLUSH_BUSY``: a drain or write-back is in progress. The close of a run sets it from the cycle after its closing marker acts. With ECO C the close of an empty run does not. Bit 4 ``READOUT_ACTIVE``. Bit 5 ``LIST_WAITING``: a closed pair-list buffer waits for the gather.
+     - Bit 0 ``CLEARING``: the bank clear after reset is running. Bit 1 ``TILE_LOADED``: the gather holds a loaded tile. Bit 2 ``RUN_OPEN``. Bit 3 ``FLUSH_BUSY``: a drain or write-back is in progress. The close of a run sets it from the cycle after its closing marker acts. With ECO C the close of an empty run does not. Bit 4 ``READOUT_ACTIVE``. Bit 5 ``LIST_WAITING``: a closed pair-list buffer is not yet free (see Rulebook).
    * - 0x03
      - ``ERROR``
      - RW1C
@@ -376,11 +380,11 @@ The counters are 32 bits and wrap. They are cleared by a core reset and by ``CON
 Clocks and resets
 -----------------
 
-``core_clk`` and ``ring_clk`` are asynchronous to each other. Each reset is asynchronous at its port and is synchronized in its own domain, both at assertion and at release, so it acts only while its clock runs. Hold ``core_rst_n`` low for at least 4 ``ring_clk`` cycles and 16 ``core_clk`` cycles, with both clocks running, so that the ring side sees every core reset. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles.
+``core_clk`` and ``ring_clk`` are asynchronous to each other. Each reset is asynchronous at its port and is synchronized in its own domain, both at assertion and at release, so it acts only while its clock runs. Hold ``core_rst_n`` low for at least 4 ``ring_clk`` cycles and 16 ``core_clk`` cycles, with both clocks running, so that the ring side sees every core reset. Hold ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. Either clock may run slower than its rated frequency. The ring reply's six cycles hold at the rated frequencies.
 
-A core reset clears the tile buffers' state, both pair-list buffers, every run, the registers and counters, and the ERROR bits, and then clears all 64 words of the four banks, which takes 64 cycles. ``fill_tready``, ``rb_tready`` and ``grad_tvalid`` go low at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, one cycle before the rest of the core enters reset, and stay low until the bank clear is done. A beat transferred before that edge is taken, and its data is then lost with the reset. A readout cut by a core reset ends without ``grad_tlast``, so the receiver must drop a partial readout when the core is reset. The ring keeps running: it forwards frames as before, and a request to this node while the core is in reset, or an access that is open when the core reset is seen, gets a reply with status 1. After the core leaves reset it ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
+A core reset clears the tile buffers' state, both pair-list buffers, every run, the registers and counters, and the ERROR bits, and then clears all 64 words of the four banks, which takes 64 cycles. ``fill_tready``, ``rb_tready`` and ``grad_tvalid`` go low at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, one cycle before the rest of the core enters reset, and stay low until the bank clear is done. A beat transferred before that edge is taken, and its data is then lost with the reset. A readout cut by a core reset ends without ``grad_tlast``, so the receiver must drop a partial readout when the core is reset. The ring keeps running: it forwards frames as before, and a request to this node while the core is in reset gets a reply with status 1. An access that is open when a core reset starts gets status 0, with the value read before the reset, if the core took it before the reset, and status 1 otherwise; which of the two is free. A write answered with status 1 has no effect after the reset. After the core leaves reset it ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
 
-A ring reset clears the ring node and drops any frame in flight, including an open access. Its reply is never sent. A write of that access may or may not have been performed, so read the register back. The core keeps running, its registers keep their values, and ``ring_tx_valid`` is low until the ring node leaves reset. The first byte of a frame may be sampled at the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later. Bytes before that are discarded.
+A ring reset clears the ring node and drops any frame in flight, including an open access. Its reply is never sent. A write of that access may or may not have been performed, so read the register back. The core keeps running, its registers keep their values, and ``ring_tx_valid`` is low from the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring node leaves reset. The first byte of a frame may be sampled at the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later. Bytes sampled at the first three edges are discarded, and one at the fourth may be taken, so send none before the fifth.
 
 Requests that meet
 ------------------

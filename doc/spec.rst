@@ -282,7 +282,7 @@ Reset of one domain alone
 
 Each domain's reset is synchronized into the other side of the crossing, so the side that stays up can close an open access.
 
-A core reset alone clears the tile buffers' state, both pair-list buffers, every run, the registers, the counters and the ERROR bits, and then clears the banks. The ring keeps running and forwards frames as before. A request to this node while the core is in reset, or an access that is open when the core reset is seen, gets a reply with status 1. After its reset the core ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
+A core reset alone clears the tile buffers' state, both pair-list buffers, every run, the registers, the counters and the ERROR bits, and then clears the banks. The ring keeps running and forwards frames as before. A request to this node while the core is in reset gets a reply with status 1. An access that is open when a core reset starts gets status 0, with the value read before the reset, if the core took it before the reset, and status 1 otherwise; which of the two is free. A write answered with status 1 has no effect after the reset. After its reset the core ignores a request that was raised before the reset until the ring side has withdrawn it, so no access is performed twice.
 
 A ring reset alone clears the ring node and drops every frame in flight, including an open access, whose reply is never sent. The core keeps running and its registers keep their values. The core side sees the ring reset through its synchronizer and closes the open access. A write of that access may or may not have been performed. ``ring_tx_valid`` stays low until the ring node leaves reset.
 
