@@ -47,7 +47,10 @@ module wge_gather #(
   output logic readout_active
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // Five entries: three in flight from the read to the queue, and two to spare for a cycle that pops two
+  localparam int QUEUE_DEPTH = 5;
+  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam int DRAIN_CYCLES = 2 * COLUMNS;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES + 1);
 
@@ -62,9 +65,10 @@ module wge_gather #(
   localparam logic [1:0] READOUT_STREAM = 2'd2;
 
   logic [QUEUE_DEPTH-1:0][33:0] queue_entry;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [POINTER_WIDTH-1:0] queue_head;
+  logic [POINTER_WIDTH-1:0] queue_next;
+  logic [POINTER_WIDTH-1:0] queue_tail;
+  logic [COUNT_WIDTH-1:0] queue_count;
   logic request_pending;
   logic incoming_marker;
   logic push;
@@ -108,8 +112,19 @@ module wge_gather #(
   logic read_buffer;
   logic decode_valid;
 
-  // prefetch entries while the queue has room for every read in flight
-  assign entry_read = entry_available & (4'(queue_count) + 4'(request_pending) + 4'(entry_valid) < 4'(QUEUE_DEPTH));
+  // advance a queue pointer by up to two entries around the ring
+  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer,
+                                                       input logic [1:0] step);
+    logic [POINTER_WIDTH:0] sum;
+    sum = (POINTER_WIDTH+1)'(pointer) + (POINTER_WIDTH+1)'(step);
+    return (sum >= (POINTER_WIDTH+1)'(QUEUE_DEPTH)) ? POINTER_WIDTH'(sum - (POINTER_WIDTH+1)'(QUEUE_DEPTH))
+                                                      : POINTER_WIDTH'(sum);
+  endfunction
+
+  // prefetch entries while the queue has room for every read in flight, counting the entries that
+  // this cycle pops, so that the reads keep pace with a cycle that pops two
+  assign entry_read = entry_available & (4'(queue_count) + 4'(request_pending) + 4'(entry_valid)
+                                         < 4'(QUEUE_DEPTH) + 4'(pop) + 4'(pop_next));
 
   // drop unused and reserved markers on arrival
   assign incoming_marker = (entry_data[33:32] == 2'b00);
@@ -124,9 +139,9 @@ module wge_gather #(
       queue_count <= '0;
       request_pending <= 1'b0;
     end else begin
-      queue_head <= queue_head + 2'(pop) + 2'(pop_next);
-      queue_tail <= queue_tail + 2'(push);
-      queue_count <= queue_count + 3'(push) - 3'(pop) - 3'(pop_next);
+      queue_head <= advance(queue_head, {1'b0, pop} + {1'b0, pop_next});
+      queue_tail <= advance(queue_tail, {1'b0, push});
+      queue_count <= queue_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop) - COUNT_WIDTH'(pop_next);
       request_pending <= entry_read;
     end
   end
@@ -141,10 +156,11 @@ module wge_gather #(
   end
 
   // decode the head entry
+  assign queue_next = advance(queue_head, 2'd1);
   assign head = queue_entry[queue_head];
-  assign next = queue_entry[queue_head + 2'd1];
-  assign head_valid = (queue_count != 3'd0);
-  assign next_is_pair = (queue_count > 3'd1) & (next[33:32] != 2'b00);
+  assign next = queue_entry[queue_next];
+  assign head_valid = (queue_count != '0);
+  assign next_is_pair = (queue_count > COUNT_WIDTH'(1)) & (next[33:32] != 2'b00);
   assign head_pairs = head[33:32];
   assign head_marker = (head_pairs == 2'b00);
   assign head_code = head[2:0];

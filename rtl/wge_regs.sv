@@ -76,7 +76,11 @@ module wge_regs (
   logic [31:0] stall_max;
 
   // bring the request and the ring reset into the core
-  wge_sync u_request_to_core (
+  // The request synchronizer leaves reset reading high, so a request that was raised before the reset
+  // is not taken until it has been seen low.
+  wge_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request_to_core (
     .clk(clk),
     .reset(reset),
     .async_in(access_request),

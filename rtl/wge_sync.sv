@@ -1,7 +1,8 @@
 // Two-stage synchronizer
 
 module wge_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
   input  logic reset,
@@ -14,8 +15,8 @@ module wge_sync #(
   // sample, then settle
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_stage <= '0;
-      sync_out <= '0;
+      first_stage <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
     end else begin
       first_stage <= async_in;
       sync_out <= first_stage;

@@ -173,7 +173,7 @@
  
    logic enter_event;
    logic drain_start_event;
-@@ -119,7 +123,7 @@
+@@ -123,7 +127,7 @@
        ADDRESS_CONTROL: read_value = '0;
        ADDRESS_STATUS: read_value = {26'd0, list_waiting, readout_active, flush_busy, run_open, tile_held, clearing};
        ADDRESS_ERROR: read_value = {30'd0, error};
@@ -182,7 +182,7 @@
        ADDRESS_SCRATCH: read_value = scratch;
        ADDRESS_PERF_PAIRS: read_value = perf_pairs;
        ADDRESS_PERF_RUNS: read_value = perf_runs;
-@@ -161,6 +165,25 @@
+@@ -165,6 +169,25 @@
      end
    end
  

@@ -34,7 +34,7 @@
    output logic tile_held,
    output logic run_open,
    output logic close_pending,
-@@ -78,6 +79,7 @@
+@@ -82,6 +83,7 @@
    logic [2:0] head_code;
    logic [4:0] head_offset;
    logic head_needs_tile;
@@ -42,7 +42,7 @@
  
    logic tile_buffer;
    logic tile_ok;
-@@ -151,6 +153,9 @@
+@@ -167,6 +169,9 @@
    assign head_offset = head[12:8];
    assign head_needs_tile = ~head_marker | (head_code == CODE_START) | (head_code == CODE_CONTINUE) | (head_code == CODE_END_OF_TILE);
  
@@ -52,7 +52,7 @@
    assign tile_ok = tile_loaded[tile_buffer];
    assign drain_block = (drain_count != '0);
  
-@@ -167,6 +172,7 @@
+@@ -183,6 +188,7 @@
      end_run = 1'b0;
      take_readout = 1'b0;
      pair_outside_run = 1'b0;
@@ -60,7 +60,7 @@
      if (head_valid & (readout_state == READOUT_IDLE)) begin
        if (~head_marker) begin
          if (tile_ok & ~run_open) begin
-@@ -177,16 +183,18 @@
+@@ -193,16 +199,18 @@
            pop = (head_pairs != 2'b11) | second_half;
          end
        end else if ((head_code == CODE_START) | (head_code == CODE_CONTINUE)) begin
@@ -100,7 +100,7 @@
    logic [1:0] error_clear;
    logic counter_clear;
    logic overflow_flag;
-@@ -122,7 +124,7 @@
+@@ -126,7 +128,7 @@
        ADDRESS_ID: read_value = ID_VALUE;
        ADDRESS_CONTROL: read_value = '0;
        ADDRESS_STATUS: read_value = {26'd0, list_waiting, readout_active, flush_busy, run_open, tile_held, clearing};
@@ -109,7 +109,7 @@
        ADDRESS_OVERFLOW: read_value = {31'd0, overflow_flag};
        ADDRESS_SCRATCH: read_value = scratch;
        ADDRESS_PERF_PAIRS: read_value = perf_pairs;
-@@ -152,6 +154,9 @@
+@@ -156,6 +158,9 @@
      end
    end
  
@@ -119,7 +119,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        scratch <= '0;
-@@ -162,6 +167,7 @@
+@@ -166,6 +171,7 @@
        end
        error[0] <= (error[0] & ~error_clear[0]) | pair_outside_run;
        error[1] <= (error[1] & ~error_clear[1]) | reserved_code;

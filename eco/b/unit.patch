@@ -1,6 +1,6 @@
 --- a/tests/unit/ctrl_tb_register.sv
 +++ b/tests/unit/ctrl_tb_register.sv
-@@ -38,6 +38,7 @@
+@@ -49,6 +49,7 @@
    logic pair_outside_run = 1'b0;
    logic reserved_code = 1'b0;
    logic overflow = 1'b0;
@@ -8,7 +8,7 @@
  
    int errors = 0;
    int checks = 0;
-@@ -98,6 +99,7 @@
+@@ -114,6 +115,7 @@
      .starved(starved),
      .pair_outside_run(pair_outside_run),
      .reserved_code(reserved_code),
@@ -16,7 +16,7 @@
      .overflow(overflow),
      .clearing(1'b0),
      .tile_held(1'b1),
-@@ -359,6 +361,42 @@
+@@ -385,6 +387,42 @@
      access(1'b1, 8'h03, 32'd3, status, value, latency);
      read_register(8'h03, 32'd0, "ERROR cleared");
  
@@ -137,7 +137,7 @@
    int quiet = 0;
    longint last_pair_cycle = -1;
    longint last_close_cycle = -100;
-@@ -352,6 +376,7 @@
+@@ -358,6 +382,7 @@
      if (!reset) begin
        if (pair_outside_run) outside_seen++;
        if (reserved_code) reserved_seen++;
@@ -145,11 +145,26 @@
        if (pair_enter) entered_pairs++;
        if (fill_tvalid & fill_tready) begin
          check("fill beats at most every second cycle", cycle - fill_last > 1, 1'b1);
-@@ -468,26 +493,62 @@
-     $display("[tb] phase 1: %0d pairs in %0d runs over two buffers, close to next pair %0d cycles, readout end to next pair %0d",
-              issued_pairs, close_gaps.size() + 2, close_gaps.size() > 0 ? close_gaps[0] : -1, restart_gaps.size() > 0 ? restart_gaps[0] : -1);
+@@ -527,26 +552,77 @@
+                         pair_entry(1, 2'b01), marker(3, 0)});
+     spacing_case("runs behind readouts", 1'b1, 13);
  
 -    $display("[tb] phase 2: random traffic over %0d tiles with gaps, refills, readouts and bad entries", TILES - 1);
++    // one run over two buffers, continued at the second buffer's start
++    buffers.push_back('{marker(1, 4), pair_entry(2, 2'b11), pair_entry(2, 2'b11), pair_entry(2, 2'b11),
++                        pair_entry(2, 2'b11), pair_entry(2, 2'b11), pair_entry(2, 2'b11), pair_entry(2, 2'b11),
++                        pair_entry(2, 2'b11), marker(0, 0)});
++    buffers.push_back('{marker(2, 4), pair_entry(2, 2'b01), pair_entry(2, 2'b01), pair_entry(2, 2'b01),
++                        pair_entry(2, 2'b01), pair_entry(2, 2'b01), pair_entry(2, 2'b01), pair_entry(2, 2'b01),
++                        pair_entry(2, 2'b01), marker(4, 0), marker(3, 0), marker(0, 0)});
++    spacing_case("run continued behind two-pair entries", 1'b0, 23);
++    buffers.push_back('{marker(1, 9), pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01),
++                        pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01)});
++    buffers.push_back('{marker(2, 9), pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01),
++                        pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01), pair_entry(3, 2'b01),
++                        marker(3, 0), marker(0, 0)});
++    spacing_case("run continued behind one-pair entries", 1'b0, 13);
++
 +    $display("[tb] phase 2: random traffic over %0d tiles with gaps, refills, readouts and bad entries", RANDOM_TILES);
      entries = {};
      buffers = {};

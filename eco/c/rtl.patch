@@ -1,6 +1,5 @@
-diff -ru b/rtl/wge.sv c/rtl/wge.sv
---- b/rtl/wge.sv	2026-12-23 05:47:54.085123085 +0000
-+++ c/rtl/wge.sv	2026-12-23 05:56:56.476102919 +0000
+--- a/rtl/wge.sv
++++ b/rtl/wge.sv
 @@ -112,6 +112,7 @@
    logic tile_held;
    logic run_open;
@@ -27,9 +26,8 @@ diff -ru b/rtl/wge.sv c/rtl/wge.sv
      .draining(draining),
      .starved(starved),
      .pair_outside_run(pair_outside_run),
-diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
---- b/rtl/wge_gather.sv	2026-12-23 05:47:54.085617241 +0000
-+++ c/rtl/wge_gather.sv	2026-12-23 05:56:56.475411101 +0000
+--- a/rtl/wge_gather.sv
++++ b/rtl/wge_gather.sv
 @@ -45,7 +45,8 @@
    output logic tile_held,
    output logic run_open,
@@ -39,8 +37,8 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
 +  output logic empty_close
  );
  
-   localparam int QUEUE_DEPTH = 4;
-@@ -87,6 +88,8 @@
+   // Five entries: three in flight from the read to the queue, and two to spare for a cycle that pops two
+@@ -91,6 +92,8 @@
    logic [4:0] run_offset;
    logic [DRAIN_WIDTH-1:0] drain_count;
    logic drain_block;
@@ -49,7 +47,7 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
    logic [1:0] readout_state;
  
    logic pop;
-@@ -159,6 +162,11 @@
+@@ -175,6 +178,11 @@
    assign tile_ok = tile_loaded[tile_buffer];
    assign drain_block = (drain_count != '0);
  
@@ -61,7 +59,7 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
    // act on the head entry
    // An offset start that opens a run issues the first pair of the entry behind it in the same cycle.
    always_comb begin
-@@ -228,6 +236,7 @@
+@@ -244,6 +252,7 @@
        run_open <= 1'b0;
        drain_count <= '0;
        close_pending <= 1'b0;
@@ -69,7 +67,7 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
        readout_state <= READOUT_IDLE;
      end else begin
        tile_buffer <= tile_buffer ^ issue_release;
-@@ -243,12 +252,13 @@
+@@ -259,12 +268,13 @@
        end else if (end_run) begin
          run_open <= 1'b0;
        end
@@ -85,7 +83,7 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
          close_pending <= 1'b1;
        end else if (drain_start) begin
          close_pending <= 1'b0;
-@@ -306,7 +316,7 @@
+@@ -322,7 +332,7 @@
        stage_close <= issue_close;
        stage_release <= issue_release;
        in_valid <= stage_valid;
@@ -94,7 +92,7 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
        tile_release <= stage_release;
        decode_valid <= in_valid;
        pair_enter <= decode_valid;
-@@ -324,6 +334,9 @@
+@@ -340,6 +350,9 @@
  
    assign tile_release_buffer = read_buffer;
  
@@ -104,9 +102,8 @@ diff -ru b/rtl/wge_gather.sv c/rtl/wge_gather.sv
    // select the active buffer's read data
    assign in_feature = read_buffer ? feature_read_data_1 : feature_read_data_0;
    assign in_gradient = read_buffer ? gradient_read_data_1[8*COLUMNS-1:0] : gradient_read_data_0[8*COLUMNS-1:0];
-diff -ru b/rtl/wge_regs.sv c/rtl/wge_regs.sv
---- b/rtl/wge_regs.sv	2026-12-23 05:47:54.085998029 +0000
-+++ c/rtl/wge_regs.sv	2026-12-23 05:57:05.491633865 +0000
+--- a/rtl/wge_regs.sv
++++ b/rtl/wge_regs.sv
 @@ -15,6 +15,7 @@
  
    input  logic pair_enter,
@@ -115,7 +112,7 @@ diff -ru b/rtl/wge_regs.sv c/rtl/wge_regs.sv
    input  logic draining,
    input  logic starved,
    input  logic pair_outside_run,
-@@ -199,7 +200,8 @@
+@@ -203,7 +204,8 @@
        starved_event <= 1'b0;
      end else begin
        enter_event <= pair_enter;

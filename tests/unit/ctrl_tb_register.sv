@@ -23,6 +23,17 @@ module ctrl_tb_register;
   logic [7:0] ring_tx_data;
   logic ring_tx_valid;
 
+  // ring side of the crossing, which the testbench can drive in place of the ring
+  logic ring_request;
+  logic ring_write;
+  logic [7:0] ring_address;
+  logic [31:0] ring_write_data;
+  bit crossing_driven = 1'b0;
+  logic driven_request = 1'b0;
+  logic driven_write = 1'b0;
+  logic [7:0] driven_address = '0;
+  logic [31:0] driven_write_data = '0;
+
   logic access_request;
   logic access_write;
   logic [7:0] access_address;
@@ -71,14 +82,19 @@ module ctrl_tb_register;
     .ring_rx_valid(ring_rx_valid),
     .ring_tx_data(ring_tx_data),
     .ring_tx_valid(ring_tx_valid),
-    .access_request(access_request),
-    .access_write(access_write),
-    .access_address(access_address),
-    .access_write_data(access_write_data),
+    .access_request(ring_request),
+    .access_write(ring_write),
+    .access_address(ring_address),
+    .access_write_data(ring_write_data),
     .access_acknowledge(access_acknowledge),
     .access_read_data(access_read_data),
     .access_status(access_status)
   );
+
+  assign access_request = crossing_driven ? driven_request : ring_request;
+  assign access_write = crossing_driven ? driven_write : ring_write;
+  assign access_address = crossing_driven ? driven_address : ring_address;
+  assign access_write_data = crossing_driven ? driven_write_data : ring_write_data;
 
   wge_regs u_regs (
     .clk(core_clk),
@@ -131,6 +147,15 @@ module ctrl_tb_register;
     if (got !== want) begin
       errors++;
       $display("[tb] MISMATCH %s: got %h, expected %h", what, got, want);
+    end
+  endtask
+
+  // hold the driven request high for some core cycles and count the cycles that acknowledge it
+  task automatic hold_request(input int cycles, output int acknowledged);
+    acknowledged = 0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (access_acknowledge) acknowledged++;
     end
   endtask
 
@@ -220,6 +245,7 @@ module ctrl_tb_register;
     logic [31:0] value;
     int latency;
     int takes_before;
+    int acknowledged;
     longint last_edge;
     bit ok;
 
@@ -444,6 +470,72 @@ module ctrl_tb_register;
     $display("[tb] status %0d for a request ending one ring cycle after core_rst_n rose", status);
     check("status is done or core in reset", status == 2'd0 || status == 2'd1, 1'b1);
     read_register(8'h05, status == 2'd0 ? 32'h0000_0077 : 32'd0, "SCRATCH matches the reply");
+
+    $display("[tb] request held high across a core reset of 100 ns");
+    @(negedge core_clk);
+    crossing_driven = 1'b1;
+    driven_write = 1'b1;
+    driven_address = 8'h05;
+    driven_write_data = 32'hDEAD_BEEF;
+    takes_before = takes;
+    driven_request = 1'b1;
+    hold_request(8, acknowledged);
+    check("driven write taken once", takes - takes_before, 1);
+    check("driven write acknowledged", access_acknowledge, 1'b1);
+    check("driven write performed", u_regs.scratch, 32'hDEAD_BEEF);
+
+    // The request stays high through the reset, as when the ring has not yet seen the acknowledge.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (80) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_reset);
+    takes_before = takes;
+    hold_request(24, acknowledged);
+    check("no take while the request from before the reset is high", takes - takes_before, 0);
+    check("no acknowledge while the request from before the reset is high", acknowledged, 0);
+    check("SCRATCH not written again after the reset", u_regs.scratch, 32'd0);
+
+    @(negedge core_clk);
+    driven_request = 1'b0;
+    hold_request(6, acknowledged);
+    check("no take from the reset until the request is seen low", takes - takes_before, 0);
+    @(negedge core_clk);
+    takes_before = takes;
+    driven_write_data = 32'h0000_5A5A;
+    driven_request = 1'b1;
+    hold_request(8, acknowledged);
+    check("next request taken once", takes - takes_before, 1);
+    check("next request acknowledged", acknowledged > 0, 1'b1);
+    check("SCRATCH written by the next request", u_regs.scratch, 32'h0000_5A5A);
+    @(negedge core_clk);
+    driven_request = 1'b0;
+    hold_request(4, acknowledged);
+    check("acknowledge withdrawn", access_acknowledge, 1'b0);
+    crossing_driven = 1'b0;
+    read_register(8'h05, 32'h0000_5A5A, "SCRATCH through the ring");
+
+    $display("[tb] core reset of two ring cycles during an open write");
+    takes_before = takes;
+    fork
+      access(1'b1, 8'h05, 32'hDEAD_BEEF, status, value, latency);
+      begin
+        // The reset starts after the frame's last byte, so it is high when the request reaches the core
+        // and ends while the ring still holds the request.
+        repeat (7) @(posedge ring_clk iff ring_rx_valid);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (16) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    check("open write refused by the core reset", status, 2'd1);
+    repeat (4) @(posedge ring_clk);
+    check("the refused write is not taken after the reset", takes - takes_before, 0);
+    read_register(8'h05, 32'd0, "SCRATCH not written by the refused write");
+    access(1'b1, 8'h05, 32'h600D_F00D, status, value, latency);
+    check("write after the reset status", status, 2'd0);
+    read_register(8'h05, 32'h600D_F00D, "SCRATCH after the reset");
 
     $display("[tb] ring reset during an open access");
     sent.delete();

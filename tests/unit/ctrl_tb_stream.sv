@@ -337,6 +337,12 @@ module ctrl_tb_stream;
   int fill_last = -5;
   int list_last = -5;
 
+  // strict spacing while every pair-list buffer of a case is closed before its run opens
+  bit spacing_strict = 1'b0;
+  int spacing_checked = 0;
+  bit spacing_gap = 1'b0;
+  longint run_cycles[$];
+
   // cover the offset start that issues the next entry's first pair with it
   int start_with_single = 0;
   int start_with_double = 0;
@@ -390,7 +396,13 @@ module ctrl_tb_stream;
         end
         if (last_pair_cycle >= 0 && last_close_cycle < last_pair_cycle) begin
           run_gaps.push_back(int'(cycle - last_pair_cycle));
+          if (spacing_strict) begin
+            check("pair one cycle after the last of its run", cycle - last_pair_cycle, 1);
+            spacing_checked++;
+            if (cycle - last_pair_cycle != 1) spacing_gap = 1'b1;
+          end
         end
+        run_cycles.push_back(cycle);
         if (readout_end_cycle >= 0 && readout_end_cycle > last_close_cycle) begin
           restart_gaps.push_back(int'(cycle - readout_end_cycle));
         end else if (last_close_cycle > last_pair_cycle) begin
@@ -409,6 +421,13 @@ module ctrl_tb_stream;
         end
         quiet = DRAIN_CYCLES;
         last_close_cycle = cycle;
+        if (spacing_gap) begin
+          $write("[tb] run closed at cycle %0d, its pairs at cycles", cycle);
+          foreach (run_cycles[i]) $write(" %0d", run_cycles[i] - run_cycles[0]);
+          $display(" from %0d", run_cycles[0]);
+          spacing_gap = 1'b0;
+        end
+        run_cycles = {};
       end
     end
   end
@@ -420,6 +439,31 @@ module ctrl_tb_stream;
       @(posedge clk);
       idle = (in_valid | in_close | readout_active | draining) ? 0 : idle + 1;
     end
+  endtask
+
+  // model and send the cases in buffers, closed ahead of the tile or behind it, and count the spacings checked
+  int spacing_tile = 0;
+  bit spacing_open = 1'b0;
+  logic [4:0] spacing_offset;
+
+  task automatic spacing_case(input string name, input bit tile_first, input int gaps);
+    int tile_sent;
+    tile_sent = spacing_tile;
+    foreach (buffers[b]) foreach (buffers[b][i]) model(buffers[b][i], spacing_tile, spacing_open, spacing_offset);
+    spacing_checked = 0;
+    spacing_strict = 1'b1;
+    if (tile_first) send_tile(tile_sent);
+    foreach (buffers[b]) send_buffer(b);
+    if (!tile_first) begin
+      // let the gather fill its queue and wait for the tile
+      repeat (20) @(negedge clk);
+      send_tile(tile_sent);
+    end
+    settle();
+    spacing_strict = 1'b0;
+    check({name, ": pair spacings checked"}, spacing_checked, gaps);
+    $display("[tb] %s: %0d pair spacings checked", name, spacing_checked);
+    buffers = {};
   endtask
 
   initial begin
@@ -467,6 +511,21 @@ module ctrl_tb_stream;
     check("one restart after a readout", restart_gaps.size(), 1);
     $display("[tb] phase 1: %0d pairs in %0d runs over two buffers, close to next pair %0d cycles, readout end to next pair %0d",
              issued_pairs, close_gaps.size() + 2, close_gaps.size() > 0 ? close_gaps[0] : -1, restart_gaps.size() > 0 ? restart_gaps[0] : -1);
+
+    // The tiles of phase 2 are sent again here, with their own count in the model.
+    $display("[tb] one-pair runs with every buffer closed ahead");
+    buffers = {};
+    buffers.push_back('{marker(1, 4), pair_entry(0, 2'b01), pair_entry(0, 2'b01), pair_entry(0, 2'b01),
+                        pair_entry(0, 2'b01), pair_entry(0, 2'b01), pair_entry(0, 2'b01), pair_entry(0, 2'b01),
+                        pair_entry(0, 2'b01), marker(3, 0)});
+    spacing_case("run behind a tile wait", 1'b0, 7);
+    buffers.push_back('{marker(1, 5), pair_entry(1, 2'b01), pair_entry(1, 2'b01), pair_entry(1, 2'b01),
+                        pair_entry(1, 2'b01), pair_entry(1, 2'b01), pair_entry(1, 2'b01), marker(4, 0),
+                        marker(1, 6), pair_entry(1, 2'b01), pair_entry(1, 2'b01), pair_entry(1, 2'b01),
+                        pair_entry(1, 2'b01), pair_entry(1, 2'b01), pair_entry(1, 2'b01), marker(4, 0),
+                        marker(1, 7), pair_entry(1, 2'b01), pair_entry(1, 2'b01), pair_entry(1, 2'b01),
+                        pair_entry(1, 2'b01), marker(3, 0)});
+    spacing_case("runs behind readouts", 1'b1, 13);
 
     $display("[tb] phase 2: random traffic over %0d tiles with gaps, refills, readouts and bad entries", TILES - 1);
     entries = {};
