@@ -65,8 +65,11 @@ EQUIV_DIR := $(BUILD)/equiv
 FLOW_SETTINGS ?=
 SETTINGS_FILES := flow/settings.tcl $(FLOW_SETTINGS)
 export FLOW_SETTINGS := $(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS)))
-# Pin placement of an earlier floorplan, kept by a grade that drops into its slot
-PIN_PLACEMENT ?=
+# Pins of the delivered floorplan, placed from its pin table, or the pin placement of an earlier floorplan,
+# kept by a grade that drops into its slot
+PIN_TABLE ?= doc/pin_table.rst
+PIN_DIE ?= 237.384 183.600
+PIN_PLACEMENT ?= $(abspath $(BUILD))/pins/$(notdir $(PIN_TABLE:.rst=.tcl))
 export PIN_PLACEMENT
 FLOORPLAN_SCRIPTS := $(SETTINGS_FILES) $(PIN_PLACEMENT) $(addprefix flow/,load.tcl floorplan.tcl outline.tcl scan.tcl macros.tcl regions.tcl pins.tcl grid.tcl grid_check.tcl)
 
@@ -114,7 +117,11 @@ $(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/$(TOP).v $(call content,scripts/unit_counts
 # Floorplan: outline, scan flops, macros, taps, pins and grid
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+$(abspath $(BUILD))/pins/%.tcl: doc/%.rst $(call content,scripts/pin_table.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py script --table $< --die $(PIN_DIE) --out $@
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(PIN_PLACEMENT) FORCE
 	$(call stamp,$< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_DONT_USE) $(MACRO_LEFS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: export OUT_DIR = $(abspath $(FLOORPLAN_DIR))
@@ -1079,7 +1086,7 @@ GRADE_HANDOFF := $(GRADE_DIR)/handoff/wge_1ghz
 # The grade keeps the pins of the base, which every ECO revision kept too
 GRADE_PINS := $(FLOORPLAN_DIR)/pins.tcl
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
-    FUNC_SDC=constraints/wge_1ghz_func.sdc SHIFT_SDC=constraints/wge_1ghz_shift.sdc FLOW_SETTINGS=flow/settings_1ghz.tcl \
+    FUNC_SDC=constraints/wge_1ghz_func.sdc SHIFT_SDC=constraints/wge_1ghz_shift.sdc \
     PIN_PLACEMENT=$(abspath $(GRADE_PINS))
 # The four-state checks also watch the record of ECO C, which the grade keeps as a register with a reset
 GRADE_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(GRADE_SOURCE_DIR)/rtl/wge_gather.sv \
@@ -1306,7 +1313,8 @@ revd-measure: grade-rtl
 # Revision D: revision C's RTL with revd/rtl.patch, in its own build folder
 REVD_SOURCE_DIR := $(REVD_DIR)/src
 REVD_RTL := $(addprefix $(REVD_SOURCE_DIR)/,$(RTL_LIST))
-REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD_DIR) RTL_FILES="$(REVD_RTL)"
+REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD_DIR) RTL_FILES="$(REVD_RTL)" FLOW_SETTINGS=flow/settings_revd.tcl \
+    PIN_TABLE=doc/pin_table_wge_d.rst PIN_DIE="234.576 181.440" PIN_PLACEMENT=$(abspath $(REVD_DIR))/pins/pin_table_wge_d.tcl
 .PHONY: revd-rtl revd-synth revd-area revd-equiv-rtl
 revd-rtl: $(REVD_SOURCE_DIR)/rtl.stamp
 $(REVD_SOURCE_DIR)/rtl.stamp: $(GRADE_SOURCE_DIR)/rtl.stamp $(call content,revd/rtl.patch)

@@ -43,9 +43,10 @@ pin_group top [expr {$strip_middle - 20}] [expr {$strip_middle + 20}] \
 pin_group bottom [expr {$strip_middle - 20}] [expr {$strip_middle + 20}] \
     [concat core_clk core_rst_n scan_en scan_mode [bits scan_in 0 8] [bits scan_out 0 8]]
 
-# Keep the ports of an earlier floorplan where its pin placement is given, else place them by group
+# Keep the ports of a pin placement where one is given, else place them by group
 if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
     source $::env(PIN_PLACEMENT)
+    file copy -force $::env(PIN_PLACEMENT) $::env(OUT_DIR)/pins.tcl
     puts "pins: kept from $::env(PIN_PLACEMENT)"
 } else {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

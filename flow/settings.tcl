@@ -6,6 +6,10 @@ set strip_utilization_target 0.46
 set aspect_ratio 1.3
 set core_margin 2.16
 
+# Core and channels of the delivered floorplan, and so every macro's place, kept while the cells fit them
+set fixed_core_size {233.064 179.280}
+set fixed_channels {10.712 41.864}
+
 # Units by region: the strip is sized by the array alone, the channels by the units they hold
 set strip_units {u_array}
 set north_units {u_regs u_ring}
