@@ -148,17 +148,30 @@ module wge_gather #(
 
   // store arriving entries at the tail
   // Every arriving entry is written and only a kept one advances the tail, which keeps the marker
-  // decode off the write enables.
+  // decode off the write enables. The selects here and at the head name each entry, so that a pointer
+  // value past the last entry, which never occurs, leaves nothing undefined for the equivalence proof.
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      queue_entry[queue_tail] <= entry_data;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (entry_valid & (queue_tail == POINTER_WIDTH'(index))) begin
+        queue_entry[index] <= entry_data;
+      end
     end
   end
 
   // decode the head entry
   assign queue_next = advance(queue_head, 2'd1);
-  assign head = queue_entry[queue_head];
-  assign next = queue_entry[queue_next];
+  always_comb begin
+    head = '0;
+    next = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (queue_head == POINTER_WIDTH'(index)) begin
+        head = queue_entry[index];
+      end
+      if (queue_next == POINTER_WIDTH'(index)) begin
+        next = queue_entry[index];
+      end
+    end
+  end
   assign head_valid = (queue_count != '0);
   assign next_is_pair = (queue_count > COUNT_WIDTH'(1)) & (next[33:32] != 2'b00);
   assign head_pairs = head[33:32];

@@ -42,7 +42,7 @@
  
    logic tile_buffer;
    logic tile_ok;
-@@ -167,6 +169,9 @@
+@@ -180,6 +182,9 @@
    assign head_offset = head[12:8];
    assign head_needs_tile = ~head_marker | (head_code == CODE_START) | (head_code == CODE_CONTINUE) | (head_code == CODE_END_OF_TILE);
  
@@ -52,7 +52,7 @@
    assign tile_ok = tile_loaded[tile_buffer];
    assign drain_block = (drain_count != '0);
  
-@@ -183,6 +188,7 @@
+@@ -196,6 +201,7 @@
      end_run = 1'b0;
      take_readout = 1'b0;
      pair_outside_run = 1'b0;
@@ -60,7 +60,7 @@
      if (head_valid & (readout_state == READOUT_IDLE)) begin
        if (~head_marker) begin
          if (tile_ok & ~run_open) begin
-@@ -193,16 +199,18 @@
+@@ -206,16 +212,18 @@
            pop = (head_pairs != 2'b11) | second_half;
          end
        end else if ((head_code == CODE_START) | (head_code == CODE_CONTINUE)) begin

@@ -47,7 +47,7 @@
    logic [1:0] readout_state;
  
    logic pop;
-@@ -175,6 +178,11 @@
+@@ -188,6 +191,11 @@
    assign tile_ok = tile_loaded[tile_buffer];
    assign drain_block = (drain_count != '0);
  
@@ -59,7 +59,7 @@
    // act on the head entry
    // An offset start that opens a run issues the first pair of the entry behind it in the same cycle.
    always_comb begin
-@@ -244,6 +252,7 @@
+@@ -257,6 +265,7 @@
        run_open <= 1'b0;
        drain_count <= '0;
        close_pending <= 1'b0;
@@ -67,7 +67,7 @@
        readout_state <= READOUT_IDLE;
      end else begin
        tile_buffer <= tile_buffer ^ issue_release;
-@@ -259,12 +268,13 @@
+@@ -272,12 +281,13 @@
        end else if (end_run) begin
          run_open <= 1'b0;
        end
@@ -83,7 +83,7 @@
          close_pending <= 1'b1;
        end else if (drain_start) begin
          close_pending <= 1'b0;
-@@ -322,7 +332,7 @@
+@@ -335,7 +345,7 @@
        stage_close <= issue_close;
        stage_release <= issue_release;
        in_valid <= stage_valid;
@@ -92,7 +92,7 @@
        tile_release <= stage_release;
        decode_valid <= in_valid;
        pair_enter <= decode_valid;
-@@ -340,6 +350,9 @@
+@@ -353,6 +363,9 @@
  
    assign tile_release_buffer = read_buffer;
  
