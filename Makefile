@@ -918,9 +918,9 @@ pin-check: $(FLOORPLAN_DIR)/floorplan.odb
 	@grep -q "unparsed.tcl:4: cannot parse" $(PIN_CHECK_DIR)/unparsed.log || { echo "pin check: the unparsed line failed for another reason"; exit 1; }
 	@echo "PIN CHECK PASS: the table matches the LEF abstract and the floorplan, and both bad inputs fail"
 
-# ECO A and ECO B on the routed layout. Each patch's RTL is synthesized whole (eco/Makefile), its changed
-# cones are found against the routed netlist of the revision before it and copied into that revision's
-# database (flow/eco.tcl). ECO A starts from the base layout, ECO B from ECO A.
+# ECO A, ECO B and ECO C on the routed layout. Each patch's RTL is synthesized whole (eco/Makefile), its
+# changed cones are found against the routed netlist of the revision before it and copied into that
+# revision's database (flow/eco.tcl). ECO A starts from the base layout, ECO B from ECO A, ECO C from ECO B.
 ECO_PATCH_DIR ?= $(BUILD)/eco
 ECO_BASE_DIR ?= $(ROUTE_DIR)
 ECO_SCRIPTS := flow/eco.tcl flow/eco_edits.tcl flow/scan_trace.tcl flow/spares_keep.tcl flow/modes.tcl \
@@ -937,7 +937,7 @@ eco-b: $(BUILD)/eco_b/$(TOP).gds $(BUILD)/eco_b/equiv/report.json $(BUILD)/eco_b
 # Patched copies of the RTL and the synthesis of each, by the rules of eco/Makefile. The stamp stands for
 # both netlists: eco/Makefile includes this file, and a rule here for the netlists themselves would take
 # the place of its own and call it again without end.
-$(ECO_PATCH_DIR)/synth.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch $(FUNC_SDC) tools/synth.tcl)
+$(ECO_PATCH_DIR)/synth.stamp: $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch $(FUNC_SDC) tools/synth.tcl)
 	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy eco-synth
 	@touch $@
 
@@ -1032,49 +1032,18 @@ $(eval $(call eco_layout,b,$(BUILD)/eco_a))
 $(eval $(call eco_checks,a))
 $(eval $(call eco_checks,b))
 
-# ECO C in metal alone, on the routed revision with both ECOs. Its RTL copy is synthesized only for the
-# equivalence proof; the layout maps the change onto spare cells by a script of its own.
-ECO_c_DIR := $(BUILD)/eco_c
-ECO_c_RTL := $(addprefix $(ECO_PATCH_DIR)/c/,$(RTL_LIST))
-ECO_c_SYNTH := $(ECO_PATCH_DIR)/synth_c.stamp
-# The four-state checks also watch the record of ECO C, a spare flip-flop without a reset pin
+# ECO C on the routed revision with both ECOs, by the same rules as ECO A and ECO B. The four-state check of
+# its RTL also watches the record that ECO C adds, a register with a reset.
 ECO_c_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(ECO_PATCH_DIR)/c/rtl/wge_gather.sv \
     XCHECK_WATCH_BAD_PATCH=tests/cases/xcheck_bad/run_filled_no_reset.patch
 ECO_c_WATCH_FILES := tests/cases/xcheck_bad/run_filled_no_reset.patch
-ECO_c_RECORD_FLOP = $(or $(shell awk -F'\t' '$$1 == "spare_used" && $$3 ~ /^as run_filled/ {print $$2}' \
-    $(ECO_c_DIR)/eco_changes.tsv),$(error $(ECO_c_DIR)/eco_changes.tsv names no spare flop as run_filled))
-ECO_c_NETLIST_WATCH = XNET_WATCH=$(ECO_c_RECORD_FLOP)
-# The proof's copy of the netlist gives the spare flop the name of the register that it holds
-ECO_c_RENAME = --rename '$(ECO_c_RECORD_FLOP)=u_gather.run_filled$$_DFF_P_'
-ECO_METAL_SCRIPTS := flow/eco_metal.tcl flow/eco_edits.tcl flow/scan_trace.tcl flow/modes.tcl flow/load.tcl \
-    flow/settings.tcl
+$(eval $(call eco_layout,c,$(BUILD)/eco_b))
 
 .PHONY: eco-c
 eco-c: $(BUILD)/eco_c/$(TOP).gds $(BUILD)/eco_c/equiv/report.json $(BUILD)/eco_c/scan_shift.log \
-       $(BUILD)/eco_c/xcheck.log $(BUILD)/eco_c/own_checks.log $(BUILD)/eco_c/eco_map.png
+       $(BUILD)/eco_c/xcheck.log $(BUILD)/eco_c/own_checks.log
 	@cat $(BUILD)/eco_c/eco.summary
 
-$(ECO_c_SYNTH): $(call content,$(RTL_LIST) eco/a/rtl.patch eco/b/rtl.patch eco/c/rtl.patch $(FUNC_SDC) tools/synth.tcl)
-	$(MAKE) --no-print-directory -f eco/Makefile BUILD=$(BUILD) ECO_DIR=$(ECO_PATCH_DIR) eco-copy $(ECO_PATCH_DIR)/synth/c/$(TOP).v
-	@touch $@
-
-$(ECO_c_DIR)/final.odb: export OUT_DIR = $(abspath $(ECO_c_DIR))
-$(ECO_c_DIR)/final.odb: export ECO_START_ODB = $(abspath $(BUILD)/eco_b/final.odb)
-$(ECO_c_DIR)/final.odb: export ECO_START_SPEF = $(abspath $(BUILD)/eco_b/final.spef)
-$(ECO_c_DIR)/final.odb: export ECO_PREFIX = eco_c
-$(ECO_c_DIR)/final.odb: export SDC_FILE = $(abspath $(FUNC_SDC))
-$(ECO_c_DIR)/final.odb: export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
-$(ECO_c_DIR)/final.odb: $(BUILD)/eco_b/final.odb $(BUILD)/eco_b/final.spef $(call content,$(ECO_METAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
-	@mkdir -p $(@D)
-	@echo "eco c: layout, log in $(@D)/eco.log"
-	$(call layout,flow/eco_metal.tcl,$(@D)/eco.log) || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep "^eco: cells_\|^eco: setup_\|^eco: hold_\|^eco: nets_" $(@D)/eco.log
-
-# Picture of the spares that ECO C takes and the wires of its nets
-ECO_C_NETS = $(shell awk '$$1 == "net" {next} {print $$1}' $(ECO_c_DIR)/eco_paths.rpt)
-$(ECO_c_DIR)/eco_map.png: $(ECO_c_DIR)/final.odb $(call content,scripts/eco_map.py)
-	$(PYTHON) scripts/eco_map.py --def $(ECO_c_DIR)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	    --changes $(ECO_c_DIR)/eco_changes.tsv --nets $(ECO_C_NETS) --png $@
 $(eval $(call eco_checks,c))
 
 # The 1 GHz grade: a copy of revision C's RTL, unchanged, laid out again from synthesis at 1.0 ns in its
