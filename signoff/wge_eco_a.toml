@@ -16,19 +16,18 @@ gds = "$build/eco_a/wge.gds"
 start = "$build/layout/route/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+    "rebuffer774",
+    "rebuffer775",
     "u_flush.overflow$_DFF_P_",
+    "u_regs._1121_",
+    "u_regs._1127_",
+    "u_regs._1130_",
+    "u_regs._1131_",
+    "u_regs._1132_",
     "u_regs.overflow_flag$_DFF_P_",
     "u_regs.overflow_read$_DFFE_PP_",
-    "u_regs._1128_",
-    "u_regs._1134_",
-    "u_regs._1136_",
-    "u_regs._1138_",
-    "u_regs._1139_",
-    "u_regs._1140_",
-    "rebuffer743",
-    "rebuffer744",
 ]
-reason = "ECO A adds three flip-flops, u_flush.overflow on a leaf of the flush clock gate and u_regs.overflow_flag and u_regs.overflow_read on leaves of core_clk, each stitched into the chain of its clock neighbour. The other names are the old cone of u_regs.access_read_data[0] (six gates and two repair inverters), removed because the new cone left them without loads. No cell that stands in both layouts moved."
+reason = "ECO A adds three flip-flops, u_flush.overflow on a leaf of the flush clock gate and u_regs.overflow_flag and u_regs.overflow_read on leaves of core_clk, each stitched into the chain of its clock neighbour. The other names are the old cone of u_regs.access_read_data[0] (five gates and two repair inverters), removed because the new cone left them without loads. No cell that stands in both layouts moved."
 
 # ECO size: cells added and moved together
 [[goal]]

@@ -16,52 +16,67 @@ gds = "$build/eco_b/wge.gds"
 start = "$build/eco_a/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "u_regs.error[2]$_DFF_P_",
-    "_4335_",
-    "hold9353",
-    "rebuffer2571",
-    "rebuffer2572",
-    "rebuffer7076",
-    "rebuffer714",
-    "rebuffer715",
-    "rebuffer716",
-    "rebuffer717",
-    "rebuffer7404",
+    "_4063_",
+    "_4064_",
+    "_4065_",
+    "_4067_",
+    "_4137_",
+    "_4142_",
+    "_4395_",
+    "_4396_",
+    "_4406_",
+    "_4419_",
+    "_4420_",
+    "_4421_",
+    "_4443_",
+    "_4445_",
+    "_4446_",
+    "_4447_",
+    "_4451_",
+    "load_slew5531",
+    "rebuffer2368",
+    "rebuffer2556",
+    "rebuffer3720",
+    "rebuffer6681",
+    "rebuffer6798",
+    "rebuffer6806",
+    "rebuffer6812",
+    "rebuffer6819",
+    "rebuffer700",
+    "rebuffer702",
+    "rebuffer703",
+    "rebuffer740",
+    "rebuffer741",
+    "rebuffer742",
+    "rebuffer743",
+    "rebuffer744",
     "rebuffer745",
     "rebuffer746",
-    "remap7495",
-    "remap7547",
-    "remap7548",
-    "u_fill._0766_",
-    "u_fill._0769_",
-    "u_fill._0770_",
-    "u_fill._0773_",
-    "u_fill._0774_",
-    "u_fill._0776_",
-    "u_fill._0777_",
-    "u_fill._0778_",
-    "u_fill._0779_",
-    "u_fill._0780_",
-    "u_fill._0781_",
-    "u_fill._0782_",
-    "u_fill._0783_",
-    "u_fill._0784_",
-    "u_fill._0785_",
+    "remap5751",
+    "remap6898",
+    "remap6899",
+    "remap6917",
+    "remap6918",
+    "remap6927",
+    "remap6935",
+    "remap6955",
+    "remap6971",
+    "remap6972",
+    "remap6986",
     "u_fill._0786_",
     "u_fill._0787_",
     "u_fill._0788_",
-    "u_fill._0789_",
-    "u_fill._0790_",
     "u_fill._0791_",
     "u_fill._0792_",
-    "u_fill._0793_",
     "u_fill._0794_",
+    "u_fill._0795_",
     "u_fill._0796_",
     "u_fill._0797_",
     "u_fill._0798_",
     "u_fill._0799_",
     "u_fill._0800_",
     "u_fill._0801_",
+    "u_fill._0802_",
     "u_fill._0803_",
     "u_fill._0804_",
     "u_fill._0805_",
@@ -70,6 +85,7 @@ except = [
     "u_fill._0808_",
     "u_fill._0809_",
     "u_fill._0810_",
+    "u_fill._0811_",
     "u_fill._0812_",
     "u_fill._0813_",
     "u_fill._0814_",
@@ -80,82 +96,69 @@ except = [
     "u_fill._0819_",
     "u_fill._0820_",
     "u_fill._0821_",
-    "u_fill._0822_",
+    "u_fill._0823_",
     "u_fill._0824_",
     "u_fill._0825_",
     "u_fill._0826_",
     "u_fill._0827_",
     "u_fill._0828_",
     "u_fill._0829_",
-    "u_fill._0831_",
+    "u_fill._0830_",
     "u_fill._0832_",
+    "u_fill._0833_",
     "u_fill._0834_",
-    "u_fill._0835_",
     "u_fill._0836_",
     "u_fill._0837_",
     "u_fill._0838_",
     "u_fill._0839_",
+    "u_fill._0840_",
     "u_fill._0841_",
     "u_fill._0842_",
     "u_fill._0843_",
-    "u_fill._0844_",
-    "u_fill._0845_",
     "u_fill._0846_",
+    "u_fill._0847_",
     "u_fill._0848_",
     "u_fill._0849_",
     "u_fill._0850_",
     "u_fill._0851_",
     "u_fill._0852_",
     "u_fill._0853_",
-    "u_fill._0984_",
-    "u_fill._0986_",
-    "u_fill._0987_",
-    "u_fill._0990_",
-    "u_fill._0991_",
-    "u_fill._0993_",
-    "u_fill._0994_",
-    "u_fill._0996_",
-    "u_fill._0997_",
-    "u_fill._0998_",
-    "u_fill._0999_",
-    "u_fill._1000_",
-    "u_fill._1001_",
-    "u_fill._1002_",
-    "u_fill._1003_",
-    "u_fill._1004_",
-    "u_fill._1005_",
-    "u_fill._1006_",
-    "u_fill._1007_",
-    "u_fill._1008_",
-    "u_fill._1009_",
-    "u_fill._1010_",
-    "u_fill._1011_",
-    "u_fill._1012_",
-    "u_fill._1013_",
-    "u_fill._1014_",
-    "u_fill._1015_",
-    "u_fill._1016_",
-    "u_fill._1017_",
-    "u_fill._1018_",
+    "u_fill._0856_",
+    "u_fill._0857_",
+    "u_fill._0858_",
+    "u_fill._0859_",
+    "u_fill._0860_",
+    "u_fill._0861_",
+    "u_fill._0864_",
+    "u_fill._0865_",
+    "u_fill._0866_",
+    "u_fill._0867_",
+    "u_fill._0868_",
+    "u_fill._0869_",
+    "u_fill._0872_",
+    "u_fill._0873_",
+    "u_fill._0874_",
+    "u_fill._0875_",
+    "u_fill._0876_",
+    "u_fill._0877_",
+    "u_fill._0880_",
+    "u_fill._0881_",
+    "u_fill._0882_",
+    "u_fill._0883_",
+    "u_fill._0884_",
+    "u_fill._0885_",
     "u_fill._1019_",
-    "u_fill._1020_",
-    "u_fill._1021_",
     "u_fill._1022_",
     "u_fill._1023_",
-    "u_fill._1024_",
     "u_fill._1025_",
     "u_fill._1026_",
     "u_fill._1027_",
     "u_fill._1028_",
     "u_fill._1029_",
     "u_fill._1030_",
-    "u_fill._1031_",
     "u_fill._1032_",
-    "u_fill._1033_",
     "u_fill._1034_",
-    "u_fill._1035_",
     "u_fill._1036_",
-    "u_fill._1037_",
     "u_fill._1038_",
     "u_fill._1039_",
     "u_fill._1040_",
@@ -173,40 +176,142 @@ except = [
     "u_fill._1052_",
     "u_fill._1053_",
     "u_fill._1054_",
-    "u_fill._1183_",
-    "u_fill._1184_",
-    "u_fill._1185_",
-    "u_fill._1186_",
-    "u_fill._1187_",
-    "u_fill._1188_",
-    "u_fill._1189_",
-    "u_fill._1190_",
-    "u_fill._1191_",
-    "u_fill._1192_",
-    "u_fill._1193_",
-    "u_fill._1194_",
-    "u_fill._1382_",
-    "u_fill._1384_",
-    "u_gather._0796_",
-    "u_gather._0797_",
-    "u_gather._0840_",
-    "u_gather._0845_",
-    "u_gather._0846_",
-    "u_gather._0847_",
-    "u_gather._0848_",
-    "u_gather._0849_",
-    "u_gather._0856_",
-    "u_gather._0857_",
-    "u_gather._0859_",
-    "u_gather._0860_",
-    "u_gather._0861_",
-    "u_gather._0862_",
-    "u_regs._1146_",
-    "u_regs._1147_",
-    "u_regs._1148_",
-    "u_regs._1149_",
+    "u_fill._1055_",
+    "u_fill._1056_",
+    "u_fill._1057_",
+    "u_fill._1058_",
+    "u_fill._1059_",
+    "u_fill._1060_",
+    "u_fill._1061_",
+    "u_fill._1062_",
+    "u_fill._1063_",
+    "u_fill._1064_",
+    "u_fill._1065_",
+    "u_fill._1066_",
+    "u_fill._1067_",
+    "u_fill._1068_",
+    "u_fill._1069_",
+    "u_fill._1070_",
+    "u_fill._1071_",
+    "u_fill._1072_",
+    "u_fill._1073_",
+    "u_fill._1074_",
+    "u_fill._1075_",
+    "u_fill._1076_",
+    "u_fill._1077_",
+    "u_fill._1078_",
+    "u_fill._1079_",
+    "u_fill._1080_",
+    "u_fill._1081_",
+    "u_fill._1082_",
+    "u_fill._1083_",
+    "u_fill._1084_",
+    "u_fill._1085_",
+    "u_fill._1086_",
+    "u_fill._1087_",
+    "u_fill._1088_",
+    "u_fill._1089_",
+    "u_fill._1090_",
+    "u_fill._1091_",
+    "u_fill._1221_",
+    "u_fill._1222_",
+    "u_fill._1223_",
+    "u_fill._1224_",
+    "u_fill._1225_",
+    "u_fill._1226_",
+    "u_fill._1227_",
+    "u_fill._1228_",
+    "u_fill._1229_",
+    "u_fill._1230_",
+    "u_fill._1417_",
+    "u_fill._1419_",
+    "u_gather._0902_",
+    "u_gather._0903_",
+    "u_gather._0904_",
+    "u_gather._0905_",
+    "u_gather._0906_",
+    "u_gather._0907_",
+    "u_gather._0908_",
+    "u_gather._0909_",
+    "u_gather._0910_",
+    "u_gather._0911_",
+    "u_gather._0912_",
+    "u_gather._0913_",
+    "u_gather._0914_",
+    "u_gather._0949_",
+    "u_gather._0964_",
+    "u_gather._0965_",
+    "u_gather._0966_",
+    "u_gather._0967_",
+    "u_gather._0968_",
+    "u_gather._0969_",
+    "u_gather._0970_",
+    "u_gather._0971_",
+    "u_gather._0972_",
+    "u_gather._0981_",
+    "u_gather._0983_",
+    "u_gather._0984_",
+    "u_gather._0985_",
+    "u_gather._0986_",
+    "u_regs._1138_",
+    "u_regs._1139_",
+    "u_regs._1140_",
+    "u_regs._1141_",
+    "u_regs.error[2]$_DFF_P_",
+    "u_rulebook._350_",
+    "u_rulebook._351_",
+    "u_rulebook._357_",
+    "u_rulebook._358_",
+    "u_rulebook._361_",
+    "u_rulebook._364_",
+    "u_rulebook._367_",
+    "u_rulebook._368_",
+    "u_rulebook._371_",
+    "u_rulebook._374_",
+    "u_rulebook._377_",
+    "u_rulebook._378_",
+    "u_rulebook._381_",
+    "u_rulebook._452_",
+    "u_rulebook._454_",
+    "u_rulebook._458_",
+    "u_rulebook._459_",
+    "u_rulebook._460_",
+    "u_rulebook._461_",
+    "u_rulebook._462_",
+    "u_rulebook._463_",
+    "u_rulebook._464_",
+    "u_rulebook._465_",
+    "u_rulebook._466_",
+    "u_rulebook._467_",
+    "u_rulebook._468_",
+    "u_rulebook._469_",
+    "u_rulebook._470_",
+    "u_rulebook._471_",
+    "u_rulebook._472_",
+    "u_rulebook._473_",
+    "u_rulebook._497_",
+    "u_rulebook._498_",
+    "u_rulebook._499_",
+    "u_rulebook._524_",
+    "u_rulebook._527_",
+    "u_rulebook._530_",
+    "u_rulebook._533_",
+    "u_rulebook._537_",
+    "u_rulebook._539_",
+    "u_rulebook._541_",
+    "u_rulebook._578_",
+    "u_rulebook._579_",
+    "u_rulebook._580_",
+    "u_rulebook._582_",
+    "u_rulebook._583_",
+    "u_rulebook._613_",
+    "u_rulebook._615_",
+    "u_rulebook._620_",
+    "u_rulebook._621_",
+    "u_rulebook._622_",
+    "u_rulebook._623_",
 ]
-reason = "ECO B adds one flip-flop, u_regs.error[2], on a leaf of core_clk and stitched into the chain of its clock neighbour. The other 188 names are the old cones of the changed gather, fill and register-file registers (the fill addresses and tile enables, the gather's queue and drain control, u_regs.access_read_data[2]) with the repair buffers on them, removed because the new cones left them without loads. No cell that stands in both layouts moved."
+reason = "ECO B adds one flip-flop, u_regs.error[2], on a leaf of core_clk and stitched into the chain of its clock neighbour. The other 293 names are the old cones of the changed gather, fill, rulebook and register-file registers (the fill addresses and tile enables, the gather's queue and drain control, the pair-list reads, which follow the gather's pops, and the register file's read data) with the repair buffers on them, removed because the new cones left them without loads. No cell that stands in both layouts moved."
 
 # ECO size: cells added and moved together
 [[goal]]
