@@ -4,19 +4,19 @@ wge,bench_busy_cycles,11231
 wge,bench_offset_stall_max,20
 wge,bench_offsets,230
 wge,bench_pairs,7316
-wge,cell_area_um2,9493.36
+wge,cell_area_um2,9482.42
 wge,core_area_um2,41783.7
 wge,die_area_um2,43583.7
 wge,excepted_endpoints,428
 wge,exceptions,28
-wge,hold_slack_ns,0.012005
+wge,hold_slack_ns,0.012051
 wge,max_delays_ns,1.25
 wge,period_ns,1.25
-wge,power_mw,75.2437
-wge,setup_slack_ns,0.05463
-wge,synth_cells,66307
-wge,timed_endpoints,40350
-wge,wire_length_um,483534
+wge,power_mw,75.3498
+wge,setup_slack_ns,0.047526
+wge,synth_cells,66498
+wge,timed_endpoints,40494
+wge,wire_length_um,478296
 wge-1ghz,array_excess_cycles,-1971
 wge-1ghz,bench_busy_cycles,10529
 wge-1ghz,bench_offset_stall_max,20
