@@ -51,7 +51,7 @@ Core pipeline
 The core pipeline has six stages, each one ``core_clk`` cycle:
 
 1. Pair-list read. The gather reads one entry (two pairs) from the closed pair-list buffer.
-2. Pair unpack and tile address. A small prefetch queue holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. The selected pair gives the feature address (input point) and the gradient address (output point).
+2. Pair unpack and tile address. A prefetch queue of five entries holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. An entry takes three cycles from its read to the queue, and the read enable counts the entries that the cycle pops, so the reads keep pace with a cycle that pops an offset start or continue together with the one-pair entry behind it. Two such cycles in a run pass without a lost cycle once the queue has filled. The selected pair gives the feature address (input point) and the gradient address (output point).
 3. Tile read. Both SRAMs of the active tile buffer are read in the same cycle.
 4. Operand decode and distribution. The read data of the active buffer is selected by a 2:1 mux, decoded into sign, significand, exponent and special flags, and registered. Features are sent along the rows and gradients up the columns.
 5. Multiply. Each element forms the 7-bit significand product, the shift amount, the product sign and the special flags.
@@ -443,7 +443,7 @@ The core is sized so that cells, macros and tap cells fill 46% of it at the star
   height = sqrt(A_core / 1.3)
   width  = 1.3 x height
 
-A_taps is an allowance of 265 um2 (about 9,000 tap cells of 0.029 um2) until the floorplan's tap insertion gives the real count. With the estimated 9,020 um2 of cells, A_core is about 41,450 um2 and the core about 232 x 179 um (estimate). The height is rounded up to whole 0.27 um rows. With the measured 9,044.6 um2 of cells and 166 um2 of taps (estimate), A_core is about 41,290 um2. The floorplan stage computes the outline from the synthesized netlist and rounds it up to the placement grid, which gives a core of 233.064 x 179.280 um and a die of 237.384 x 183.600 um, and a measured start utilization of 45.4% with the 4,992 taps that it places. This outline is fixed at RTL freeze.
+A_taps is an allowance of 265 um2 (about 9,000 tap cells of 0.029 um2) until the floorplan's tap insertion gives the real count. With the estimated 9,020 um2 of cells, A_core is about 41,450 um2 and the core about 232 x 179 um (estimate). The height is rounded up to whole 0.27 um rows. With the measured 9,044.6 um2 of cells and 166 um2 of taps (estimate), A_core is about 41,290 um2. The floorplan stage computes the outline from the synthesized netlist and rounds it up to the placement grid, which gives a core of 233.064 x 179.280 um and a die of 237.384 x 183.600 um, and a measured start utilization of 45.4% with the 4,992 taps that it places. This outline is fixed at RTL freeze. The layout settings hold this core and the two outer channels, so a later synthesis moves no macro, and the floorplan places the pins from the committed pin table of the hand-off views, so every 800 MHz revision and the grade keep the pins that were delivered.
 
 The array strip is sized to 46% on its own, so that a whole-core figure does not hide a crowded centre. The trial placement showed that the macro columns do not stay empty: the flush and readout settle between the bank pairs and the fill, rulebook and gather in the west channels. The strip is therefore sized by the array's own cells, 6,341.1 um2 with scan twins, which gives a strip 80.534 um wide beside a north band of 6.75 um for the register file and ring node. The channels get the area of the units that live there: the bank channel 41.864 um for 1,951 um2 of flush and readout, and the west channels 10.712 um (tile) and 26.278 um (pair list) for 367 um2 of fill, rulebook and gather. The array held to its strip fills it to 44.7% after placement (runs/, routed design record).
 
@@ -542,7 +542,7 @@ The customer's estimate of 52,000 cells is therefore corrected to the count meas
 RTL freeze
 ----------
 
-The RTL (rtl/ and the SRAM models in models/) is frozen at commit 66f2c92, its last change, and the freeze was declared after the first pass to GDS and sign-off. The outline is fixed with it: a die of 237.384 x 183.600 um and a core of 233.064 x 179.280 um, 2.16 um inside the die. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+The RTL (rtl/ and the SRAM models in models/) is frozen at commit b589582, its last change, and the freeze was first declared after the first pass to GDS and sign-off. The changes at 58b705e and b589582 (the gather's prefetch queue and the reset value of the core's request synchronizer) are carried into every revision by laying out the base again in its outline and cutting the ECOs again on it. The outline is fixed with it: a die of 237.384 x 183.600 um and a core of 233.064 x 179.280 um, 2.16 um inside the die. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
 The 1 GHz grade's RTL is frozen as revision C's: the frozen RTL with the patches of ECO A, ECO B and ECO C, which ``make`` applies to a copy, with no change of its own. Revision C's RTL, synthesized at 1.0 ns in the grade's first synthesis, gave 68,923 cells and 9,233.3 um2 of cell area (flip-flops as their scan twins). That fits the outline above at 45.9% of the core (target 46%), with the array strip at 47.1%, so the grade keeps the outline, the macros' places and the pins. No path of the trial placement called for an RTL change (runs/, 1 GHz grade trial). The core pipeline, the cycle behaviour at every port and register, and the flush depth are revision C's.
 
@@ -690,16 +690,16 @@ Change 3 was written and then taken out. Without their reset, the accumulators h
 Outline and scan
 ^^^^^^^^^^^^^^^^
 
-The outline script draws revision D's outline from the synthesis of changes 1 and 2: 8,878.7 um2 of cells, 9,783.5 um2 of macros and about 165 um2 of taps, at 46% and aspect 1.3, give a core of 230.256 x 177.120 um and a die of 234.576 x 181.440 um. The core's height is rounded to the nearest step of the 2.16 um macro grid, not up, since rounding up left revision D's start at 45.0%. The lost height comes out of the gaps between the stacked macros. The strip is 79.346 um wide and starts at 46.1% by the array's own cells. The channels are 10.496 um (tile), 26.062 um (pair list) and 40.460 um (bank), each sized by the units that live in it. The outline also keeps every macro's halo edge at least 0.04 um from an M5 strap on the rails' side, which moved the east pair-list macro by one placement site. The base's outline is unchanged by both rules.
+The outline script draws revision D's outline from the synthesis of changes 1 and 2: 8,878.7 um2 of cells, 9,783.5 um2 of macros and about 165 um2 of taps, at 46% and aspect 1.3, give a core of 230.256 x 177.120 um and a die of 234.576 x 181.440 um. The core's height is rounded to the nearest step of the 2.16 um macro grid, not up, since rounding up left revision D's start at 45.0%. The lost height comes out of the gaps between the stacked macros. The strip is 79.346 um wide and starts at 46.1% by the array's own cells. The channels are 10.496 um (tile), 26.062 um (pair list) and 40.460 um (bank), each sized by the units that live in it. Revision D's layout settings hold this core and the tile and bank channels, and its pins are placed from its own pin table, so a later synthesis moves neither macros nor pins. The outline also keeps every macro's halo edge at least 0.04 um from an M5 strap on the rails' side, which moved the east pair-list macro by one placement site. The base's outline is unchanged by both rules.
 
-Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,121 flip-flops and one ring chain of 109, 9,077 in all with the spares.
+Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,125 or 1,126 flip-flops and one ring chain of 109, 9,113 in all with the spares.
 
 RTL freeze
 ^^^^^^^^^^
 
 Revision D's RTL is frozen at ``revd/rtl.patch`` as commit cd25746 left it, with changes 1 and 2, and its outline is fixed as drawn above from the synthesis of that patch. The freeze is declared at the commit that adds this section. A change to the patch after it reopens the outline and every figure of revision D.
 
-The area stands at 8,878.7 um2, 2.2% below revision C's, against the aim of 10% (pending row ``revd_cell_area``). Three sets of changes were measured in the whole block or screened on the array, and each misses 10%:
+The area stands at 8,897.0 um2, 2.3% below revision C's 9,109.9 um2, against the aim of 10% (pending row ``revd_cell_area``). Both figures are of the RTL with the gather and request change (section RTL freeze), which adds 18.3 um2 to revision D and 28.7 um2 to revision C in synthesis; the figures of the changes below were measured before it. Three sets of changes were measured in the whole block or screened on the array, and each misses 10%:
 
 - changes 1 and 2: 202.6 um2 (2.2%), kept;
 - changes 1, 2 and 3: 266.5 um2 (2.9%), taken out, because the sequential proof from reset found the bank macros' write-data pins different;
