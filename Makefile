@@ -393,6 +393,19 @@ unit-run:
 	@test -n "$(UNIT_TEST)" || { echo "unit-run: give UNIT_TEST, a test script and its options"; exit 1; }
 	$(PYTHON) $(UNIT_TEST)
 
+# Port latencies on the RTL of every revision, and on the RTL before the fix of one-pair runs, which must fail
+# the one-pair cases. Copy c stands for the grade and revision D. From the latency table, the first pair enters
+# 5 cycles after the tile's last beat, the 16-cycle drain starts after the last pair, and grad_tvalid rises 13
+# cycles after the last drain cycle, so 8 pairs (case A) give 41 cycles and 24 pairs (case B) give 57.
+THROUGHPUT_DIR := $(BUILD)/throughput
+THROUGHPUT_BEFORE := f2c7ba2
+
+.PHONY: throughput-cases
+throughput-cases:
+	@$(MAKE) --no-print-directory -f eco/Makefile eco-copy ECO_DIR=$(THROUGHPUT_DIR)/eco
+	$(PYTHON) tests/throughput/run_latency.py --build $(THROUGHPUT_DIR) --eco $(THROUGHPUT_DIR)/eco \
+	    --before $(THROUGHPUT_BEFORE) --expect-a 41 --expect-b 57
+
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
 # GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, ECO A,
 # the revision with both ECOs and revision C with the check of their constraints, the ECO benches' patched

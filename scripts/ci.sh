@@ -26,6 +26,8 @@ run_step() {
 
 run_step "model self-test" python3 model/test_model.py
 run_step "unit tests of the arithmetic and the control" make unit
+run_step "unit tests of every ECO copy, with their bad inputs" make -f eco/Makefile eco-unit ECO_DIR=build/eco
+run_step "port latencies of one-pair runs on every revision's RTL, and the RTL before the gather change" make throughput-cases
 run_step "sign-off of RTL and testbench" signoff run signoff/wge.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 run_step "flow through placement and its checks" make ci-flow
 run_step "pin order table against the floorplan" make pin-check
