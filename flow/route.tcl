@@ -38,6 +38,15 @@ if {$setup_wns < $route_setup_floor} {
 # Detailed route; antenna rules come from the technology LEF, which has none for ASAP7
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
+# Give the routed repair sign-off's slew limit, less a margin, where the settings ask for it. Neither the
+# kit's Liberty nor the constraints limit slew, so without it the repair sees no slew to mend.
+if {[info exists routed_max_slew]} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_max_transition $routed_max_slew [current_design]
+    }
+}
+
 # Repair on extracted wires, by the hook of the tool layer. The global-route estimate left the hold slack
 # of the scan_in paths 12 ps better than extraction found it.
 source $::env(ROUTED_REPAIR_HOOK)
