@@ -19,6 +19,22 @@ global_route -congestion_report_file $out/congestion.rpt
 
 # Repair again on the global routes, then route the moved cells again
 estimate_parasitics -global_routing
+
+# Buffer for the settings' slew limit where they give one. The scan_en and scan_mode nets are constant in
+# both modes, so repair passes them by, but sign-off limits their slew too: their case values are lifted for
+# this repair alone.
+if {[info exists routed_max_slew]} {
+    foreach mode {shift func} {
+        set_mode $mode
+        set_max_transition $routed_max_slew [current_design]
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    repair_design
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports {scan_en scan_mode}]
+    }
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -38,15 +54,8 @@ if {$setup_wns < $route_setup_floor} {
 # Detailed route; antenna rules come from the technology LEF, which has none for ASAP7
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
-# Give the routed repair sign-off's slew limit, less a margin, where the settings ask for it. Neither the
-# kit's Liberty nor the constraints limit slew, so without it the repair sees no slew to mend.
-if {[info exists routed_max_slew]} {
-    foreach mode {shift func} {
-        set_mode $mode
-        set_max_transition $routed_max_slew [current_design]
-    }
-}
-
+# The routed repair keeps the slew limit set above. Neither the kit's Liberty nor the constraints limit slew,
+# so without it the repair sees no slew to mend.
 # Repair on extracted wires, by the hook of the tool layer. The global-route estimate left the hold slack
 # of the scan_in paths 12 ps better than extraction found it.
 source $::env(ROUTED_REPAIR_HOOK)
