@@ -58,20 +58,20 @@ wge-eco-a,bench_busy_cycles,11231
 wge-eco-a,bench_offset_stall_max,20
 wge-eco-a,bench_offsets,230
 wge-eco-a,bench_pairs,7316
-wge-eco-a,cell_area_um2,9517.33
+wge-eco-a,cell_area_um2,9506.1
 wge-eco-a,core_area_um2,41783.7
 wge-eco-a,die_area_um2,43583.7
-wge-eco-a,eco_cells,266
+wge-eco-a,eco_cells,264
 wge-eco-a,excepted_endpoints,436
 wge-eco-a,exceptions,28
-wge-eco-a,hold_slack_ns,0.012005
+wge-eco-a,hold_slack_ns,0.012051
 wge-eco-a,max_delays_ns,1.25
 wge-eco-a,period_ns,1.25
-wge-eco-a,power_mw,75.1094
-wge-eco-a,setup_slack_ns,0.054653
-wge-eco-a,synth_cells,66426
-wge-eco-a,timed_endpoints,40362
-wge-eco-a,wire_length_um,485118
+wge-eco-a,power_mw,75.2153
+wge-eco-a,setup_slack_ns,0.047489
+wge-eco-a,synth_cells,67203
+wge-eco-a,timed_endpoints,40506
+wge-eco-a,wire_length_um,480025
 wge-eco-b,array_excess_cycles,-1507
 wge-eco-b,bench_busy_cycles,10993
 wge-eco-b,bench_offset_stall_max,20
