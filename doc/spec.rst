@@ -361,7 +361,7 @@ At about 179 um of height, the west edge needs a pin every 0.53 um, and the east
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over logic and macros, and an M8 and M9 mesh. Each macro is joined by M5 straps across its M4 supply pins. The M5 straps start 1.95 um into the core, so that no strap lies across the end of a macro's supply bar, where the overlap is too narrow for a via. The grid is fed at bump points on a 50 um pitch, VDD and VSS alternating like a checkerboard, 5 x 4 bumps that fill the die with each 16 um pad inside it. M8 and M9 carry no signals, so they form a dense mesh of 1.6 um straps with a VDD and VSS pair every 6 um, and each bump feeds the straps of its own net under its pad.
 
-The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The tree builder gives the SRAM clock pins leaves of their own and clocks them 10 to 20 ps before the mean register arrival. The plan asked for 20 to 30 ps, and it is not reached, for the reason below. Their inputs need about 55 ps of hold after derating. The early clock meets part of it, and hold repair covers the rest with about 600 buffers on SRAM inputs, most of them on the write data of the tile and pair-list macros (runs/, closure record). The only coarser step, each SRAM clock pin moved one level up the tree, clocked the SRAMs 0.5 to 45 ps early once routed, delayed the other registers by 9 ps on average, and raised the hold buffers on the bank inputs from 577 to 931, because the extra 25 fF pin loads slowed the upper level. The setup slack of the paths into the macros (over 500 ps at SS) would allow an earlier clock, but the tree gives no finer step, so the lead stays as the tree builder sets it.
+The clock tree enters on the south edge and drives all flip-flops and the 10 SRAM clock pins. It uses LVT buffers, with the half-column clock gates above the leaf level, and its insertion delay is at most 350 ps to every sink. The tree builder gives the SRAM clock pins leaves of their own and clocks them 9 to 28 ps before the mean register arrival in the base (runs/, gather and request change record). The plan asked for 20 to 30 ps, which only some of them reach, for the reason below. Their inputs need about 55 ps of hold after derating. The early clock meets part of it, and hold repair covers the rest with about 600 buffers on SRAM inputs, most of them on the write data of the tile and pair-list macros (runs/, closure record). The only coarser step, each SRAM clock pin moved one level up the tree, clocked the SRAMs 0.5 to 45 ps early once routed, delayed the other registers by 9 ps on average, and raised the hold buffers on the bank inputs from 577 to 931, because the extra 25 fF pin loads slowed the upper level. The setup slack of the paths into the macros (over 500 ps at SS) would allow an earlier clock, but the tree gives no finer step, so the lead stays as the tree builder sets it.
 
 Sizes and margins
 -----------------

@@ -616,7 +616,7 @@ Not covered
 - A core reset that cuts an access to ``OVERFLOW`` is not tried. The aimed core resets of ``test=access_core_reset`` still cut SCRATCH accesses.
 - The tables above are from runs on the benches alone. The whole sign-off runs of the three ECO revisions (runs/, ECO record and ECO C record) also ran the sign-off command's mutant and coverage checks on the patched copies: all passed, and the mutant check's survivors are the base's three (the FP32 adder's bit 27, the ring reset at the acknowledge synchronizer, the stall counter's bit 13; Testbench, section Mutant checks). On the ECO C copy the bench, coverage, mutant and netlist simulation checks passed with lines 100%, branches 99.1%, and mutants 93.3% of all and 95.0% of the control logic caught.
 - The base unit tests in ``tests/unit`` still fail on the ECO A copy, on their overflow vectors. Each ECO now has a unit patch, and ``eco-unit`` runs the patched tests on every copy (section Unit tests of the copies).
-- The ECO C bench does not catch a filled state kept through a core reset (fault 9). In its runs the fault shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset the fault makes a first run that is empty drain, before the first pair, where no counter counts, and the bench does not time that drain. The unit test ``gather_reset`` fails on it (section Unit tests of the copies), and the four-state checks of revision C watch the register and fail when its reset is taken away, in the RTL and in the routed netlist (run record ECO C, section Own checks).
+- The ECO C bench does not catch a filled state kept through a core reset (fault 9). In its runs the fault shows only through the unknown value at power-up in the simulator's four states, where the ``registers`` run fails on ``PERF_RUNS``. After a reset the fault makes a first run that is empty drain, before the first pair, where no counter counts, and the bench does not time that drain. The unit test ``gather_reset`` fails on it (section Unit tests of the copies), and the four-state check of revision C's RTL watches the register and fails when its reset is taken away (run record ECO C, section Own checks). The routed netlist's four-state check does not watch it by name, because ECO C is cut from its cones and the register is an ordinary flip-flop with a reset.
 - The bench cannot see from the ports whether a run is filled, so it cannot tell that each aimed reset of ``empty_core_reset`` and ``empty_ring_reset`` met an empty run. A scratch probe showed it for the four resets of this build. A change of latency that moves the gather can move them off, and no check would say so.
 - The 14-cycle stall of a filled run followed by an empty run holds within one pair-list buffer. Across buffers the bench checks only the general bounds, and ``empty_split_all`` reads 18.
 - A fault in which an empty close clears the pending close of an earlier filled run was not planted. By the pipeline timing the earlier run's drain starts before the empty close can act, so the pending close is already clear.

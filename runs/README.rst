@@ -213,3 +213,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - 0
      - 0
      - 9,493.4, 9,517.3, 9,521.2, 9,521.2, 9,679.9, 9,330.6
+   * - `Gather and request change <21-gather-request-change.rst>`_, all six configurations
+     - d68b2df to 25ce420
+     - sign-off with --record, PASS on all six
+     - +47.5, +47.5, +30.4, +24.8, +35.1, +62.6
+     - 0
+     - +12.1, +12.1, +12.1, +12.1, +12.0, +11.6
+     - revision D's east gap a few tracks over at global route, free tracks beside
+     - 0
+     - 9,482.4, 9,506.1, 9,508.3, 9,509.7, 9,719.4, 9,386.7
