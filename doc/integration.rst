@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Bromoform-WGE (level ``wge``) is placed in the accelerator as a hard block, one copy for each of the 64 engines. It is one flat ASAP7 level of 237.384 x 183.600 um with ten SRAM macros inside, and it runs ``core_clk`` at 800 MHz at the slow corner. This guide gives what you need to place, clock, reset, power and time the block at the top. What the block does at its ports and registers is given in the Interface document, and the design behind it in the Specification.
+Bromoform-WGE (level ``wge``) is placed in the accelerator as a hard block, one copy for each of the 64 engines. It is one flat ASAP7 level of 237.384 x 183.600 um with ten SRAM macros inside, and it runs ``core_clk`` at 800 MHz at the slow corner. This guide gives what you need to place, clock, reset, power and time the block at the top. What the block does at its ports and registers is given in the Interface document, and the design behind it in the Specification. Its figures come from the layouts and sign-off runs that carry the gather and request change (runs/, gather and request change record), except where a figure names another layout.
 
 Views
 -----
@@ -53,11 +53,11 @@ Note the following before you time the block with these views:
 - The views leave out the constraints' path exceptions, so each reset port carries ordinary setup and hold arcs to its own clock. Constrain the resets as given under Resets.
 - The views are written in the functional mode, so ``scan_en`` and ``scan_mode`` have no arcs. Time the shift mode at the top with the netlist, the parasitics and the shift-mode constraints.
 - The views hold no power data.
-- The kit's extraction rules hold a single RC model, so the three parasitics files come from the same model. Of their 2.97 million lines, the TT file differs from the SS file in 69 and the FF file in 365, in the fifth or sixth digit of a value or the numbering of a coupling node.
+- The kit's extraction rules hold a single RC model, so the three parasitics files come from the same model. Of the 2.94 million lines of the base's files, the TT file differs from the SS file in 230 and the FF file in 241, all on the same 32 nets. Most of these differ in the fifth or sixth digit of a value, a few small values by up to 9%, and two nets in the numbering of their nodes.
 - The views' own sessions report slacks that differ from sign-off's, for two causes. ``make handoff-views-check`` runs the views' session of one corner again on sign-off's parasitics, and on the views' parasitics with the constraints' driving cell put back, and reports the worst path of each.
 
-  - Parasitics. The views' SPEF comes from the router's own extraction, and sign-off extracts the routed DEF with OpenROAD's extractor and the same rules file. On the nets of the worst setup path of the revision with both ECOs and of revision C (``u_gather.queue_head[0]`` to ``u_fill.gradient_address[11]``), the router's capacitances are 1 to 7% higher (8.20 against 7.96 fF at the first output), and the 22 stages lose 24.8 ps. Functional setup at SS in the views' session is then +17.2 ps on the revision with both ECOs and +16.8 ps on revision C, against +42.5 and +42.8 ps in sign-off. With sign-off's parasitics loaded, the same session gives +42.1 and +42.4 ps. The clock latencies, derates and constraints agree. The views are right for what they are, the router's extraction, but at SS they time these paths up to 25 ps slower than sign-off does.
-  - Driving cell. The views' constraints leave out ``set_driving_cell``, so in the views' session every input switches in zero time. On the grade at FF, the worst hold path is then ``fill_tdata[187]`` into ``u_fill.hold_feature[59]`` at +9.5 ps, against +12.0 ps in sign-off. With the driving cell put back, the same session gives +12.3 ps (+12.0 ps on sign-off's parasitics), on ``u_rulebook.list_write_data[18]`` to ``u_rulebook.hold_entry[15]``, as in sign-off. The views are right: their input arcs take your driver's transition. Time hold at the top with your real drivers, and not with ideal transitions at the block's inputs.
+  - Parasitics. The views' SPEF comes from the router's own extraction, and sign-off extracts the routed DEF with OpenROAD's extractor and the same rules file. On the nets of the worst setup path of the revision with both ECOs and of revision C (``u_gather.queue_head[2]`` through ECO B's logic to ``u_rulebook.rb_tready``), the router's capacitances are 1.2 to 7.5% higher (4.64 against 4.49 fF at the first output), and the 21 stages lose 18.5 ps on the revision with both ECOs and 20.8 ps on revision C. Functional setup at SS in the views' session is then +10.8 and +2.9 ps, against +30.4 and +24.8 ps in sign-off. With sign-off's parasitics loaded, the same session gives +28.9 and +23.3 ps. The clock latencies, derates and constraints agree. The views are right for what they are, the router's extraction, but at SS they time these paths up to 22 ps slower than sign-off does.
+  - Driving cell. The views' constraints leave out ``set_driving_cell``, so in the views' session every input switches in zero time. On the grade at FF, the worst hold path is then ``fill_tdata[142]`` into ``u_fill.hold_feature[14]`` at +11.3 ps, against +12.0 ps in sign-off. With the driving cell put back, the same session gives +12.4 ps on a scan path in the array. On sign-off's parasitics it then gives +12.0 ps on ``u_array.g_row[7].g_column[7].u_mac.pos_inf`` to ``neg_inf``, the path and slack of sign-off. The views are right: their input arcs take your driver's transition. Time hold at the top with your real drivers, and not with ideal transitions at the block's inputs.
 
 Placement and pins
 ------------------
@@ -113,16 +113,16 @@ The routed base, timed at SS on extracted wires with the reference driver (BUFx4
 
    * - Sinks
      - Insertion delay at SS
-   * - ``core_clk``, every register (9,123)
-     - 216.7 to 238.4 ps, mean 226.5 ps
+   * - ``core_clk``, every register (9,159)
+     - 224.1 to 244.2 ps, mean 234.8 ps
    * - ``core_clk``, port registers (931)
-     - 216.7 to 233.9 ps, mean 225.8 ps
+     - 227.1 to 240.2 ps, mean 235.6 ps
    * - ``core_clk``, SRAM clock pins (10)
-     - 206.4 to 216.3 ps
+     - 206.6 to 225.4 ps
    * - ``ring_clk``, every register (109)
-     - 82.4 to 92.6 ps, mean 90.7 ps
+     - 97.3 to 106.3 ps, mean 103.6 ps
 
-The core tree stays 111.6 ps under the cap of 350 ps at every sink (Specification, section Targets), so your tree does not need to make up for the block. The views count from the pin itself, without the reference driver, and give the earliest and latest register clock arrival as clock-tree arcs. At a rising input transition of 20 ps they read as follows (hand-off views of the base).
+The core tree stays 105.8 ps under the cap of 350 ps at every sink (Specification, section Targets), so your tree does not need to make up for the block. The views count from the pin itself, without the reference driver, and give the earliest and latest register clock arrival as clock-tree arcs. At a rising input transition of 20 ps they read as follows (hand-off views of the base).
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +131,14 @@ The core tree stays 111.6 ps under the cap of 350 ps at every sink (Specificatio
      - ``core_clk``, earliest and latest
      - ``ring_clk``, earliest and latest
    * - SS
-     - 171.2, 209.6 ps
-     - 69.5, 81.2 ps
+     - 168.3, 211.0 ps
+     - 65.1, 77.8 ps
    * - TT
-     - 127.8, 157.3 ps
-     - 51.9, 60.5 ps
+     - 128.9, 158.9 ps
+     - 50.7, 58.5 ps
    * - FF
-     - 102.8, 130.1 ps
-     - 41.2, 48.4 ps
+     - 105.5, 131.0 ps
+     - 41.5, 47.5 ps
 
 The ring clock has no insertion target, because its ports have 4.5 ns each way. ``core_clk`` and ``ring_clk`` have no phase relation, and the block needs none. Every path between them inside the block goes through a synchronizer or is held stable while one carries its qualifier.
 
@@ -256,11 +256,11 @@ The port budgets count from the mean clock arrival at the registers (Port budget
 - A ``-min`` input delay is the budget plus the early arrival.
 - An output delay is the budget minus the same arrival, so ``-max`` takes the late one and ``-min`` the early one.
 
-The arrival follows the corner, so each corner has its own file, and the header of each names the two reference registers and their arrivals. In the functional file of the base, ``core_clk`` reaches its reference register at 193.3 ps early and 225.6 ps late at SS, and at 115.3 and 134.6 ps at FF. Each file also sets both clocks propagated, because its numbers count from the routed tree. A file holds only for the revision that its header names, and a new layout needs new files.
+The arrival follows the corner, so each corner has its own file, and the header of each names the two reference registers and their arrivals. In the functional file of the base, ``core_clk`` reaches its reference register at 200.1 ps early and 234.5 ps late at SS, and at 119.1 and 139.3 ps at FF. Each file also sets both clocks propagated, because its numbers count from the routed tree. A file holds only for the revision that its header names, and a new layout needs new files.
 
 ``make handoff`` writes the files with ``flow/handoff_sdc.tcl``, in an openroad session of its own for each mode and corner, as sign-off times them. The session reads the hand-off netlist, the parasitics that the views extracted from the routed database at that corner, the corner's cells and the SRAMs' typical views. It then reads the project's constraints with the built tree and writes every constraint that they set again, with literal names and the arrivals resolved. The header gives the constraints file, the revision, the hashes of both, and the rule that the file must not be edited.
 
-In the shift mode every scan flip-flop must take its scan input, so ``scan_en`` is 1. The project's shift constraints set that case value on the port, which also drives the SE pins of the 19 clock gates (ICGx2). With SE constant, OpenSTA disables the gate's rising arc from CLK to GCLK, the one arc of the cell without a ``when`` condition (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``). The registers behind the gates then see only the falling edge, nothing is launched or captured there, and a plain session with the project's shift constraints leaves 8,556 endpoints of the base unconstrained. The hand-off shift files therefore set the case value on the scan enables of the flip-flops (9,232 SE pins on the base, 9,235 on ECO A and 9,236 on the later revisions) and not on ``scan_en``, with the reason in a comment above it. ``scan_en`` itself gets the input delays of the scan inputs (2.5 ns at the tester), so the gates' SE pins are timed from it like any other scan path. The generator moves the case value while it reads the project's constraints, so the reference registers of the port budgets are picked with every register clocked, as sign-off picks them. A source that already holds the flip-flops' scan enables, such as the 1 GHz grade's shift constraints, is written as it stands. The generator stops with an error if a case value closes a clock gate and is not on ``scan_en``, or if ``scan_en`` reaches a pin that is not the SE pin of a flip-flop or a clock gate.
+In the shift mode every scan flip-flop must take its scan input, so ``scan_en`` is 1. The project's shift constraints set that case value on the port, which also drives the SE pins of the 19 clock gates (ICGx2). With SE constant, OpenSTA disables the gate's rising arc from CLK to GCLK, the one arc of the cell without a ``when`` condition (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``). The registers behind the gates then see only the falling edge, nothing is launched or captured there, and a plain session with the project's shift constraints leaves 8,556 endpoints of the base unconstrained. The hand-off shift files therefore set the case value on the scan enables of the flip-flops (9,268 SE pins on the base, 9,271 on ECO A, 9,272 on the revision with both ECOs and 9,273 on revision C) and not on ``scan_en``, with the reason in a comment above it. ``scan_en`` itself gets the input delays of the scan inputs (2.5 ns at the tester), so the gates' SE pins are timed from it like any other scan path. The generator moves the case value while it reads the project's constraints, so the reference registers of the port budgets are picked with every register clocked, as sign-off picks them. A source that already holds the flip-flops' scan enables, such as the 1 GHz grade's shift constraints, is written as it stands. The generator stops with an error if a case value closes a clock gate and is not on ``scan_en``, or if ``scan_en`` reaches a pin that is not the SE pin of a flip-flop or a clock gate.
 
 The project's own shift constraints are left as they are. The released layouts were routed with them, and the route stage and the ECO stages count the constraint files among their inputs, so a changed file would route every released revision again.
 
@@ -279,7 +279,7 @@ In the shift mode the project's session is no reference, because it leaves the r
 - a worst setup slack that differs from sign-off's shift mode at that corner by more than 10 ps, or a worst hold slack that differs by more than 1 ps
 - sign-off figures that are missing or unparsed, or that belong to another routed netlist or other shift constraints than the file
 
-Sign-off extracts its own parasitics from the routed DEF and picks its own reference registers, so its slacks differ a little from those of the hand-off session. The worst shift setup path of every revision runs from ``core_rst_n`` across the block to the ring side's reset synchronizer, and there the two differ by up to 4.7 ps. The worst hold paths are short scan paths, where they differ by under 0.3 ps. The tolerances of 10 ps and 1 ps leave room for that, while a reference arrival left out of the port budgets moves a port path by about 225 ps at SS.
+Sign-off extracts its own parasitics from the routed DEF and picks its own reference registers, so its slacks differ a little from those of the hand-off session. The worst shift setup path of every revision runs from ``core_rst_n`` across the block to the ring side's reset synchronizer, and there the two differ by up to 2.0 ps. The worst hold paths are short scan paths, where they differ by under 0.4 ps. The tolerances of 10 ps and 1 ps leave room for that, while a reference arrival left out of the port budgets moves a port path by about 235 ps at SS.
 
 Sign-off's figures are kept in ``handoff/shift_signoff.tsv``, a committed table of the worst shift setup and hold slack of each revision and corner. ``make handoff-signoff-table`` writes it with ``scripts/shift_signoff_table.py`` from the ``report.json`` of one sign-off run with ``--only slack`` for each revision, and each row gives the hashes of the routed netlist and of the shift constraints that the run read. After a new layout, you must run sign-off on each revision and write the table again.
 
@@ -303,7 +303,7 @@ Then edited copies must fail. Three are copies of the functional SS file: one wi
    * - Another netlist hash
      - Sign-off figures of another netlist
 
-The check passed on all four revisions, with the views and the constraints written by ``make handoff`` from the routed builds of release 1.1 (commit 8d8d619) into a separate build folder, and sign-off 1.6d run with ``--only slack`` on the same builds. The bad inputs were run on the base, ECO A and revision C, and failed as listed on each. In the functional mode, at every corner, the hand-off file and the project's constraints agree within 0.001 ps on all 996 port reports, and the worst slacks are the same with both.
+On these layouts, the check passed on all four revisions, and every bad input failed as listed on each. The shift files were compared with sign-off 1.6d's figures from the base's sign-off run and from runs with ``--only slack`` on the other three layouts. In the functional mode, at every corner, the hand-off file and the project's constraints agree within 0.001 ps on all 996 port reports and on the worst slacks.
 
 .. list-table:: Worst functional slacks with the hand-off constraints (ps)
    :header-rows: 1
@@ -314,20 +314,20 @@ The check passed on all four revisions, with the views and the constraints writt
      - Both ECOs
      - Revision C
    * - SS
-     - 50.412, 35.322
-     - 50.447, 35.322
-     - 17.686, 35.322
-     - 17.216, 35.322
+     - 41.973, 35.926
+     - 40.226, 35.926
+     - 11.721, 35.926
+     - 3.861, 35.926
    * - TT
-     - 384.664, 20.702
-     - 384.500, 20.702
-     - 384.502, 20.702
-     - 384.567, 20.702
+     - 317.899, 21.117
+     - 318.437, 21.117
+     - 317.624, 21.117
+     - 317.910, 21.117
    * - FF
-     - 433.212, 12.285
-     - 433.529, 12.285
-     - 433.109, 12.285
-     - 432.982, 12.285
+     - 382.891, 12.384
+     - 382.523, 12.384
+     - 381.978, 12.415
+     - 382.411, 12.415
 
 .. list-table:: Worst shift slacks, hand-off constraints against sign-off (ps)
    :header-rows: 1
@@ -339,39 +339,39 @@ The check passed on all four revisions, with the views and the constraints writt
      - Revision C, setup
      - Every revision, hold
    * - SS
-     - 251.069, 252.976
-     - 238.266, 241.335
-     - 202.301, 205.493
-     - 192.897, 197.606
-     - 35.322, 35.127
+     - 289.874, 289.965
+     - 285.740, 283.980
+     - 271.759, 272.679
+     - 265.737, 264.829
+     - 35.926, 35.744
    * - TT
-     - 386.162, 387.516
-     - 377.066, 379.121
-     - 353.121, 354.566
-     - 346.506, 349.201
-     - 20.702, 20.506
+     - 413.064, 412.231
+     - 409.337, 408.952
+     - 399.228, 399.687
+     - 393.694, 392.928
+     - 21.117, 20.868
    * - FF
-     - 461.612, 463.275
-     - 454.538, 455.858
-     - 437.786, 438.523
-     - 432.752, 433.753
-     - 12.285, 12.005
+     - 478.945, 478.215
+     - 476.446, 474.525
+     - 468.472, 466.621
+     - 462.812, 460.815
+     - 12.384 (12.415 with both ECOs and revision C), 12.051
 
-The unconstrained endpoints below were counted by ``check_setup -unconstrained_endpoints`` in the same sessions, and for the previous hand-off shift files, which kept the case value on ``scan_en``, in a session of their own at SS. The previous files were written from the same builds by the generator of commit 8d8d619.
+The unconstrained endpoints below were counted by ``check_setup -unconstrained_endpoints`` in the same sessions. The column of the previous hand-off shift files, which kept the case value on ``scan_en``, is of release 1.1's layouts. Those files were written from release 1.1's builds by the generator of commit 8d8d619 and counted in a session of their own at SS.
 
 .. list-table:: Unconstrained endpoints in the shift mode
    :header-rows: 1
 
    * - Revision
      - Project's shift constraints, SS, TT and FF
-     - Previous hand-off file, SS
+     - Previous hand-off file, SS (release 1.1)
      - Hand-off file, SS, TT and FF
    * - Base
-     - 8,556 (6,951 SI, 1,342 D, 263 ports)
+     - 8,556 (6,950 SI, 1,342 D, 264 ports)
      - 8,556 (6,951 SI, 1,342 D, 263 ports)
      - 0
    * - ECO A, both ECOs, revision C
-     - 8,557 (6,952 SI, 1,342 D, 263 ports)
+     - 8,557 (6,951 SI, 1,342 D, 264 ports)
      - 8,557 (6,952 SI, 1,342 D, 263 ports)
      - 0
 
@@ -404,7 +404,7 @@ Below the M9 straps, horizontal M8 straps of the same width and pitch, M7 straps
 
 The block's drop was analysed with bumps placed over it as follows, and you must feed it the same way. Twenty bumps with 16 um pads stand on a 50 um pitch, five across and four up, with centres at x = 18.692 + 50i um and y = 16.8 + 50j um (i = 0 to 4, j = 0 to 3). A bump is VDD where i + j is even and VSS where it is odd. Each bump feeds the M9 straps of its own net under its pad. Feed it no more sparsely. A first grid of the block, with a sparse M8 and M9 mesh fed at a single point under each of 4 x 3 bumps, dropped 21.1% on VDD (Specification, section Static IR drop).
 
-With those bumps as ideal sources, the base drops 1.67% (11.7 mV) on VDD and 1.72% (12.1 mV) on VSS at the typical corner (0.7 V, 75.2 mW with the workload's activity), worst at the west SRAMs (runs/, closure record). That leaves at least 1.28% of the 3% budget to the package and the top's own grid down to the bumps. The figures rest on the SRAMs' stated powers, so they are estimates.
+With those bumps as ideal sources, the base drops 1.67% (11.7 mV) on VDD and 1.72% (12.0 mV) on VSS at the typical corner (0.7 V, 75.3 mW with the workload's activity), worst at the west SRAMs (sign-off of the base). That leaves at least 1.28% of the 3% budget to the package and the top's own grid down to the bumps. The figures rest on the SRAMs' stated powers, so they are estimates.
 
 Layers above the block
 ----------------------
@@ -419,19 +419,19 @@ Two functional ECOs follow the netlist freeze (Specification, section ECO provis
 - ECO A saturates an FP32 overflow at the flush to the largest finite value of its sign instead of infinity, and sets a sticky flag in bit 0 of register 0x04 (``OVERFLOW``), which you read and then clear by writing 1. The register reads as 0 in the base.
 - ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``).
 
-The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. The ECOs add 486 cells and remove 196 in all, inside the block. Its internal setup slack at SS is lower (+17.2 ps in the view's own session, against +47.9 ps for the base), on the new gather logic, and hold at FF is +12.3 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
+The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. ECO A adds 264 cells and removes 7, and ECO B adds 322 and removes 293, all inside the block. Its internal setup slack at SS is lower (+10.8 ps in the view's own session, against +41.9 ps for the base), on ECO B's logic from the gather's queue to ``rb_tready``, and hold at FF is +12.4 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
 
 Revision C
 ----------
 
-ECO C is cut in metal alone on the routed revision with both ECOs, from the spare cells that the base placed for this purpose (Specification, section ECO C). It closes an empty run without a drain. Revision C is the revision to integrate from release 1.1 on, and its views are built by ``make handoff-eco-c`` into ``build/handoff/eco_c/``, with the LEF abstract and the Liberty files kept in ``handoff/eco_c/``.
+ECO C is cut on the routed revision with both ECOs by the same cone flow as ECO A and ECO B (Specification, section ECO C). It closes an empty run without a drain. Revision C is the revision to integrate from release 1.1 on, and its views are built by ``make handoff-eco-c`` into ``build/handoff/eco_c/``, with the LEF abstract and the Liberty files kept in ``handoff/eco_c/``.
 
 What differs from the revision with both ECOs:
 
-- Masks. Every cell and filler keeps its master and place, so the base layers are those of the revision with both ECOs. Eight spare cells are wired into the logic, and the 19 nets whose pins changed are routed again on M1 to M7, with vias V1 to V6. M8, M9, V7 and V8 are unchanged, as are the pins, the outline and the supply straps. The LEF abstract is that of the revision with both ECOs, line for line.
+- Masks. ECO C adds 19 cells and removes 5. One of the added cells is a flip-flop (``u_gather.run_filled``), which is placed on an existing clock leaf and in an existing scan chain. The new cells are placed on free sites and the fillers around them are placed again, so the base layers change. No other cell is moved, and no spare cell is used. The 46 nets whose pins changed are routed again on M1 to M7, with vias V1 to V6. M8, M9, V7 and V8 are unchanged, as are the pins, the outline and the supply straps. The LEF abstract is that of the revision with both ECOs, line for line.
 - Registers and counters. ``PERF_RUNS`` counts an empty run as before, two core cycles after its closing marker. ``PERF_BUSY`` no longer holds the 16 drain cycles of an empty run, and its lower bound is pairs plus 16 for each filled run. ``PERF_STALL_MAX`` can read below 16 where a filled run is followed by an empty one. ``STATUS.FLUSH_BUSY`` does not rise for an empty run. Bank contents, the gradient stream, ``ERROR`` and ``OVERFLOW`` are as in the revision with both ECOs.
 - Throughput. On the testbench's workload, busy cycles fall from 10,993 to 10,529 (7,316 pairs, 216 offsets, 29 of them empty), and the largest offset stall stays at 20 cycles.
-- Timing. In the views' own sessions, internal setup slack at SS is +16.8 ps (+17.2 ps for the revision with both ECOs) and hold at FF is +12.3 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
+- Timing. In the views' own sessions, internal setup slack at SS is +2.9 ps (+10.8 ps for the revision with both ECOs) and hold at FF is +12.4 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
 
 The 1 GHz grade
 ---------------
@@ -441,35 +441,35 @@ The grade (level ``wge_1ghz``) is the block for the accelerator's faster grade, 
 What differs from revision C:
 
 - Pins and outline. None. The grade keeps the die of 237.384 x 183.600 um, every macro's place and the base's pin placement, and its LEF abstract is revision C's, line for line, so it drops into revision C's slot. Sign-off found no change of ports, pins, pin order or outline against routed revision C. The masks differ on every layer, since the cells are placed and routed anew.
-- Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 199.4 to 229.4 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.0 to 20.8 ps before the register mean.
-- Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +173.2 ps (fill inputs), +102.6 ps (rulebook inputs), +67.3 ps (``grad_tready``) and +63.5 ps (``rb_tready``) at SS.
-- Timing. Sign-off gives setup slack of +47.5 ps at SS, +158.2 ps at TT and +197.9 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +38.6 ps and the worst hold slack at FF +9.5 ps, against +12.0 ps in sign-off. The hold figure is lower because the views' session has no driving cell on the inputs (Views); put back, it gives +12.3 ps.
+- Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 209.6 to 244.2 ps over every core sink (revision C 206.7 to 244.2 ps), with the SRAMs 13.8 to 21.5 ps before the register mean.
+- Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +125.2 ps (fill inputs), +107.1 ps (rulebook inputs), +45.0 ps (``grad_tready``) and +109.7 ps (``grad_tvalid``, the worst stream output) at SS.
+- Timing. Sign-off gives setup slack of +35.1 ps at SS, +176.4 ps at TT and +213.4 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +23.2 ps and the worst hold slack at FF +11.3 ps, against +12.0 ps in sign-off. The hold figure is lower because the views' session has no driving cell on the inputs (Views); put back, it gives +12.4 ps.
 - Power. 94.2 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.14% of the supply (limit 3%), with the grid of the 800 MHz revisions.
-- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Revision C's testbench passes at 1.0 ns, with its aims at register accesses derived from the two clock periods, and so do coverage (lines 100%, branches 99.1%) and the mutant check (93.3% of all, 95.0% of control), as on revision C at 1.25 ns (runs/, Aims at any core period).
+- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Revision C's testbench passes at 1.0 ns, with its aims at register accesses derived from the two clock periods, and so do coverage (lines 100%, branches 99.2%) and the mutant check (93.3% of all, 95.0% of control), as on revision C at 1.25 ns (runs/, Aims at any core period).
 
 What you time differently: use the grade's own Liberty and hand-off constraints, at a 1.0 ns ``core_clk``. Do not scale revision C's views. The grade's shift-mode constraints hold the flip-flops' scan enables, not ``scan_en``, at 1 (Hand-off constraints).
 
 Revision D
 ----------
 
-Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``, runs/, Revision D: sign-off), and the figures below are from that run. Release 1.3 rebuilt it byte for byte and passed its sign-off with the release bars (runs/, Release 1.3). Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
+Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``), and the figures below are from that run. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
 
 What differs from revision C:
 
 - Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C finds 0 changes of ports and of pin order.
-- Clocks. Insertion delay at SS is 214.2 to 246.7 ps over every core sink (revision C 206.4 to 238.4 ps), with the SRAMs 12.5 to 22.2 ps before the register mean.
-- Port budgets. They are unchanged. In sign-off at SS the worst port paths keep +305.1 ps (fill inputs), +345.1 ps (rulebook inputs), +231.0 ps (``grad_tready``), +255.1 ps (``rb_tready``), +337.8 ps (``fill_tready``) and +317.3 ps (gradient outputs).
-- Timing. Sign-off gives setup slack of +53.1 ps at SS in the functional mode (revision C +42.8 ps) and hold slack of +12.2 ps at FF. In the views' own sessions the worst setup slack at SS is +42.8 ps and the worst hold slack at FF +12.3 ps; the setup figure is lower because the views' parasitics come from the router's extraction (Views).
-- Power. 75.0 mW at TT on the testbench's workload (revision C 75.2 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.63% on VDD and 1.64% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
-- Function. Revision C's testbench gives revision C's log on revision D's RTL in every one of its 12 runs, and the busy and stall figures are the same (10,529 cycles, 20 cycles).
+- Clocks. Insertion delay at SS is 206.3 to 247.1 ps over every core sink (revision C 206.7 to 244.2 ps), with the SRAMs 15.4 to 31.2 ps before the register mean.
+- Port budgets. They are unchanged. In sign-off's timing at SS the worst port paths keep +343.8 ps (fill inputs), +355.0 ps (rulebook inputs), +298.0 ps (``grad_tready``), +253.6 ps (``rb_tready``), +266.9 ps (``fill_tready``) and +334.6 ps (gradient outputs).
+- Timing. Sign-off gives setup slack of +62.6 ps at SS in the functional mode (revision C +24.8 ps) and hold slack of +11.6 ps at FF. In the views' own sessions the worst setup slack at SS is +52.5 ps and the worst hold slack at FF +10.7 ps. The setup figure is lower because the views' parasitics come from the router's extraction, and the hold figure because the views' session has no driving cell on the inputs (Views).
+- Power. 75.5 mW at TT on the testbench's workload (revision C 75.3 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.64% on VDD and 1.64% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
+- Function. Revision C's testbench passes on revision D's RTL in every one of its 12 runs, and the busy and stall figures are revision C's (10,529 cycles, 20 cycles).
 
 Open items
 ----------
 
-- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C, the 1 GHz grade and revision D each passed the release sign-off of release 1.3 from a clean checkout (runs/, Release 1.3). Revision D's area stays 2.2% below revision C's against the 10% aimed at. The items below are limits of the views and of what was run, not failures.
+- Nothing is open in sign-off: the base, ECO A, the revision with both ECOs, revision C, the 1 GHz grade and revision D each passed sign-off on these layouts (SIGNOFF PASS with ``--record``). Revision D's area stays 2.3% below revision C's against the 10% aimed at. The items below are limits of the views and of what was run, not failures.
 - The project's own shift constraints still hold ``scan_en`` at 1 on the port, so in a plain OpenSTA session they leave the registers behind the clock gates unconstrained. Time the shift mode with the hand-off shift files, which hold the flip-flops' scan enables instead (Hand-off constraints).
 - The views carry no reset exception, and their output and clock-tree arcs carry no derate. Both must come from your constraints (Views).
-- The block has not been timed flat inside a top. Hold at FF has 12.0 ps to spare in the routed base (sign-off of the closure run), so check hold flat with the netlist and parasitics once the top exists.
+- The block has not been timed flat inside a top. Hold at FF has 12.1 ps to spare in the routed base (sign-off of the base), so check hold flat with the netlist and parasitics once the top exists.
 
 Pin table
 ---------
