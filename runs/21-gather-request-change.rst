@@ -68,7 +68,7 @@ Each configuration ran ``signoff run signoff/CONFIG.toml -j 14 --record`` in the
   SIGNOFF PASS wge-1ghz: 31 passed; not applicable: antenna, levels, record                  (at 1263948, 57 min 26 s)
   SIGNOFF PASS wge-d: 31 passed; not applicable: antenna, levels, record                     (at 25ce420, 52 min 2 s)
 
-Before each whole run, ``signoff run --only electrical`` (revision D, the revision with both ECOs and revision C) and ``--only slack`` (ECO A, the revision with both ECOs, revision C, revision D and the grade) ran with their own ``--out`` folders. The slack runs and the base's whole run give the rows of the hand-off shift table (``make handoff-signoff-table``, commit 45cf68e).
+Before each whole run, ``signoff run --only electrical`` (revision D, the revision with both ECOs and revision C) and ``--only slack`` (ECO A, the revision with both ECOs, revision C, revision D and the grade) ran with their own ``--out`` folders. The slack runs and the base's whole run give the rows of the hand-off shift table (``make handoff-signoff-table``, commit 45cf68e). With that table the hand-off constraints check passed on all six revisions (``make handoff-sdc-check`` and its ECO, grade and revision D targets: ``HANDOFF SDC CHECK PASS``, 6 hand-off files agreeing with the project's constraints or sign-off and 10 bad inputs failing on each). The grade's views, built again after its route stage ran again, equal the committed ones byte for byte.
 
 .. list-table:: Figures before (release 1.3, runs/signoff.csv at commit ca258e4) and after
    :header-rows: 1
@@ -129,4 +129,4 @@ What failed or went unchecked
 - A core reset shorter than one ``ring_clk`` cycle, below the interface's minimum, can leave an open access with no reply, because the ring never sees the reset while the core waits for the request to fall. One unit-test run outside the tests showed it (Unit tests, Known gaps).
 - The base's coverage is 99.6% of lines and 98.6% of branches. The lines of an end-of-tile marker with no open run are not reached by the base's bench, as before the change.
 - Revision C is no longer a metal-only change of the revision with both ECOs: its base layers differ. The grade's phase probes at three periods ran in CI.
-- No release run (``make release`` from a clean clone) was made. The routed DEFs of these runs begin, by sha256: base 74f9bb3e0089ed93, ECO A 0d0858c40f69f920, both ECOs d237bb985d37147d, revision C 07154f0d1425b313, grade da9dc39f4f351bba, revision D 3cef0f68b8cad84f. The base, laid out again after the route stage changed, gave the same DEF.
+- No release run (``make release`` from a clean clone) was made. The routed DEFs of these runs begin, by sha256: base 74f9bb3e0089ed93, ECO A 0d0858c40f69f920, both ECOs d237bb985d37147d, revision C 07154f0d1425b313, grade da9dc39f4f351bba, revision D 3cef0f68b8cad84f. The base and the grade, routed again after the route stage changed, gave the same DEFs.
