@@ -41,13 +41,17 @@ proc chain_order {flops band} {
 }
 
 # Put each synchronizer stage's own next stage right behind it in the chain, so that no first stage
-# drives the scan input of a stranger, and end no chain on a synchronizer stage
+# drives the scan input of a stranger, and end no chain on a synchronizer stage. The flop moved to the
+# tail is neither a stage nor the next stage of the flop before it, which would split their pair.
 proc keep_synchronizers {chain} {
     set chain [follow_synchronizers $chain]
     set names [lmap inst $chain { $inst getName }]
     set last [expr {[llength $chain] - 1}]
     set keep $last
-    while {$keep >= 0 && [is_synchronizer [lindex $names $keep]]} { incr keep -1 }
+    while {$keep >= 0 && ([is_synchronizer [lindex $names $keep]] ||
+                          ($keep > 0 && [next_stage [lindex $names [expr {$keep - 1}]]] eq [lindex $names $keep]))} {
+        incr keep -1
+    }
     if {$keep < 0} { error "scan: a chain holds only synchronizer stages" }
     if {$keep != $last} {
         set inst [lindex $chain $keep]
