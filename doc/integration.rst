@@ -417,7 +417,7 @@ Base and ECO revision
 Two functional ECOs follow the netlist freeze (Specification, section ECO provisions). They change no port of the block, and they leave the macros, the power grid and the clock tree as they are.
 
 - ECO A saturates an FP32 overflow at the flush to the largest finite value of its sign instead of infinity, and sets a sticky flag in bit 0 of register 0x04 (``OVERFLOW``), which you read and then clear by writing 1. The register reads as 0 in the base.
-- ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``).
+- ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``). A buffer's first beat that holds such a continue and then a pair entry, and does not close the buffer, is taken in one cycle, so ``rb_tready`` stays high after it, and a run of one-pair entries keeps one pair a cycle across any number of buffers.
 
 The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. ECO A adds 264 cells and removes 7, and ECO B adds 322 and removes 293, all inside the block. Its internal setup slack at SS is lower (+10.8 ps in the view's own session, against +41.9 ps for the base), on ECO B's logic from the gather's queue to ``rb_tready``, and hold at FF is +12.4 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
 

@@ -233,7 +233,7 @@ An entry whose two valid bits are both clear is a marker. Its payload holds a co
 
 Closing a run drains the array and adds the run's sums into the bank words of its offset. A marker that finds no open run closes nothing. An empty run, opened and closed with no pair between, adds +0.0 into its words. With ECO C it closes without a drain and adds nothing, which leaves the same words. Offsets 27 to 31 are accepted and flush into bank words that no readout sends or clears. Pairs that arrive with no open run are dropped, and ``ERROR.PAIR_OUTSIDE_RUN`` is set.
 
-A pair-list buffer holds 256 entries. ``rb_tlast`` closes it, and so does its 128th beat. The next beat starts the other buffer. Every buffer must start with a marker of any code. A run goes on in the next buffer only after a continue or offset-start marker of its offset, which then comes first, and this revision converts and adds such a run once for each part. The block has two buffers. The reader writes one while the gather reads the other, and a buffer is free again once the gather has read its last entry. ``rb_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``rb_tready`` is low in the cycle after each transfer.
+A pair-list buffer holds 256 entries. ``rb_tlast`` closes it, and so does its 128th beat. The next beat starts the other buffer. Every buffer must start with a marker of any code. A run goes on in the next buffer only after a continue or offset-start marker of its offset, which then comes first, and this revision converts and adds such a run once for each part. The block has two buffers. The reader writes one while the gather reads the other, and a buffer is free again once the gather has read its last entry. ``rb_tready`` is low while no buffer is free. A beat takes two cycles to write, so ``rb_tready`` is low in the cycle after each transfer. With ECO B, a buffer's first beat that holds a continue of the run that the entries before it leave open, with a pair entry behind the continue, and that does not close the buffer, is written in one cycle, so ``rb_tready`` stays high after it. Only its pair entry is kept.
 
 The gather reads a closed buffer entry by entry and issues one pair per cycle. It waits for a loaded tile before it processes a pair or an offset-start, continue or end-of-tile marker. Unused markers, reserved codes and readout markers need no tile. The gather starts no new run and no readout while a drain or a readout is in progress.
 
@@ -263,6 +263,8 @@ With ECO C an empty run closes without a drain, and its boundary is the cycle in
      - Cycles
    * - Last beat of a pair-list buffer, with a tile already loaded, to its first pair entering the array
      - 9
+   * - Last beat of a pair-list buffer whose first beat continues the open run (ECO B), with a tile loaded, to its first pair entering the array
+     - 8
    * - Last beat of a tile, with a closed pair-list buffer waiting, to its first pair entering the array
      - 5
    * - Offset stall between two non-empty runs in one buffer

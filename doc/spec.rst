@@ -51,7 +51,7 @@ Core pipeline
 The core pipeline has six stages, each one ``core_clk`` cycle:
 
 1. Pair-list read. The gather reads one entry (two pairs) from the closed pair-list buffer.
-2. Pair unpack and tile address. A prefetch queue of five entries holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. An entry takes three cycles from its read to the queue, and the read enable counts the entries that the cycle pops, so the reads keep pace with a cycle that pops an offset start or continue together with the one-pair entry behind it. Two such cycles in a run pass without a lost cycle once the queue has filled. The selected pair gives the feature address (input point) and the gradient address (output point).
+2. Pair unpack and tile address. A prefetch queue of five entries holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. An entry takes three cycles from its read to the queue, and the read enable counts the entries that the cycle pops, so the reads keep pace with a cycle that pops an offset start or continue together with the one-pair entry behind it. Two such cycles in a run pass without a lost cycle once the queue has filled, and a run opens with one of them only after a drain or a wait, in which the queue fills. With ECO B a continue of the open run that begins a pair-list buffer is neither written nor read (section ECO provisions), so a run of one-pair entries keeps one pair a cycle across any number of buffers. The selected pair gives the feature address (input point) and the gradient address (output point).
 3. Tile read. Both SRAMs of the active tile buffer are read in the same cycle.
 4. Operand decode and distribution. The read data of the active buffer is selected by a 2:1 mux, decoded into sign, significand, exponent and special flags, and registered. Features are sent along the rows and gradients up the columns.
 5. Multiply. Each element forms the 7-bit significand product, the shift amount, the product sign and the special flags.
@@ -591,7 +591,7 @@ The changed units of ECO A and ECO B were synthesized alone, before and after ea
 
 That is 186 logic cells and 14 flip-flops, named ``spare_GROUP_N``. Their inputs are tied low and their outputs are open. The flip-flops sit on leaves of the clock tree and in the scan chains, so a new register of an ECO can take one with no new clock buffer. Every spare keeps two free sites on each side, and the box 3 um around each group had 2,219 to 4,705 free sites after fill in the closure run (runs/, closure record).
 
-ECO A saturates an FP32 overflow at the flush to the largest finite value instead of infinity, and sets a sticky flag. You read the flag and then clear it by writing one to it at the same address, and a set in the same cycle as the clear wins, so an overflow is never lost with a dropped reply. The flag sits on a clock leaf that runs during reset and during ring accesses. ECO B decodes the continue code in the gather and holds the flush trigger, so a split run accumulates once. It changes the array's stall term, because a continue marker no longer costs a drain.
+ECO A saturates an FP32 overflow at the flush to the largest finite value instead of infinity, and sets a sticky flag. You read the flag and then clear it by writing one to it at the same address, and a set in the same cycle as the clear wins, so an overflow is never lost with a dropped reply. The flag sits on a clock leaf that runs during reset and during ring accesses. ECO B decodes the continue code in the gather and holds the flush trigger, so a split run accumulates once. It changes the array's stall term, because a continue marker no longer costs a drain. The rulebook reader follows the run that the entries written so far leave open. When a buffer's first beat holds a continue of that run's offset and then a pair entry, and does not close the buffer, only the pair entry is written, in one cycle, and the gather reads the buffer from that entry. The port then carries 255 pairs of a full buffer of one-pair entries in 255 cycles, and the gather never pops the continue, so a run split across any number of buffers loses no cycle at its continues.
 
 At the estimated sizes, ECO A needs about 200 instances (one flag flip-flop, a saturating result in each of the four lanes, and the read and clear path) and ECO B about 60 (the decode and the held trigger), both well inside the limit of 500 (estimates).
 

@@ -11,7 +11,7 @@ The RTL is frozen, so each functional change after the netlist freeze is kept he
    * - ``a/rtl.patch``
      - An FP32 overflow at a conversion or a bank addition gives the largest finite value of its sign (0x7F7FFFFF or 0xFF7FFFFF) instead of infinity, in all four lanes. Register 0x04 (``OVERFLOW``) bit 0 is a sticky flag that you read and then clear by writing 1. The write clears it only if the flag was read since its last set, and a set in the same cycle as the clear wins.
    * - ``b/rtl.patch``
-     - A continue marker (code 2) of the open run's offset is passed over without a flush, so a run split across pair-list buffers is rounded once. Any other continue acts as offset start and sets ``ERROR`` bit 2 (``CONTINUE_MISMATCH``).
+     - A continue marker (code 2) of the open run's offset is passed over without a flush, so a run split across pair-list buffers is rounded once. Any other continue acts as offset start and sets ``ERROR`` bit 2 (``CONTINUE_MISMATCH``). The rulebook reader does not write a buffer's first beat continue of the open run when a pair entry follows it in that beat and the beat does not close the buffer, and takes that beat in one cycle, so such a run keeps one pair a cycle across buffers.
    * - ``c/rtl.patch``
      - An empty run, one in which the gather issued no pair, closes without a drain. It sends no close marker to the array, starts no drain block and raises no pending close. The register file still counts it in ``PERF_RUNS``, and its close is a stall boundary. Bank contents and the gradient stream are those of ECO B.
 
