@@ -16,11 +16,8 @@ gds = "$build/eco_b/wge.gds"
 start = "$build/eco_a/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "_4063_",
-    "_4064_",
     "_4065_",
     "_4067_",
-    "_4137_",
     "_4142_",
     "_4395_",
     "_4396_",
@@ -33,11 +30,23 @@ except = [
     "_4446_",
     "_4447_",
     "_4451_",
+    "hold7723",
+    "hold7729",
+    "hold7740",
+    "hold7741",
+    "hold7752",
+    "hold8608",
+    "hold8769",
+    "hold8826",
     "load_slew5531",
     "rebuffer2368",
     "rebuffer2556",
     "rebuffer3720",
     "rebuffer6681",
+    "rebuffer674",
+    "rebuffer675",
+    "rebuffer676",
+    "rebuffer678",
     "rebuffer6798",
     "rebuffer6806",
     "rebuffer6812",
@@ -57,6 +66,7 @@ except = [
     "remap6899",
     "remap6917",
     "remap6918",
+    "remap6926",
     "remap6927",
     "remap6935",
     "remap6955",
@@ -66,8 +76,6 @@ except = [
     "u_fill._0786_",
     "u_fill._0787_",
     "u_fill._0788_",
-    "u_fill._0791_",
-    "u_fill._0792_",
     "u_fill._0794_",
     "u_fill._0795_",
     "u_fill._0796_",
@@ -115,6 +123,7 @@ except = [
     "u_fill._0841_",
     "u_fill._0842_",
     "u_fill._0843_",
+    "u_fill._0845_",
     "u_fill._0846_",
     "u_fill._0847_",
     "u_fill._0848_",
@@ -123,6 +132,7 @@ except = [
     "u_fill._0851_",
     "u_fill._0852_",
     "u_fill._0853_",
+    "u_fill._0855_",
     "u_fill._0856_",
     "u_fill._0857_",
     "u_fill._0858_",
@@ -148,14 +158,17 @@ except = [
     "u_fill._0884_",
     "u_fill._0885_",
     "u_fill._1019_",
+    "u_fill._1020_",
     "u_fill._1022_",
     "u_fill._1023_",
+    "u_fill._1024_",
     "u_fill._1025_",
     "u_fill._1026_",
     "u_fill._1027_",
     "u_fill._1028_",
     "u_fill._1029_",
     "u_fill._1030_",
+    "u_fill._1031_",
     "u_fill._1032_",
     "u_fill._1034_",
     "u_fill._1036_",
@@ -260,6 +273,8 @@ except = [
     "u_regs.error[2]$_DFF_P_",
     "u_rulebook._350_",
     "u_rulebook._351_",
+    "u_rulebook._355_",
+    "u_rulebook._356_",
     "u_rulebook._357_",
     "u_rulebook._358_",
     "u_rulebook._361_",
@@ -273,6 +288,8 @@ except = [
     "u_rulebook._381_",
     "u_rulebook._452_",
     "u_rulebook._454_",
+    "u_rulebook._456_",
+    "u_rulebook._457_",
     "u_rulebook._458_",
     "u_rulebook._459_",
     "u_rulebook._460_",
@@ -289,13 +306,18 @@ except = [
     "u_rulebook._471_",
     "u_rulebook._472_",
     "u_rulebook._473_",
+    "u_rulebook._477_",
     "u_rulebook._497_",
     "u_rulebook._498_",
     "u_rulebook._499_",
+    "u_rulebook._522_",
     "u_rulebook._524_",
+    "u_rulebook._526_",
     "u_rulebook._527_",
     "u_rulebook._530_",
+    "u_rulebook._532_",
     "u_rulebook._533_",
+    "u_rulebook._536_",
     "u_rulebook._537_",
     "u_rulebook._539_",
     "u_rulebook._541_",
@@ -304,14 +326,24 @@ except = [
     "u_rulebook._580_",
     "u_rulebook._582_",
     "u_rulebook._583_",
+    "u_rulebook._610_",
     "u_rulebook._613_",
     "u_rulebook._615_",
+    "u_rulebook._619_",
     "u_rulebook._620_",
     "u_rulebook._621_",
     "u_rulebook._622_",
     "u_rulebook._623_",
+    "u_rulebook.skip_pending$_DFF_P_",
+    "u_rulebook.track_offset[0]$_DFFE_PP_",
+    "u_rulebook.track_offset[1]$_DFFE_PP_",
+    "u_rulebook.track_offset[2]$_DFFE_PP_",
+    "u_rulebook.track_offset[3]$_DFFE_PP_",
+    "u_rulebook.track_offset[4]$_DFFE_PP_",
+    "u_rulebook.track_open$_DFFE_PP_",
+    "u_rulebook.write_held$_SDFF_PP0_",
 ]
-reason = "ECO B adds one flip-flop, u_regs.error[2], on a leaf of core_clk and stitched into the chain of its clock neighbour. The other 293 names are the old cones of the changed gather, fill, rulebook and register-file registers (the fill addresses and tile enables, the gather's queue and drain control, the pair-list reads, which follow the gather's pops, and the register file's read data) with the repair buffers on them, removed because the new cones left them without loads. No cell that stands in both layouts moved."
+reason = "ECO B adds nine flip-flops, each on a leaf of core_clk and stitched into the chain of its clock neighbour: u_regs.error[2], and in the rulebook reader the run that the written entries leave open (track_open, track_offset[4:0]), the skip held for the next buffer (skip_pending) and the select of a skipped beat's write (write_held). The other 317 names are the old cones of the changed gather, fill, rulebook and register-file registers (the fill addresses and tile enables, the gather's queue and drain control, the pair-list reads and writes, which follow the gather's pops and the skipped beats, and the register file's read data) with the repair buffers on them, removed because the new cones left them without loads. No cell that stands in both layouts moved."
 
 # ECO size: cells added and moved together
 [[goal]]

@@ -16,9 +16,9 @@ gds = "$build/eco_c/wge.gds"
 start = "$build/eco_b/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "eco_b_cell_440",
-    "eco_b_cell_442",
-    "eco_b_cell_444",
+    "eco_b_cell_450",
+    "eco_b_cell_452",
+    "eco_b_cell_454",
     "u_gather._0982_",
     "u_gather.run_filled$_DFF_P_",
     "u_regs._1987_",
