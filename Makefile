@@ -394,17 +394,21 @@ unit-run:
 	$(PYTHON) $(UNIT_TEST)
 
 # Port latencies on the RTL of every revision, and on the RTL before the fix of one-pair runs, which must fail
-# the one-pair cases. Copy c stands for the grade and revision D. From the latency table, the first pair enters
-# 5 cycles after the tile's last beat, the 16-cycle drain starts after the last pair, and grad_tvalid rises 13
-# cycles after the last drain cycle, so 8 pairs (case A) give 41 cycles and 24 pairs (case B) give 57.
+# the one-pair cases. The RTL before the skipped beat must fail the runs over three or more buffers, cases D, E
+# and F of copies b and c. Copy c stands for the grade and revision D. From the latency table, the first pair
+# enters 5 cycles after the tile's last beat, the 16-cycle drain starts after the last pair, and grad_tvalid rises
+# 13 cycles after the last drain cycle, so 8 pairs (case A) give 41 cycles and 24 pairs (case B) give 57. The
+# 280, 536 and 2,575 pairs of cases D, E and F give 313, 569 and 2,608.
 THROUGHPUT_DIR := $(BUILD)/throughput
 THROUGHPUT_BEFORE := f2c7ba2
+THROUGHPUT_BEFORE_SKIP := 86a197c
 
 .PHONY: throughput-cases
 throughput-cases:
 	@$(MAKE) --no-print-directory -f eco/Makefile eco-copy ECO_DIR=$(THROUGHPUT_DIR)/eco
 	$(PYTHON) tests/throughput/run_latency.py --build $(THROUGHPUT_DIR) --eco $(THROUGHPUT_DIR)/eco \
-	    --before $(THROUGHPUT_BEFORE) --expect-a 41 --expect-b 57
+	    --before $(THROUGHPUT_BEFORE) --expect-a 41 --expect-b 57 \
+	    --before-skip $(THROUGHPUT_BEFORE_SKIP) --expect-d 313 --expect-e 569 --expect-f 2608
 
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
 # GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, ECO A,

@@ -653,7 +653,7 @@ The base copy runs the tests of ``tests/unit`` as they are (arithmetic 6 of 6, a
      - Connects ``continue_mismatch`` and tests ``ERROR`` bit 2: sticky, kept by a write of 3, cleared alone by a write of 4, set with bits 0 and 1, and a set in the cycle of its clear wins.
    * -
      - Stream
-     - The model passes over a continue of the open run's offset and takes any other continue as offset start with a mismatch. The test counts the gather's mismatch pulses against the model. The random traffic adds continues of each run's own offset inside the run, which the buffer cut can put at a buffer start. A new phase 3 over two tiles has a continue with no run open, the open run's offset several times, another offset, a run split at a buffer start, another offset at a buffer start, and continues after a readout and after an end of tile (5 mismatches). Two runs are added to the one-pair runs of the base test, each split over two buffers that are closed before the tile is loaded: eight two-pair entries and then a continue with eight one-pair entries, and one-pair entries on both sides of the continue. Their pairs must issue on consecutive cycles through the continue as well.
+     - The model passes over a continue of the open run's offset and takes any other continue as offset start with a mismatch. The test counts the gather's mismatch pulses against the model. The random traffic adds continues of each run's own offset inside the run, which the buffer cut can put at a buffer start. A new phase 3 over two tiles has a continue with no run open, the open run's offset several times, another offset, a run split at a buffer start, another offset at a buffer start, and continues after a readout and after an end of tile (5 mismatches). Two runs are added to the one-pair runs of the base test, each split over two buffers that are closed before the tile is loaded: eight two-pair entries and then a continue with eight one-pair entries, and one-pair entries on both sides of the continue. Their pairs must issue on consecutive cycles through the continue as well. Three longer runs follow, with the lists sent while the tile is read: over three buffers of one-pair entries, over four buffers with two-pair entries and then one-pair entries after each continue, and over twelve buffers of one-pair entries. No cycle may be lost between their pairs. Two buffers keep their continue: one whose first beat, a continue and a pair, closes it (no cycle lost), and one that begins with two continues of the open run (one cycle lost, since the first continue pops alone). The check that beats come at most every second cycle allows a beat in the cycle after a skipped first beat, which the bench works out from what it has sent.
    * - ``c/unit.patch``
      - Stream
      - The model expects no close at the array for an empty run and counts the gather's ``empty_close`` pulses against it. A new phase 4 with the tile loaded has empty runs in a row, an empty run before a filled run and before a readout, an empty run with a continue, and a run whose only pair issues in its opening cycle and which the next marker closes, so it must drain. Each of the 6 empty closes must be followed by the next issue or readout start in fewer than 16 cycles.
@@ -669,7 +669,7 @@ No patch is empty. ECO B and ECO C change the gather and the register file, whic
 Results of the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -f eco/Makefile ECO_DIR=... eco-unit`` passed on all four copies with seed 1 and ended with ``ECO UNIT PASS``. It took 41 s in all.
+``make -f eco/Makefile ECO_DIR=... eco-unit`` passed on all four copies with seed 1 and ended with ``ECO UNIT PASS``. The copies took the times below, and the whole target, with its bad inputs, took under a minute.
 
 .. list-table:: Checks of each test and wall time of each copy, from that run
    :header-rows: 1
@@ -687,35 +687,35 @@ Results of the unit tests
      - 563
      - 7,399
      - 2,465
-     - 6.9
+     - 5.7
    * - ``a``
      - A
      - 6 of 6
      - 852
      - 7,399
      - 2,465
-     - 7.9
+     - 8.2
    * - ``b``
      - A, B
      - 6 of 6
      - 974
-     - 10,210
+     - 30,186
      - 2,465
-     - 8.2
+     - 7.9
    * - ``c``
      - A, B, C
      - 6 of 6
      - 1,027
-     - 11,203
+     - 30,778
      - 2,465
-     - 9.2
+     - 7.0
 
 On the ECO copies the converter test compares 35,364 results, 6,136 of them saturated, and the adder test 30,421, 108 saturated. The flush test runs 85 runs and sees overflow events of 72 beats at the conversion and 16 at the addition (88 cycles) at 8 columns, and of 68 and 16 (84 cycles) at 6 columns. The stream test of ``c`` closes 14 empty runs without a drain, and its phase 4 measured 2, 1, 2, 1, 9 and 2 cycles from each empty close to the next issue. The control tests of ``b`` and ``c`` also passed with seeds 2 and 3, run by hand.
 
 Bad inputs of the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco-unit`` also runs four bad inputs, each of which must fail with the text given:
+``eco-unit`` also runs five bad inputs, each of which must fail with the text given:
 
 .. list-table::
    :header-rows: 1
@@ -731,11 +731,15 @@ Bad inputs of the unit tests
    * - ``b_stream_on_a``
      - ECO B stream test on the ECO A copy
      - ``MISMATCH unexpected close``
-     - 37 of 11,075 checks fail
+     - 67 of 31,763 checks fail
+   * - ``b_stream_before_skip``
+     - ECO B stream test on the ECO B RTL of commit 86a197c, before the skipped first beat, built from that commit's ``rtl/`` and ECO patches
+     - ``over .* buffers: cycles lost between pairs``
+     - 15 of 30,203 checks fail: the runs over three, four and twelve buffers lose 1, 1 and 10 cycles
    * - ``c_stream_on_b``
      - ECO C stream test on the ECO B copy
      - ``MISMATCH unexpected close``
-     - 16 of 11,565 checks fail
+     - 17 of 31,158 checks fail
    * - ``c_gather_reset_on_fault``
      - ECO C gather reset test on a copy of the ECO C RTL whose ``run_filled`` is left out of the gather's reset (``tests/cases/xcheck_bad/run_filled_no_reset.patch``, fault 9 of the ECO C results)
      - ``MISMATCH no pending close``
@@ -744,8 +748,9 @@ Bad inputs of the unit tests
 They began with these lines::
 
   [fix2fp] vector 8: value -9223372036854775808 scale 127 flags (0, 0, 0): expected ff800000, got ff7fffff
-  [tb] MISMATCH unexpected close at cycle 2211: got 0000000000000001, expected 0000000000000000
-  [tb] MISMATCH unexpected close at cycle 3301: got 0000000000000001, expected 0000000000000000
+  [tb] MISMATCH unexpected close at cycle 2213: got 0000000000000001, expected 0000000000000000
+  [tb] MISMATCH run over three buffers: cycles lost between pairs at cycle 3974: got 0000000000000001, expected 0000000000000000
+  [tb] MISMATCH unexpected close at cycle 10094: got 0000000000000001, expected 0000000000000000
   [tb] MISMATCH no pending close for the empty run at cycle 32: got 0000000000000001, expected 0000000000000000
 
 The ECO A tests on the base copy were run by hand. They fail before any vector, because the benches connect ports that the base lacks: the five simulated arithmetic tests and the register test stop at elaboration (``wge_fix2fp has no port saturate``, ``wge_flush has no port overflow``, ``wge_regs has no port overflow``), and lint, stream and readout pass. The register tests of ECO B and ECO C stop in the same way on the copy before theirs, so only the stream tests serve as bad inputs there. The gather reset test stops at elaboration on the ECO B copy as well (``run_filled is not declared in the scope that the path reaches``), so its bad input is the ECO C copy with fault 9.

@@ -77,17 +77,33 @@ $(ECO_UNIT_DIR)/fault_c/rtl.stamp: $(ECO_DIR)/c/rtl.stamp $(ECO_UNIT_FAULT_PATCH
 	patch -p1 -s -d $(@D) < $(ECO_UNIT_FAULT_PATCH)
 	@touch $@
 
+# Copy the ECO B RTL of the commit before the skipped beat, from its rtl/ and its ECO A and ECO B patches
+ECO_UNIT_BEFORE_SKIP := 86a197c
+
+$(ECO_UNIT_DIR)/before_skip/rtl.stamp:
+	@rm -rf $(@D) && mkdir -p $(@D)
+	git archive -o $(@D)/rtl.tar $(ECO_UNIT_BEFORE_SKIP) rtl
+	tar -xf $(@D)/rtl.tar -C $(@D)
+	git show $(ECO_UNIT_BEFORE_SKIP):eco/a/rtl.patch > $(@D)/a.patch
+	git show $(ECO_UNIT_BEFORE_SKIP):eco/b/rtl.patch > $(@D)/b.patch
+	patch -p1 -s -d $(@D) < $(@D)/a.patch
+	patch -p1 -s -d $(@D) < $(@D)/b.patch
+	@touch $@
+
 # Run the bad inputs. The base tests must fail on the saturated results of the ECO A copy, and the stream
 # tests of ECO B and ECO C on the copy before each, where a continue or an empty run still closes with a drain.
-# The gather reset test must fail on the ECO C copy whose run_filled keeps its value through a reset.
+# The ECO B stream test must also fail on the ECO B RTL before the skipped beat, where a run over three or more
+# buffers loses cycles at its continues. The gather reset test must fail on the ECO C copy whose run_filled keeps
+# its value through a reset.
 eco-unit-bad-input: $(foreach copy,base b c,$(ECO_UNIT_DIR)/$(copy)/tree.stamp) $(ECO_DIR)/b/rtl.stamp \
-    $(ECO_UNIT_DIR)/fault_c/rtl.stamp
+    $(ECO_UNIT_DIR)/fault_c/rtl.stamp $(ECO_UNIT_DIR)/before_skip/rtl.stamp
 	$(call eco_unit_must_fail,base_on_a,$(ECO_UNIT_DIR)/base/tree,$(ECO_DIR)/a/rtl,arith_run.py,got [f7]f7fffff)
 	$(call eco_unit_must_fail,b_stream_on_a,$(ECO_UNIT_DIR)/b/tree,$(ECO_DIR)/a/rtl,ctrl_run.py stream,MISMATCH unexpected close)
+	$(call eco_unit_must_fail,b_stream_before_skip,$(ECO_UNIT_DIR)/b/tree,$(ECO_UNIT_DIR)/before_skip/rtl,ctrl_run.py stream,over .* buffers: cycles lost between pairs)
 	$(call eco_unit_must_fail,c_stream_on_b,$(ECO_UNIT_DIR)/c/tree,$(ECO_DIR)/b/rtl,ctrl_run.py stream,MISMATCH unexpected close)
 	$(call eco_unit_must_fail,c_gather_reset_on_fault,$(ECO_UNIT_DIR)/c/tree,$(ECO_UNIT_DIR)/fault_c/rtl,ctrl_run.py gather_reset,MISMATCH no pending close)
 
 eco-unit: eco-unit-copies eco-unit-bad-input
 	@echo "ECO UNIT PASS: $(ECO_UNIT_ARITH_TESTS) arithmetic tests on each of the base, ECO A, ECO B and ECO C copies," \
 	    "$(ECO_UNIT_CTRL_TESTS) control tests on the first three and $(ECO_UNIT_CTRL_TESTS_c) on the ECO C copy," \
-	    "and the four bad inputs fail"
+	    "and the five bad inputs fail"

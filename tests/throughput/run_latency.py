@@ -19,7 +19,11 @@ COPIES = ["base", "a", "b", "c"]
 CONTINUE_COPIES = {"b", "c"}
 ONE_PAIR_CASES = {"base": ["A one-pair"], "a": ["A one-pair"], "b": ["A one-pair", "B one-pair"],
                   "c": ["A one-pair", "B one-pair"]}
+SPLIT_CASES = ["D", "E", "F"]
+SPLIT_CHECKS = [f"{case} {check}" for case in SPLIT_CASES for check in ("pairs", "busy")]
 CASE_LINE = re.compile(r"^case (.+?): (?:(-?\d+) cycles, expected (-?\d+)|no measurement.*), (PASS|FAIL)$")
+PAIRS_LINE = re.compile(r"^case ([DEF] pairs): (\d+) pairs in (\d+) cycles, expected \d+ in \d+, (PASS|FAIL)$")
+BUSY_LINE = re.compile(r"^case ([DEF] busy): (?:PERF_BUSY (\d+), expected \d+ to \d+|no reply.*), (PASS|FAIL)$")
 C_LINE = re.compile(r"^case C: (\d+) cycles from the readout's last beat, (\d+) from the tile's last beat$")
 VERDICT_LINE = re.compile(r"^LATENCY (PASS|FAIL)")
 
@@ -72,6 +76,14 @@ def simulate(simulator, name, rtl, plusargs, folder):
         if match:
             cases[match.group(1)] = (int(match.group(2)) if match.group(2) else None, match.group(4))
             print(f"  {line}", flush=True)
+        elif PAIRS_LINE.match(line):
+            match = PAIRS_LINE.match(line)
+            cases[match.group(1)] = (f"{match.group(2)}/{match.group(3)}", match.group(4))
+            print(f"  {line}", flush=True)
+        elif BUSY_LINE.match(line):
+            match = BUSY_LINE.match(line)
+            cases[match.group(1)] = (int(match.group(2)) if match.group(2) else None, match.group(3))
+            print(f"  {line}", flush=True)
         elif C_LINE.match(line):
             cases["C readout"] = (int(C_LINE.match(line).group(1)), "FIGURE")
             cases["C tile"] = (int(C_LINE.match(line).group(2)), "FIGURE")
@@ -89,7 +101,7 @@ def simulate(simulator, name, rtl, plusargs, folder):
 
 def expected_cases(copy):
     cases = ["A one-pair", "A two-pair", "C difference"]
-    return cases + (["B one-pair", "B two-pair"] if copy in CONTINUE_COPIES else [])
+    return cases + (["B one-pair", "B two-pair"] + SPLIT_CASES + SPLIT_CHECKS if copy in CONTINUE_COPIES else [])
 
 
 def main():
@@ -99,6 +111,11 @@ def main():
     parser.add_argument("--before", required=True, help="commit whose RTL must fail the one-pair cases")
     parser.add_argument("--expect-a", type=int, required=True, help="cycles of case A")
     parser.add_argument("--expect-b", type=int, required=True, help="cycles of case B")
+    parser.add_argument("--before-skip", required=True,
+                        help="commit whose RTL, before the skipped beat, must fail cases D, E and F")
+    parser.add_argument("--expect-d", type=int, required=True, help="cycles of case D")
+    parser.add_argument("--expect-e", type=int, required=True, help="cycles of case E")
+    parser.add_argument("--expect-f", type=int, required=True, help="cycles of case F")
     args = parser.parse_args()
 
     simulator = common.simulator_command(common.FOUR_STATE_SIMULATOR)
@@ -106,25 +123,29 @@ def main():
         log("FAIL: " + common.missing_simulator(common.FOUR_STATE_SIMULATOR))
         sys.exit(1)
 
-    try:
-        make_before(args.before, args.build / "before")
-    except (subprocess.CalledProcessError, RuntimeError, OSError) as problem:
-        log(f"FAIL: the RTL of {args.before} could not be made: {problem}")
-        sys.exit(1)
+    for commit, folder in ((args.before, "before"), (args.before_skip, "before_skip")):
+        try:
+            make_before(commit, args.build / folder)
+        except (subprocess.CalledProcessError, RuntimeError, OSError) as problem:
+            log(f"FAIL: the RTL of {commit} could not be made: {problem}")
+            sys.exit(1)
 
     # plusargs of each copy
     plusargs = {}
+    split_plusargs = [f"+d={args.expect_d}", f"+e={args.expect_e}", f"+f={args.expect_f}"]
     for copy in COPIES:
         plusargs[copy] = [f"+a_one={args.expect_a}", f"+a_two={args.expect_a}", "+case_c"]
         if copy in CONTINUE_COPIES:
             plusargs[copy] += [f"+b_one={args.expect_b}", f"+b_two={args.expect_b}"]
+    after_plusargs = {copy: plusargs[copy] + (split_plusargs if copy in CONTINUE_COPIES else []) for copy in COPIES}
 
     # good runs: every case passes
     problems = []
     figures = {}
     for copy in COPIES:
         name = f"after {copy}"
-        outcome = simulate(simulator, name, args.eco / copy / "rtl", plusargs[copy], args.build / "after" / copy)
+        outcome = simulate(simulator, name, args.eco / copy / "rtl", after_plusargs[copy],
+                           args.build / "after" / copy)
         if outcome is None:
             problems.append(f"{name}: broken run")
             continue
@@ -133,7 +154,7 @@ def main():
         failed = [case for case, (_, result) in cases.items() if result == "FAIL"]
         failed += [f"{case} (missing)" for case in expected_cases(copy) if case not in cases]
         for case in failed:
-            trace = traces.get(case)
+            trace = traces.get(case) or traces.get(case.split()[0])
             if trace:
                 print(f"  {trace}", flush=True)
         if verdict != "PASS" or failed:
@@ -165,20 +186,50 @@ def main():
             problems.append(f"{name}: {', '.join(wrong) or 'passed'}")
         log(f"{name}: {'fails as required' if verdict == 'FAIL' and not wrong else 'FAIL, ' + ', '.join(wrong)}")
 
-    # table of figures
-    columns = ["A one-pair", "A two-pair", "B one-pair", "B two-pair", "C readout", "C tile"]
-    print(f"{'run':<12}" + "".join(f"{column:>12}" for column in columns), flush=True)
-    for name, cases in figures.items():
-        cells = [str(cases[column][0]) if column in cases else "-" for column in columns]
-        print(f"{name:<12}" + "".join(f"{cell:>12}" for cell in cells), flush=True)
+    # bad runs of the split cases: D, E and F must fail with a count on the RTL before the skipped beat
+    for copy in sorted(CONTINUE_COPIES):
+        name = f"before skip {copy}"
+        outcome = simulate(simulator, name, args.build / "before_skip" / copy / "rtl", split_plusargs,
+                           args.build / "before_skip_runs" / copy)
+        if outcome is None:
+            problems.append(f"{name}: broken run")
+            continue
+        cases, traces, verdict = outcome
+        figures[name] = cases
+        wrong = []
+        for case in SPLIT_CASES:
+            cycles, result = cases.get(case, (None, None))
+            if result is None:
+                wrong.append(f"{case} missing")
+            elif result == "PASS":
+                wrong.append(f"{case} passed")
+            elif cycles is None:
+                wrong.append(f"{case} gave no figure")
+            elif case in traces:
+                print(f"  {traces[case]}", flush=True)
+        wrong += [f"{check} missing" for check in SPLIT_CHECKS if check not in cases]
+        if verdict != "FAIL" or wrong:
+            problems.append(f"{name}: {', '.join(wrong) or 'passed'}")
+        log(f"{name}: {'fails as required' if verdict == 'FAIL' and not wrong else 'FAIL, ' + ', '.join(wrong)}")
+
+    # tables of figures
+    tables = (["A one-pair", "A two-pair", "B one-pair", "B two-pair", "C readout", "C tile"],
+              ["D", "D pairs", "D busy", "E", "E pairs", "E busy", "F", "F pairs", "F busy"])
+    for columns in tables:
+        print(f"{'run':<16}" + "".join(f"{column:>12}" for column in columns), flush=True)
+        for name, cases in figures.items():
+            if not any(column in cases for column in columns):
+                continue
+            cells = [str(cases[column][0]) if column in cases else "-" for column in columns]
+            print(f"{name:<16}" + "".join(f"{cell:>12}" for cell in cells), flush=True)
 
     if problems:
         for problem in problems:
             log(problem)
         print(f"THROUGHPUT CASES FAIL: {len(problems)} runs wrong", flush=True)
         sys.exit(1)
-    print(f"THROUGHPUT CASES PASS: {len(COPIES)} copies pass, and the RTL of {args.before} fails the one-pair cases",
-          flush=True)
+    print(f"THROUGHPUT CASES PASS: {len(COPIES)} copies pass, the RTL of {args.before} fails the one-pair cases, "
+          f"and the RTL of {args.before_skip} fails cases D, E and F", flush=True)
 
 
 if __name__ == "__main__":

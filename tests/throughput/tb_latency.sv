@@ -9,7 +9,9 @@ module tb_latency;
   localparam int RING_PHASE_PS = 3300;
   localparam int TILE_BEATS = 128;
   localparam int READOUT_BEATS = 216;
-  localparam int TIMEOUT_CYCLES = 4000;
+  localparam int TIMEOUT_CYCLES = 8000;
+  localparam int RING_REPLY_CYCLES = 64;
+  localparam logic [7:0] ADDRESS_PERF_BUSY = 8'h0A;
 
   localparam logic [2:0] CODE_UNUSED = 3'd0;
   localparam logic [2:0] CODE_OFFSET_START = 3'd1;
@@ -45,6 +47,8 @@ module tb_latency;
   logic grad_tready = 1'b1;
   logic [255:0] grad_tdata;
   logic grad_tlast;
+  logic [7:0] ring_rx_data = '0;
+  logic ring_rx_valid = 1'b0;
   logic [7:0] ring_tx_data;
   logic ring_tx_valid;
   logic [8:0] scan_out;
@@ -64,8 +68,8 @@ module tb_latency;
     .grad_tready(grad_tready),
     .grad_tdata(grad_tdata),
     .grad_tlast(grad_tlast),
-    .ring_rx_data(8'd0),
-    .ring_rx_valid(1'b0),
+    .ring_rx_data(ring_rx_data),
+    .ring_rx_valid(ring_rx_valid),
     .ring_tx_data(ring_tx_data),
     .ring_tx_valid(ring_tx_valid),
     .core_clk(core_clk),
@@ -133,32 +137,51 @@ module tb_latency;
     end
   endtask
 
+  // wait for a transfer, at most TIMEOUT_CYCLES
+  bit port_stuck = 1'b0;
+
+  task automatic wait_ready(input bit rulebook);
+    int waited = 0;
+    logic ready;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      ready = rulebook ? rb_tready : fill_tready;
+    end while (!ready && waited < TIMEOUT_CYCLES);
+    if (!ready) begin
+      port_stuck = 1'b1;
+    end
+  endtask
+
   // send the list as one buffer closed by rb_tlast
   // An odd count is padded with an unused marker, because a beat carries two entries.
+  int buffers_sent = 0;
+
   task automatic send_buffer();
     if (entries.size() % 2 == 1) begin
       entries.push_back(marker(CODE_UNUSED, 5'd0));
     end
-    for (int index = 0; index < entries.size(); index += 2) begin
+    for (int index = 0; index < entries.size() && !port_stuck; index += 2) begin
       rb_tdata <= {entries[index + 1][31:0], entries[index][31:0]};
       rb_tuser <= {entries[index + 1][33:32], entries[index][33:32]};
       rb_tlast <= (index + 2 == entries.size());
       rb_tvalid <= 1'b1;
-      do @(posedge core_clk); while (!rb_tready);
+      wait_ready(1'b1);
     end
     rb_tvalid <= 1'b0;
     rb_tlast <= 1'b0;
     entries.delete();
+    buffers_sent++;
   endtask
 
   // fill one tile of scale 1
   task automatic fill_tile();
-    for (int beat = 0; beat < TILE_BEATS; beat++) begin
+    for (int beat = 0; beat < TILE_BEATS && !port_stuck; beat++) begin
       fill_tdata <= {{8{8'h3c}}, {8{8'h38}}, {8{8'h3c}}, {8{8'h38}}};
       fill_tuser <= 8'd1;
       fill_tlast <= (beat == TILE_BEATS - 1);
       fill_tvalid <= 1'b1;
-      do @(posedge core_clk); while (!fill_tready);
+      wait_ready(1'b0);
     end
     fill_tvalid <= 1'b0;
     fill_tlast <= 1'b0;
@@ -178,6 +201,40 @@ module tb_latency;
     grad_rise_edges.delete();
     pair_edges.delete();
     grad_beats = 0;
+    port_stuck = 1'b0;
+    buffers_sent = 0;
+  endtask
+
+  // read a register over the ring
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value, output bit replied);
+    logic [55:0] request;
+    logic [55:0] reply;
+    int bytes = 0;
+    int waited = 0;
+
+    // send a read of hop count 0
+    request = {32'd0, address, 8'd0, 8'd0};
+    for (int index = 0; index < 7; index++) begin
+      @(posedge ring_clk);
+      ring_rx_valid <= 1'b1;
+      ring_rx_data <= request[8 * index +: 8];
+    end
+    @(posedge ring_clk);
+    ring_rx_valid <= 1'b0;
+    ring_rx_data <= '0;
+
+    // collect the reply's seven bytes
+    reply = '0;
+    while (bytes < 7 && waited < RING_REPLY_CYCLES) begin
+      @(posedge ring_clk);
+      waited++;
+      if (ring_tx_valid) begin
+        reply[8 * bytes +: 8] = ring_tx_data;
+        bytes++;
+      end
+    end
+    value = reply[55:24];
+    replied = (bytes == 7) && reply[7] && (reply[1:0] == 2'd0) && (reply[23:16] == address);
   endtask
 
   // wait for a number of readouts to end; 0 if they did not in time
@@ -208,9 +265,32 @@ module tb_latency;
              rise_after(reference) - reference);
   endfunction
 
+  // print the trace as stretches of consecutive cycles
+  function automatic void print_stretches(input string name, input longint reference);
+    string line = "";
+    foreach (pair_edges[index]) begin
+      if (index == 0 || pair_edges[index] != pair_edges[index - 1] + 1) begin
+        line = {line, $sformatf(" %0d", pair_edges[index] - reference)};
+      end
+      if (index == pair_edges.size() - 1 || pair_edges[index + 1] != pair_edges[index] + 1) begin
+        line = {line, $sformatf("-%0d", pair_edges[index] - reference)};
+      end
+    end
+    $display("trace %s: pairs enter the array at%s, grad_tvalid rises at %0d", name, line,
+             rise_after(reference) - reference);
+  endfunction
+
   // case bookkeeping
   int cases = 0;
   int failures = 0;
+
+  task automatic report_check(input string name, input string figures, input bit passed);
+    cases++;
+    if (!passed) begin
+      failures++;
+    end
+    $display("case %s: %s, %s", name, figures, passed ? "PASS" : "FAIL");
+  endtask
 
   task automatic report(input string name, input longint cycles, input int expected, input bit measured);
     cases++;
@@ -315,6 +395,66 @@ module tb_latency;
     report("C difference", from_tile - from_readout, 1, measured);
   endtask
 
+  // cases D, E and F: one run of offset 4 over many buffers, each after the first going on with a continue
+  // Only two buffers fit in the block, so the list goes in beside the tile, which follows the first two.
+  task automatic case_split(input string name, input int first_pairs, input int first_per_entry,
+                            input int full_buffers, input int expected);
+    int pairs = first_pairs + 255 * full_buffers + 8;
+    bit done;
+    bit replied;
+    longint reference;
+    longint cycles;
+    longint span;
+    logic [31:0] busy;
+
+    $display("case %s: reset, %0d pair lists of one run, the tile after the first two", name, full_buffers + 2);
+    reset_block();
+    fork
+      begin
+        entries.push_back(marker(CODE_OFFSET_START, 5'd4));
+        add_pairs(first_pairs, first_per_entry);
+        send_buffer();
+        repeat (full_buffers) begin
+          entries.push_back(marker(CODE_CONTINUE, 5'd4));
+          add_pairs(255, 1);
+          send_buffer();
+        end
+        entries.push_back(marker(CODE_CONTINUE, 5'd4));
+        add_pairs(8, 1);
+        entries.push_back(marker(CODE_READOUT, 5'd0));
+        entries.push_back(marker(CODE_END_OF_TILE, 5'd0));
+        send_buffer();
+      end
+      begin
+        wait (buffers_sent >= 2);
+        fill_tile();
+      end
+    join
+    wait_readouts(1, done);
+
+    // count from the tile's last beat
+    reference = (tile_last_edges.size() == 1) ? tile_last_edges[0] : -1;
+    cycles = rise_after(reference) - reference;
+    if (trace) begin
+      print_stretches(name, reference);
+    end
+    report(name, cycles, expected, done && reference >= 0 && !port_stuck);
+
+    // check one pair a cycle
+    span = (pair_edges.size() > 0) ? pair_edges[$] - pair_edges[0] + 1 : 0;
+    report_check({name, " pairs"}, $sformatf("%0d pairs in %0d cycles, expected %0d in %0d", pair_edges.size(), span,
+                 pairs, pairs), pair_edges.size() == pairs && span == pairs);
+
+    // check PERF_BUSY of the one run
+    read_register(ADDRESS_PERF_BUSY, busy, replied);
+    if (!replied) begin
+      report_check({name, " busy"}, "no reply from the register ring", 1'b0);
+    end else begin
+      report_check({name, " busy"}, $sformatf("PERF_BUSY %0d, expected %0d to %0d", busy, pairs + 16, pairs + 24),
+                   busy >= pairs + 16 && busy <= pairs + 24);
+    end
+  endtask
+
   // run the cases named by plusargs
   // A case runs when its expected figure is given. Case C needs none, since it checks a difference.
   initial begin
@@ -325,6 +465,9 @@ module tb_latency;
     if ($value$plusargs("b_one=%d", expected)) case_b(1, expected);
     if ($value$plusargs("b_two=%d", expected)) case_b(2, expected);
     if ($test$plusargs("case_c")) case_c();
+    if ($value$plusargs("d=%d", expected)) case_split("D", 17, 1, 1, expected);
+    if ($value$plusargs("e=%d", expected)) case_split("E", 18, 2, 2, expected);
+    if ($value$plusargs("f=%d", expected)) case_split("F", 17, 1, 10, expected);
     if (cases == 0) begin
       $display("LATENCY FAIL: no case given");
     end else if (failures == 0) begin
