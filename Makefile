@@ -398,7 +398,9 @@ unit-run:
 # and F of copies b and c. Copy c stands for the grade and revision D. From the latency table, the first pair
 # enters 5 cycles after the tile's last beat, the 16-cycle drain starts after the last pair, and grad_tvalid rises
 # 13 cycles after the last drain cycle, so 8 pairs (case A) give 41 cycles and 24 pairs (case B) give 57. The
-# 280, 536 and 2,575 pairs of cases D, E and F give 313, 569 and 2,608.
+# 280, 536 and 2,575 pairs of cases D, E and F give 313, 569 and 2,608. Case G counts two rows of the table as they
+# stand, 9 from the last beat of a buffer that opens its run to its first pair and 8 for a buffer that continues it,
+# and the RTL before the skipped beat must give 9 for the second.
 THROUGHPUT_DIR := $(BUILD)/throughput
 THROUGHPUT_BEFORE := f2c7ba2
 THROUGHPUT_BEFORE_SKIP := 86a197c
@@ -408,7 +410,8 @@ throughput-cases:
 	@$(MAKE) --no-print-directory -f eco/Makefile eco-copy ECO_DIR=$(THROUGHPUT_DIR)/eco
 	$(PYTHON) tests/throughput/run_latency.py --build $(THROUGHPUT_DIR) --eco $(THROUGHPUT_DIR)/eco \
 	    --before $(THROUGHPUT_BEFORE) --expect-a 41 --expect-b 57 \
-	    --before-skip $(THROUGHPUT_BEFORE_SKIP) --expect-d 313 --expect-e 569 --expect-f 2608
+	    --before-skip $(THROUGHPUT_BEFORE_SKIP) --expect-d 313 --expect-e 569 --expect-f 2608 \
+	    --expect-g-start 9 --expect-g-continue 8
 
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
 # GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, ECO A,

@@ -21,6 +21,7 @@ ONE_PAIR_CASES = {"base": ["A one-pair"], "a": ["A one-pair"], "b": ["A one-pair
                   "c": ["A one-pair", "B one-pair"]}
 SPLIT_CASES = ["D", "E", "F"]
 SPLIT_CHECKS = [f"{case} {check}" for case in SPLIT_CASES for check in ("pairs", "busy")]
+BUFFER_CASES = ["G start", "G continue"]
 CASE_LINE = re.compile(r"^case (.+?): (?:(-?\d+) cycles, expected (-?\d+)|no measurement.*), (PASS|FAIL)$")
 PAIRS_LINE = re.compile(r"^case ([DEF] pairs): (\d+) pairs in (\d+) cycles, expected \d+ in \d+, (PASS|FAIL)$")
 BUSY_LINE = re.compile(r"^case ([DEF] busy): (?:PERF_BUSY (\d+), expected \d+ to \d+|no reply.*), (PASS|FAIL)$")
@@ -101,7 +102,9 @@ def simulate(simulator, name, rtl, plusargs, folder):
 
 def expected_cases(copy):
     cases = ["A one-pair", "A two-pair", "C difference"]
-    return cases + (["B one-pair", "B two-pair"] + SPLIT_CASES + SPLIT_CHECKS if copy in CONTINUE_COPIES else [])
+    if copy in CONTINUE_COPIES:
+        cases += ["B one-pair", "B two-pair"] + SPLIT_CASES + SPLIT_CHECKS + BUFFER_CASES
+    return cases
 
 
 def main():
@@ -112,10 +115,14 @@ def main():
     parser.add_argument("--expect-a", type=int, required=True, help="cycles of case A")
     parser.add_argument("--expect-b", type=int, required=True, help="cycles of case B")
     parser.add_argument("--before-skip", required=True,
-                        help="commit whose RTL, before the skipped beat, must fail cases D, E and F")
+                        help="commit whose RTL, before the skipped beat, must fail cases D, E, F and G continue")
     parser.add_argument("--expect-d", type=int, required=True, help="cycles of case D")
     parser.add_argument("--expect-e", type=int, required=True, help="cycles of case E")
     parser.add_argument("--expect-f", type=int, required=True, help="cycles of case F")
+    parser.add_argument("--expect-g-start", type=int, required=True,
+                        help="cycles of case G from the last beat of a buffer that opens its run to its first pair")
+    parser.add_argument("--expect-g-continue", type=int, required=True,
+                        help="cycles of case G from the last beat of a buffer that continues the run to its first pair")
     args = parser.parse_args()
 
     simulator = common.simulator_command(common.FOUR_STATE_SIMULATOR)
@@ -132,12 +139,13 @@ def main():
 
     # plusargs of each copy
     plusargs = {}
-    split_plusargs = [f"+d={args.expect_d}", f"+e={args.expect_e}", f"+f={args.expect_f}"]
+    continue_plusargs = [f"+d={args.expect_d}", f"+e={args.expect_e}", f"+f={args.expect_f}",
+                         f"+g_start={args.expect_g_start}", f"+g_continue={args.expect_g_continue}"]
     for copy in COPIES:
         plusargs[copy] = [f"+a_one={args.expect_a}", f"+a_two={args.expect_a}", "+case_c"]
         if copy in CONTINUE_COPIES:
             plusargs[copy] += [f"+b_one={args.expect_b}", f"+b_two={args.expect_b}"]
-    after_plusargs = {copy: plusargs[copy] + (split_plusargs if copy in CONTINUE_COPIES else []) for copy in COPIES}
+    after_plusargs = {copy: plusargs[copy] + (continue_plusargs if copy in CONTINUE_COPIES else []) for copy in COPIES}
 
     # good runs: every case passes
     problems = []
@@ -186,10 +194,11 @@ def main():
             problems.append(f"{name}: {', '.join(wrong) or 'passed'}")
         log(f"{name}: {'fails as required' if verdict == 'FAIL' and not wrong else 'FAIL, ' + ', '.join(wrong)}")
 
-    # bad runs of the split cases: D, E and F must fail with a count on the RTL before the skipped beat
+    # bad runs over several buffers: D, E, F and G continue must fail with a count on the RTL before the skipped
+    # beat, and G start must pass
     for copy in sorted(CONTINUE_COPIES):
         name = f"before skip {copy}"
-        outcome = simulate(simulator, name, args.build / "before_skip" / copy / "rtl", split_plusargs,
+        outcome = simulate(simulator, name, args.build / "before_skip" / copy / "rtl", continue_plusargs,
                            args.build / "before_skip_runs" / copy)
         if outcome is None:
             problems.append(f"{name}: broken run")
@@ -197,7 +206,7 @@ def main():
         cases, traces, verdict = outcome
         figures[name] = cases
         wrong = []
-        for case in SPLIT_CASES:
+        for case in SPLIT_CASES + ["G continue"]:
             cycles, result = cases.get(case, (None, None))
             if result is None:
                 wrong.append(f"{case} missing")
@@ -208,13 +217,19 @@ def main():
             elif case in traces:
                 print(f"  {traces[case]}", flush=True)
         wrong += [f"{check} missing" for check in SPLIT_CHECKS if check not in cases]
+        start = cases.get("G start", (None, None))[1]
+        if start is None:
+            wrong.append("G start missing")
+        elif start == "FAIL":
+            wrong.append("G start failed")
         if verdict != "FAIL" or wrong:
             problems.append(f"{name}: {', '.join(wrong) or 'passed'}")
         log(f"{name}: {'fails as required' if verdict == 'FAIL' and not wrong else 'FAIL, ' + ', '.join(wrong)}")
 
     # tables of figures
     tables = (["A one-pair", "A two-pair", "B one-pair", "B two-pair", "C readout", "C tile"],
-              ["D", "D pairs", "D busy", "E", "E pairs", "E busy", "F", "F pairs", "F busy"])
+              ["D", "D pairs", "D busy", "E", "E pairs", "E busy", "F", "F pairs", "F busy"],
+              BUFFER_CASES)
     for columns in tables:
         print(f"{'run':<16}" + "".join(f"{column:>12}" for column in columns), flush=True)
         for name, cases in figures.items():
@@ -229,7 +244,7 @@ def main():
         print(f"THROUGHPUT CASES FAIL: {len(problems)} runs wrong", flush=True)
         sys.exit(1)
     print(f"THROUGHPUT CASES PASS: {len(COPIES)} copies pass, the RTL of {args.before} fails the one-pair cases, "
-          f"and the RTL of {args.before_skip} fails cases D, E and F", flush=True)
+          f"and the RTL of {args.before_skip} fails cases D, E, F and G continue", flush=True)
 
 
 if __name__ == "__main__":

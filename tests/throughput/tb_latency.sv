@@ -87,6 +87,7 @@ module tb_latency;
   // is first seen at edge n + 1, and its rise is recorded as edge n.
   longint edge_count = 0;
   longint tile_last_edges[$];
+  longint list_last_edges[$];
   longint readout_last_edges[$];
   longint grad_rise_edges[$];
   longint pair_edges[$];
@@ -98,6 +99,9 @@ module tb_latency;
     edge_count++;
     if (fill_tvalid && fill_tready && fill_tlast) begin
       tile_last_edges.push_back(edge_count);
+    end
+    if (rb_tvalid && rb_tready && rb_tlast) begin
+      list_last_edges.push_back(edge_count);
     end
     if (grad_tvalid && !grad_valid_seen) begin
       grad_rise_edges.push_back(edge_count - 1);
@@ -197,6 +201,7 @@ module tb_latency;
     core_rst_n = 1'b1;
     do @(posedge core_clk); while (!(fill_tready && rb_tready));
     tile_last_edges.delete();
+    list_last_edges.delete();
     readout_last_edges.delete();
     grad_rise_edges.delete();
     pair_edges.delete();
@@ -255,6 +260,25 @@ module tb_latency;
     end
     return -1;
   endfunction
+
+  // first pair entering the array after an edge, or -1
+  function automatic longint pair_after(input longint reference);
+    foreach (pair_edges[index]) begin
+      if (pair_edges[index] > reference) begin
+        return pair_edges[index];
+      end
+    end
+    return -1;
+  endfunction
+
+  // wait until a number of pairs have entered the array, at most TIMEOUT_CYCLES
+  task automatic wait_pairs(input int count, output bit done);
+    longint start = edge_count;
+    while (pair_edges.size() < count && edge_count - start < longint'(TIMEOUT_CYCLES)) begin
+      @(posedge core_clk);
+    end
+    done = (pair_edges.size() >= count);
+  endtask
 
   function automatic void print_trace(input string name, input longint reference);
     string line = "";
@@ -455,10 +479,58 @@ module tb_latency;
     end
   endtask
 
+  // case G: a buffer's last beat to its first pair, for a buffer that opens its run and for one that continues it
+  // The tile is loaded first and the gather waits for each buffer, so only the buffer's own path is counted.
+  task automatic case_g(input int expected_start, input int expected_continue);
+    bit first_done;
+    bit done;
+    bit measured;
+    longint start_reference;
+    longint continue_reference;
+
+    $display("case G: reset, tile, pair list of an offset start, then a pair list that continues the run");
+    reset_block();
+    fill_tile();
+
+    // open the run with the first buffer
+    entries.push_back(marker(CODE_OFFSET_START, 5'd4));
+    add_pairs(8, 1);
+    send_buffer();
+    wait_pairs(8, first_done);
+    repeat (50) @(posedge core_clk);
+
+    // continue it in the second, the continue and the first pair in its first beat
+    entries.push_back(marker(CODE_CONTINUE, 5'd4));
+    add_pairs(8, 1);
+    entries.push_back(marker(CODE_READOUT, 5'd0));
+    entries.push_back(marker(CODE_END_OF_TILE, 5'd0));
+    send_buffer();
+    wait_readouts(1, done);
+
+    // count from each buffer's last beat
+    measured = first_done && done && !port_stuck && list_last_edges.size() == 2 && pair_edges.size() == 16;
+    start_reference = (list_last_edges.size() >= 1) ? list_last_edges[0] : -1;
+    continue_reference = (list_last_edges.size() >= 2) ? list_last_edges[1] : -1;
+    if (!measured) begin
+      $display("case G: %0d buffers closed, %0d pairs entered, expected 2 and 16", list_last_edges.size(),
+               pair_edges.size());
+    end
+    if (trace) begin
+      print_trace("G start", start_reference);
+      print_trace("G continue", continue_reference);
+    end
+    report("G start", pair_after(start_reference) - start_reference, expected_start, measured);
+    report("G continue", pair_after(continue_reference) - continue_reference, expected_continue, measured);
+  endtask
+
   // run the cases named by plusargs
   // A case runs when its expected figure is given. Case C needs none, since it checks a difference.
+  // Case G needs two, and fails when only one is given.
   initial begin
     int expected;
+    int expected_continue;
+    bit start_given;
+    bit continue_given;
     trace = $test$plusargs("trace");
     if ($value$plusargs("a_one=%d", expected)) case_a(1, expected);
     if ($value$plusargs("a_two=%d", expected)) case_a(2, expected);
@@ -468,6 +540,15 @@ module tb_latency;
     if ($value$plusargs("d=%d", expected)) case_split("D", 17, 1, 1, expected);
     if ($value$plusargs("e=%d", expected)) case_split("E", 18, 2, 2, expected);
     if ($value$plusargs("f=%d", expected)) case_split("F", 17, 1, 10, expected);
+    start_given = $value$plusargs("g_start=%d", expected);
+    continue_given = $value$plusargs("g_continue=%d", expected_continue);
+    if (start_given && continue_given) begin
+      case_g(expected, expected_continue);
+    end else if (start_given || continue_given) begin
+      cases++;
+      failures++;
+      $display("case G: both g_start and g_continue are needed, FAIL");
+    end
     if (cases == 0) begin
       $display("LATENCY FAIL: no case given");
     end else if (failures == 0) begin
