@@ -284,7 +284,7 @@ With ECO C an empty run closes without a drain, and its boundary is the cycle in
 
 When a readout marker is taken before the first pair of the run ahead of it has entered the array, the cycles in which the array waits for that pair are not busy, so the stall before that run reads one to three cycles less.
 
-A pair enters the array in the cycle in which it is multiplied, and is accumulated in the next. Unused and reserved entries are read at one entry a cycle and count as busy cycles like any other wait of the gather, so each delays the next pair by at most one cycle. A readout sends at most two beats in three cycles. A ring reply starts in the sixth ``ring_clk`` cycle after the last byte of its request.
+A pair enters the array in the cycle in which it is multiplied, and is accumulated in the next. Unused and reserved entries are read at one entry a cycle and count as busy cycles like any other wait of the gather, so each delays the next pair by at most one cycle. With ECO B the same holds for a continue of the open run that is not the skipped first beat of its buffer (section Rulebook). A readout sends at most two beats in three cycles. A ring reply starts in the sixth ``ring_clk`` cycle after the last byte of its request.
 
 The block counts these in the performance counters below. The testbench figures ``busy_cycles``, ``pairs``, ``offsets`` and ``offset_stall_max`` are read from those counters.
 

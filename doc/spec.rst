@@ -51,7 +51,7 @@ Core pipeline
 The core pipeline has six stages, each one ``core_clk`` cycle:
 
 1. Pair-list read. The gather reads one entry (two pairs) from the closed pair-list buffer.
-2. Pair unpack and tile address. A prefetch queue of five entries holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. An entry takes three cycles from its read to the queue, and the read enable counts the entries that the cycle pops, so the reads keep pace with a cycle that pops an offset start or continue together with the one-pair entry behind it. Two such cycles in a run pass without a lost cycle once the queue has filled, and a run opens with one of them only after a drain or a wait, in which the queue fills. With ECO B a continue of the open run that begins a pair-list buffer is neither written nor read (section ECO provisions), so a run of one-pair entries keeps one pair a cycle across any number of buffers. The selected pair gives the feature address (input point) and the gradient address (output point).
+2. Pair unpack and tile address. A prefetch queue of five entries holds entries read ahead, so that an entry with one valid pair or a marker costs no extra cycle where it can be avoided. An entry takes three cycles from its read to the queue, and the read enable counts the entries that the cycle pops, so the reads keep pace with a cycle that pops an offset start or continue together with the one-pair entry behind it. Two such cycles in a run pass without a lost cycle once the queue has filled, and a run opens with one of them only after a drain or a wait, in which the queue fills. With ECO B a continue of the open run that begins a pair-list buffer, with a pair entry behind it in the same beat, is neither written nor read (section ECO provisions), so a run of one-pair entries keeps one pair a cycle across any number of buffers. Any other continue of the open run takes an entry of the read like an unused entry, and delays the next pair by at most one cycle. The selected pair gives the feature address (input point) and the gradient address (output point).
 3. Tile read. Both SRAMs of the active tile buffer are read in the same cycle.
 4. Operand decode and distribution. The read data of the active buffer is selected by a 2:1 mux, decoded into sign, significand, exponent and special flags, and registered. Features are sent along the rows and gradients up the columns.
 5. Multiply. Each element forms the 7-bit significand product, the shift amount, the product sign and the special flags.
