@@ -415,4 +415,4 @@ Requests that meet
 Scan
 ----
 
-Scan is full, with eight chains in the core domain and one in the ring domain. Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers so that the resets are controlled from their ports. In shift mode you drive ``core_rst_n`` and ``ring_rst_n`` like the scan inputs, with at most 500 ps from the clock edge, because each reaches the other domain's reset synchronizer within 1.25 ns. The chains are stitched by location, so their order and lengths are those of the layout's chain record, and every flip-flop inverts the shifted bit. In the base's layout, chains 0 to 7 hold 1,144 or 1,145 flip-flops each and chain 8 holds 109. ECO A puts its three flip-flops into chains 1, 2 and 5, ECO B its one into chain 1 and ECO C its one into chain 2, so chains 0 to 7 of revision C hold 1,144 to 1,147. In the 1 GHz grade they hold 1,145 or 1,146 and in revision D 1,125 or 1,126, and chain 8 holds 109 in every revision.
+Scan is full, with eight chains in the core domain and one in the ring domain. Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers so that the resets are controlled from their ports. In shift mode you drive ``core_rst_n`` and ``ring_rst_n`` like the scan inputs, with at most 500 ps from the clock edge, because each reaches the other domain's reset synchronizer within 1.25 ns. The chains are stitched by location, so their order and lengths are those of the layout's chain record, and every flip-flop inverts the shifted bit. In the base's layout, chains 0 to 7 hold 1,144 or 1,145 flip-flops each and chain 8 holds 109. ECO A puts its three flip-flops into chains 1, 2 and 5, ECO B eight of its nine into chain 0 and one into chain 1, and ECO C its one into chain 2, so chains 0 to 7 of revision C hold 1,145 to 1,152. In the 1 GHz grade they hold 1,145 to 1,148 and in revision D 1,126 or 1,127, and chain 8 holds 109 in every revision.

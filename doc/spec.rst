@@ -692,7 +692,7 @@ Outline and scan
 
 The outline script draws revision D's outline from the synthesis of changes 1 and 2: 8,878.7 um2 of cells, 9,783.5 um2 of macros and about 165 um2 of taps, at 46% and aspect 1.3, give a core of 230.256 x 177.120 um and a die of 234.576 x 181.440 um. The core's height is rounded to the nearest step of the 2.16 um macro grid, not up, since rounding up left revision D's start at 45.0%. The lost height comes out of the gaps between the stacked macros. The strip is 79.346 um wide and starts at 46.1% by the array's own cells. The channels are 10.496 um (tile), 26.062 um (pair list) and 40.460 um (bank), each sized by the units that live in it. Revision D's layout settings hold this core and the tile and bank channels, and its pins are placed from its own pin table, so a later synthesis moves neither macros nor pins. The outline also keeps every macro's halo edge at least 0.04 um from an M5 strap on the rails' side, which moved the east pair-list macro by one placement site. The base's outline is unchanged by both rules.
 
-Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,125 or 1,126 flip-flops and one ring chain of 109, 9,113 in all with the spares.
+Scan chains are stitched from revision D's own flip-flops: eight core chains of 1,126 or 1,127 flip-flops and one ring chain of 109, 9,121 in all with the spares.
 
 RTL freeze
 ^^^^^^^^^^
