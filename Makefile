@@ -404,6 +404,8 @@ unit-run:
 THROUGHPUT_DIR := $(BUILD)/throughput
 THROUGHPUT_BEFORE := f2c7ba2
 THROUGHPUT_BEFORE_SKIP := 86a197c
+THROUGHPUT_G_START := 9
+THROUGHPUT_G_CONTINUE := 8
 
 .PHONY: throughput-cases
 throughput-cases:
@@ -411,7 +413,7 @@ throughput-cases:
 	$(PYTHON) tests/throughput/run_latency.py --build $(THROUGHPUT_DIR) --eco $(THROUGHPUT_DIR)/eco \
 	    --before $(THROUGHPUT_BEFORE) --expect-a 41 --expect-b 57 \
 	    --before-skip $(THROUGHPUT_BEFORE_SKIP) --expect-d 313 --expect-e 569 --expect-f 2608 \
-	    --expect-g-start 9 --expect-g-continue 8
+	    --expect-g-start $(THROUGHPUT_G_START) --expect-g-continue $(THROUGHPUT_G_CONTINUE)
 
 # Sign-off from a clean checkout: the base, ECO A on the base, ECO B on ECO A and ECO C on ECO B, each to
 # GDS with its own checks, the four-state and scan shift simulations, the hand-off views of the base, ECO A,
@@ -689,6 +691,81 @@ access-probe:
 	@printf '%s\n' $(abspath $(addprefix $(MUTANT_DIR)/access_probe/acknowledge_kept/,$(BENCH_SOURCES))) > $(MUTANT_DIR)/access_probe/acknowledge_kept.f
 	$(call access_must_fail,acknowledge_kept,$(MUTANT_DIR)/access_probe/acknowledge_kept.f,+test=access_core_reset +seed=11,^BENCH FAIL)
 	@echo "ACCESS PROBE PASS: every aimed reset in its phase, late aims miss, and both faulty copies fail the bench"
+
+# The three survivors of sign-off's mutant check in ECO B's rulebook reader, on the revision with both ECOs.
+# Each patch mutates a copy of the ECO B RTL. The ECO B stream unit test and port latency case G must pass on
+# copies b and c, and each mutant must fail the test named for it with the text given.
+ECO_ANSWER_DIR := $(MUTANT_DIR)/eco_rulebook
+ECO_ANSWER_COPIES = $(abspath $(ECO_ANSWER_DIR))/eco
+ECO_ANSWER_LATENCY := $(sort $(wildcard models/*.sv)) tests/xcheck/icg_model.sv tests/throughput/tb_latency.sv
+ECO_ANSWER_TIME_LIMIT_S := 600
+
+# Patch of each survivor and the line that its failing test must print
+ECO_ANSWER_WAIT_SKIP := tests/mutants/rulebook_wait_skip_dropped.patch
+ECO_ANSWER_WAIT_SKIP_TEXT := ^case G continue: .*FAIL
+ECO_ANSWER_TRACK_OPEN := tests/mutants/rulebook_track_open_inverted.patch
+ECO_ANSWER_TRACK_OPEN_TEXT := continue of a run closed by a readout: continue mismatches
+ECO_ANSWER_FIRST_ENTRY := tests/mutants/rulebook_first_entry_taken_as_marker.patch
+ECO_ANSWER_FIRST_ENTRY_TEXT := buffer that begins with a pair entry: pairs issued
+
+# Copy of the ECO B RTL with a mutant patch applied: $(1) name, $(2) patch
+define eco_answer_mutant
+	@echo "eco mutant answers: $(1), $(2) applied to a copy of the ECO B RTL"
+	@rm -rf $(ECO_ANSWER_DIR)/$(1) && mkdir -p $(ECO_ANSWER_DIR)/$(1)
+	@cp -r $(ECO_ANSWER_COPIES)/b/rtl $(ECO_ANSWER_DIR)/$(1)/
+	@patch -s -p1 -d $(ECO_ANSWER_DIR)/$(1) < $(2)
+endef
+
+# The stream unit test of a copy's unit tree: $(1) name, $(2) tree (b or c), $(3) RTL folder, $(4) text that the
+# failure must hold, or empty for a run that must pass. A failure counts only with the bench's own FAIL verdict.
+define eco_answer_stream
+	@mkdir -p $(ECO_ANSWER_DIR)/$(1)/stream
+	@echo "eco mutant answers: $(1), stream test of tree $(2), log in $(ECO_ANSWER_DIR)/$(1)/stream.log"
+	@$(PYTHON) $(ECO_ANSWER_COPIES)/unit/$(2)/tree/tests/unit/ctrl_run.py stream --build $(ECO_ANSWER_DIR)/$(1)/stream \
+	    --rtl $(3) > $(ECO_ANSWER_DIR)/$(1)/stream.log 2>&1; \
+	status=$$?; log=$(ECO_ANSWER_DIR)/$(1)/stream.log; \
+	grep "\[tb\] [0-9]* checks\|\[tb\] PASS\|\[tb\] FAIL\|\[ctrl\] stream: FAIL" $$log; \
+	$(if $(4),grep -m 3 "$(4)" $$log; \
+	    [ $$status -ne 0 ] && grep -q "\[tb\] FAIL [0-9]" $$log && grep -q "$(4)" $$log || \
+	    { echo "eco mutant answers: $(1) did not fail as it must"; exit 1; }, \
+	    [ $$status -eq 0 ] && grep -q "^1 passed, 0 failed$$" $$log || \
+	    { tail -20 $$log; echo "eco mutant answers: $(1) FAIL"; exit 1; })
+endef
+
+# Port latency case G on an RTL folder, in the simulator: $(1) name, $(2) RTL folder, $(3) text that the failure
+# must hold, or empty for a run that must pass. Either way the bench must end with its verdict.
+define eco_answer_latency
+	@mkdir -p $(ECO_ANSWER_DIR)/$(1)
+	@printf '%s\n' $(abspath $(2))/*.sv $(abspath $(ECO_ANSWER_LATENCY)) > $(ECO_ANSWER_DIR)/$(1)/latency.f
+	@echo "eco mutant answers: $(1), latency case G, log in $(ECO_ANSWER_DIR)/$(1)/latency.log"
+	@timeout $(ECO_ANSWER_TIME_LIMIT_S) $(call four_state,$(ECO_ANSWER_DIR)/$(1)/latency.f,tb_latency,\
+	    +g_start=$(THROUGHPUT_G_START) +g_continue=$(THROUGHPUT_G_CONTINUE) +trace,$(ECO_ANSWER_DIR)/$(1)/latency.log); \
+	status=$$?; log=$(ECO_ANSWER_DIR)/$(1)/latency.log; \
+	grep "^case G\|^trace G\|^LATENCY" $$log; \
+	[ $$status -eq 0 ] || { tail -20 $$log; echo "eco mutant answers: $(1) ended with status $$status"; exit 1; }; \
+	$(if $(3),grep -q "^LATENCY FAIL" $$log && grep -q "$(3)" $$log || \
+	    { echo "eco mutant answers: $(1) did not fail as it must"; exit 1; }, \
+	    grep -q "^LATENCY PASS" $$log || { echo "eco mutant answers: $(1) FAIL"; exit 1; })
+endef
+
+.PHONY: eco-mutant-answers
+eco-mutant-answers:
+	@rm -rf $(ECO_ANSWER_DIR) && mkdir -p $(ECO_ANSWER_DIR)
+	@echo "eco mutant answers: ECO copies and unit trees in $(ECO_ANSWER_COPIES)"
+	@$(MAKE) --no-print-directory -f eco/Makefile ECO_DIR=$(ECO_ANSWER_COPIES) eco-copy \
+	    $(ECO_ANSWER_COPIES)/unit/b/tree.stamp $(ECO_ANSWER_COPIES)/unit/c/tree.stamp
+	$(call eco_answer_stream,stream_b,b,$(ECO_ANSWER_COPIES)/b/rtl,)
+	$(call eco_answer_stream,stream_c,c,$(ECO_ANSWER_COPIES)/c/rtl,)
+	$(call eco_answer_latency,latency_b,$(ECO_ANSWER_COPIES)/b/rtl,)
+	$(call eco_answer_latency,latency_c,$(ECO_ANSWER_COPIES)/c/rtl,)
+	$(call eco_answer_mutant,wait_skip_dropped,$(ECO_ANSWER_WAIT_SKIP))
+	$(call eco_answer_latency,wait_skip_dropped,$(ECO_ANSWER_DIR)/wait_skip_dropped/rtl,$(ECO_ANSWER_WAIT_SKIP_TEXT))
+	$(call eco_answer_mutant,track_open_inverted,$(ECO_ANSWER_TRACK_OPEN))
+	$(call eco_answer_stream,track_open_inverted,b,$(ECO_ANSWER_DIR)/track_open_inverted/rtl,$(ECO_ANSWER_TRACK_OPEN_TEXT))
+	$(call eco_answer_mutant,first_entry_taken_as_marker,$(ECO_ANSWER_FIRST_ENTRY))
+	$(call eco_answer_stream,first_entry_taken_as_marker,b,$(ECO_ANSWER_DIR)/first_entry_taken_as_marker/rtl,$(ECO_ANSWER_FIRST_ENTRY_TEXT))
+	@echo "ECO MUTANT ANSWERS PASS: the stream test and latency case G pass on copies b and c, latency case G fails on" \
+	    "survivor 21, and the stream test fails on survivors 97 and 108"
 
 # Hand-off views of a routed revision. Another revision gives its own database, netlist and name, for example
 # make handoff HANDOFF_NAME=eco_b HANDOFF_ODB=build/eco_b/final.odb HANDOFF_NETLIST=build/eco_b/final.v

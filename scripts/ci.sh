@@ -37,6 +37,7 @@ run_step "four-state reset check" make xcheck
 run_step "aimed resets of the register-access tests" make access-probe
 run_step "counter carry into every upper bit" make counter-carry
 run_step "proofs of the two equivalent mutants" make mutant-proof
+run_step "ECO B rulebook mutants against the stream test and latency case G" make eco-mutant-answers
 run_step "scan shift through every chain of the placed netlist" make scan-shift SCAN_ODB=build/layout/place/placed.odb SCAN_NETLIST=build/layout/place/placed.v SCAN_CHAINS=build/layout/place/scan_chains.tsv
 run_step "early sign-off of the placed design" make early
 run_step "copy of the grade's RTL and the ECO benches" make grade-copy eco-trees

@@ -91,7 +91,17 @@
    wge_fill u_fill (.*);
    wge_gather #(.COLUMNS(COLUMNS)) u_gather (.*);
  
-@@ -160,6 +165,7 @@
+@@ -135,7 +140,8 @@
+     checks++;
+     if (got !== want) begin
+       errors++;
+-      if (errors < 20) begin
++      // Print the first 40 mismatches, since a bad copy can fail 15 times in the runs over many buffers alone.
++      if (errors <= 40) begin
+         $display("[tb] MISMATCH %s at cycle %0d: got %h, expected %h", what, cycle, got, want);
+       end
+     end
+@@ -160,6 +166,7 @@
    logic [33:0] entries[$];
    int expected_outside = 0;
    int expected_reserved = 0;
@@ -99,7 +109,7 @@
    int pair_count = 0;
  
    function automatic logic [33:0] marker(int code, int offset);
-@@ -196,7 +202,21 @@
+@@ -196,7 +203,21 @@
      end else begin
        case (entry[2:0])
          3'd0: ;
@@ -122,7 +132,7 @@
            if (open) begin
              item.close = 1'b1;
              item.offset = offset;
-@@ -228,11 +248,17 @@
+@@ -228,11 +249,17 @@
      end
      for (int r = 0; r < runs; r++) begin
        int length;
@@ -141,7 +151,7 @@
          entries.push_back(pair_entry(tile, valid));
          if (!plain && ($urandom % 40 == 0)) begin
            entries.push_back(marker(5 + ($urandom % 3), 0));
-@@ -309,16 +335,38 @@
+@@ -309,16 +336,38 @@
      end
    endtask
  
@@ -180,7 +190,7 @@
    endtask
  
    // compare what reaches the array with the reference
-@@ -326,6 +374,7 @@
+@@ -326,6 +375,7 @@
    int entered_pairs = 0;
    int outside_seen = 0;
    int reserved_seen = 0;
@@ -188,7 +198,7 @@
    int quiet = 0;
    longint last_pair_cycle = -1;
    longint last_close_cycle = -100;
-@@ -336,12 +385,18 @@
+@@ -336,12 +386,18 @@
    bit in_readout = 1'b0;
    int fill_last = -5;
    int list_last = -5;
@@ -208,7 +218,7 @@
  
    // cover the offset start that issues the next entry's first pair with it
    int start_with_single = 0;
-@@ -358,14 +413,19 @@
+@@ -358,14 +414,19 @@
      if (!reset) begin
        if (pair_outside_run) outside_seen++;
        if (reserved_code) reserved_seen++;
@@ -229,7 +239,7 @@
        end
        if (quiet > 0) begin
          check("nothing enters during a drain", in_valid | in_close, 1'b0);
-@@ -397,9 +457,14 @@
+@@ -397,9 +458,14 @@
          if (last_pair_cycle >= 0 && last_close_cycle < last_pair_cycle) begin
            run_gaps.push_back(int'(cycle - last_pair_cycle));
            if (spacing_strict) begin
@@ -246,7 +256,7 @@
            end
          end
          run_cycles.push_back(cycle);
-@@ -422,8 +487,15 @@
+@@ -422,8 +488,15 @@
          quiet = DRAIN_CYCLES;
          last_close_cycle = cycle;
          if (spacing_gap) begin
@@ -263,7 +273,7 @@
            $display(" from %0d", run_cycles[0]);
            spacing_gap = 1'b0;
          end
-@@ -441,28 +513,61 @@
+@@ -441,28 +514,71 @@
      end
    endtask
  
@@ -300,7 +310,15 @@
 -  task automatic spacing_case(input string name, input bit tile_first, input int gaps);
 +  task automatic spacing_case(input string name, input bit tile_first, input int gaps, input int lost = 0);
      int tile_sent;
++    int pairs_before;
++    int issued_before;
++    int mismatches_before;
++    int seen_before;
      tile_sent = spacing_tile;
++    pairs_before = pair_count;
++    issued_before = issued_pairs;
++    mismatches_before = expected_mismatch;
++    seen_before = mismatch_seen;
      foreach (buffers[b]) foreach (buffers[b][i]) model(buffers[b][i], spacing_tile, spacing_open, spacing_offset);
      spacing_checked = 0;
 +    spacing_lost = 0;
@@ -329,11 +347,13 @@
      check({name, ": pair spacings checked"}, spacing_checked, gaps);
 -    $display("[tb] %s: %0d pair spacings checked", name, spacing_checked);
 +    check({name, ": cycles lost between pairs"}, spacing_lost, lost);
++    check({name, ": pairs issued"}, issued_pairs - issued_before, pair_count - pairs_before);
++    check({name, ": continue mismatches"}, mismatch_seen - seen_before, expected_mismatch - mismatches_before);
 +    $display("[tb] %s: %0d pair spacings checked, lost cycles %0d", name, spacing_checked, spacing_lost);
      buffers = {};
    endtask
  
-@@ -527,30 +632,114 @@
+@@ -527,30 +643,161 @@
                          pair_entry(1, 2'b01), marker(3, 0)});
      spacing_case("runs behind readouts", 1'b1, 13);
  
@@ -402,6 +422,53 @@
      settle();
      $display("[tb] phase 2: %0d pair-list buffers, %0d pairs issued in all, %0d readouts", buffers.size(), issued_pairs, readouts_seen);
  
++    $display("[tb] buffers that begin with a continue of a closed run or with a pair entry, on tiles 0 to 2 again");
++    buffers = {};
++    spacing_tile = 0;
++    begin
++      logic [33:0] opening[$];
++      logic [33:0] following[$];
++      logic [33:0] pair_as_marker;
++      int mismatch_before;
++
++      // close run 11 with a readout, then begin the next buffer with a continue of offset 11 and a pair, which opens
++      // a run with a continue mismatch
++      mismatch_before = expected_mismatch;
++      opening = '{marker(1, 11)};
++      repeat (4) opening.push_back(pair_entry(spacing_tile, 2'b01));
++      opening.push_back(marker(4, 0));
++      following = '{marker(2, 11)};
++      repeat (4) following.push_back(pair_entry(spacing_tile, 2'b01));
++      following.push_back(marker(3, 0));
++      buffers.push_back(opening);
++      buffers.push_back(following);
++      spacing_case("continue of a run closed by a readout", 1'b0, 6);
++
++      // the end of tile above closed the run of offset 11, so this continue opens a run as well
++      following = '{marker(2, 11)};
++      repeat (4) following.push_back(pair_entry(spacing_tile, 2'b01));
++      following.push_back(marker(3, 0));
++      buffers.push_back(following);
++      spacing_case("continue of a run closed by an end of tile", 1'b0, 3);
++      check("continues of closed runs act as offset starts in the model", expected_mismatch - mismatch_before, 2);
++
++      // The second buffer breaks the rule that every buffer starts with a marker, and the case only records what
++      // the block does with it. Its first pair entry, whose payload would read as a continue of the open run 14,
++      // issues in that run with the pairs behind it.
++      opening = '{marker(1, 14)};
++      repeat (5) opening.push_back(pair_entry(spacing_tile, 2'b01));
++      pair_as_marker = pair_entry(spacing_tile, 2'b01);
++      pair_as_marker[2:0] = 3'd2;
++      pair_as_marker[12:8] = 5'd14;
++      following = '{pair_as_marker};
++      repeat (3) following.push_back(pair_entry(spacing_tile, 2'b01));
++      following.push_back(marker(3, 0));
++      following.push_back(marker(0, 0));
++      buffers.push_back(opening);
++      buffers.push_back(following);
++      spacing_case("buffer that begins with a pair entry", 1'b0, 8);
++    end
++
 +    $display("[tb] phase 3: continue markers of the open run's offset and of others, over two tiles");
 +    entries = {};
 +    buffers = {};
