@@ -96,17 +96,17 @@ wge-eco-c,bench_busy_cycles,10529
 wge-eco-c,bench_offset_stall_max,20
 wge-eco-c,bench_offsets,216
 wge-eco-c,bench_pairs,7316
-wge-eco-c,cell_area_um2,9509.7
+wge-eco-c,cell_area_um2,9522.24
 wge-eco-c,core_area_um2,41783.7
 wge-eco-c,die_area_um2,43583.7
-wge-eco-c,eco_cells,19
+wge-eco-c,eco_cells,14
 wge-eco-c,excepted_endpoints,440
 wge-eco-c,exceptions,28
-wge-eco-c,hold_slack_ns,0.012051
+wge-eco-c,hold_slack_ns,0.011761
 wge-eco-c,max_delays_ns,1.25
 wge-eco-c,period_ns,1.25
-wge-eco-c,power_mw,75.3178
-wge-eco-c,setup_slack_ns,0.024827
-wge-eco-c,synth_cells,67382
-wge-eco-c,timed_endpoints,40514
-wge-eco-c,wire_length_um,483383
+wge-eco-c,power_mw,75.3391
+wge-eco-c,setup_slack_ns,0.017005
+wge-eco-c,synth_cells,67405
+wge-eco-c,timed_endpoints,40546
+wge-eco-c,wire_length_um,485517
