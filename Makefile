@@ -1152,7 +1152,7 @@ GRADE_HANDOFF := $(GRADE_DIR)/handoff/wge_1ghz
 # The grade keeps the pins of the base, which every ECO revision kept too
 GRADE_PINS := $(FLOORPLAN_DIR)/pins.tcl
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
-    FUNC_SDC=constraints/wge_1ghz_func.sdc SHIFT_SDC=constraints/wge_1ghz_shift.sdc \
+    FUNC_SDC=constraints/wge_1ghz_func.sdc SHIFT_SDC=constraints/wge_1ghz_shift.sdc FLOW_SETTINGS=flow/settings_1ghz.tcl \
     PIN_PLACEMENT=$(abspath $(GRADE_PINS))
 # The four-state checks also watch the record of ECO C, which the grade keeps as a register with a reset
 GRADE_WATCH := XCHECK_WATCH=u_gather.run_filled XCHECK_WATCH_BAD_FILE=$(GRADE_SOURCE_DIR)/rtl/wge_gather.sv \

@@ -20,6 +20,13 @@ global_route -congestion_report_file $out/congestion.rpt
 # Repair again on the global routes, then route the moved cells again
 estimate_parasitics -global_routing
 
+# Buffer the ports that the settings name, so that each drives one buffer and no other load
+if {[info exists buffered_case_ports]} {
+    foreach port $buffered_case_ports {
+        insert_buffer -buffer_cell $port_buffer_master -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    }
+}
+
 # Buffer for the settings' slew limit where they give one. The scan_en and scan_mode nets are constant in
 # both modes, so repair passes them by, but sign-off limits their slew too: their case values are lifted for
 # this repair alone.
