@@ -40,19 +40,19 @@ wge-d,bench_busy_cycles,10529
 wge-d,bench_offset_stall_max,20
 wge-d,bench_offsets,216
 wge-d,bench_pairs,7316
-wge-d,cell_area_um2,9386.74
+wge-d,cell_area_um2,9328.56
 wge-d,core_area_um2,40782.9
 wge-d,die_area_um2,42561.5
 wge-d,excepted_endpoints,440
 wge-d,exceptions,28
-wge-d,hold_slack_ns,0.011551
+wge-d,hold_slack_ns,0.011908
 wge-d,max_delays_ns,1.25
 wge-d,period_ns,1.25
-wge-d,power_mw,75.504
-wge-d,setup_slack_ns,0.062578
-wge-d,synth_cells,64455
-wge-d,timed_endpoints,39874
-wge-d,wire_length_um,493756
+wge-d,power_mw,74.8729
+wge-d,setup_slack_ns,0.049819
+wge-d,synth_cells,64555
+wge-d,timed_endpoints,39906
+wge-d,wire_length_um,478587
 wge-eco-a,array_excess_cycles,-1605
 wge-eco-a,bench_busy_cycles,11231
 wge-eco-a,bench_offset_stall_max,20
