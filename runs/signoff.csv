@@ -77,20 +77,20 @@ wge-eco-b,bench_busy_cycles,10993
 wge-eco-b,bench_offset_stall_max,20
 wge-eco-b,bench_offsets,216
 wge-eco-b,bench_pairs,7316
-wge-eco-b,cell_area_um2,9508.26
+wge-eco-b,cell_area_um2,9521.12
 wge-eco-b,core_area_um2,41783.7
 wge-eco-b,die_area_um2,43583.7
-wge-eco-b,eco_cells,322
+wge-eco-b,eco_cells,471
 wge-eco-b,excepted_endpoints,440
 wge-eco-b,exceptions,28
-wge-eco-b,hold_slack_ns,0.012051
+wge-eco-b,hold_slack_ns,0.011761
 wge-eco-b,max_delays_ns,1.25
 wge-eco-b,period_ns,1.25
-wge-eco-b,power_mw,75.2031
-wge-eco-b,setup_slack_ns,0.030373
-wge-eco-b,synth_cells,67285
-wge-eco-b,timed_endpoints,40510
-wge-eco-b,wire_length_um,482853
+wge-eco-b,power_mw,75.232
+wge-eco-b,setup_slack_ns,0.017406
+wge-eco-b,synth_cells,67389
+wge-eco-b,timed_endpoints,40542
+wge-eco-b,wire_length_um,485044
 wge-eco-c,array_excess_cycles,-1971
 wge-eco-c,bench_busy_cycles,10529
 wge-eco-c,bench_offset_stall_max,20
