@@ -22,19 +22,19 @@ wge-1ghz,bench_busy_cycles,10529
 wge-1ghz,bench_offset_stall_max,20
 wge-1ghz,bench_offsets,216
 wge-1ghz,bench_pairs,7316
-wge-1ghz,cell_area_um2,9719.36
+wge-1ghz,cell_area_um2,9755.27
 wge-1ghz,core_area_um2,41783.7
 wge-1ghz,die_area_um2,43583.7
 wge-1ghz,excepted_endpoints,440
 wge-1ghz,exceptions,28
-wge-1ghz,hold_slack_ns,0.011966
+wge-1ghz,hold_slack_ns,0.011778
 wge-1ghz,max_delays_ns,1
 wge-1ghz,period_ns,1
-wge-1ghz,power_mw,94.1976
-wge-1ghz,setup_slack_ns,0.03512
-wge-1ghz,synth_cells,68612
-wge-1ghz,timed_endpoints,40533
-wge-1ghz,wire_length_um,500982
+wge-1ghz,power_mw,94.6206
+wge-1ghz,setup_slack_ns,0.035663
+wge-1ghz,synth_cells,68651
+wge-1ghz,timed_endpoints,40565
+wge-1ghz,wire_length_um,515159
 wge-d,array_excess_cycles,-1971
 wge-d,bench_busy_cycles,10529
 wge-d,bench_offset_stall_max,20
