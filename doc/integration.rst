@@ -56,7 +56,7 @@ Note the following before you time the block with these views:
 - The kit's extraction rules hold a single RC model, so the three parasitics files come from the same model. Of the 2.94 million lines of the base's files, the TT file differs from the SS file in 230 and the FF file in 241, all on the same 32 nets. Most of these differ in the fifth or sixth digit of a value, a few small values by up to 9%, and two nets in the numbering of their nodes.
 - The views' own sessions report slacks that differ from sign-off's, for two causes. ``make handoff-views-check`` runs the views' session of one corner again on sign-off's parasitics, and on the views' parasitics with the constraints' driving cell put back, and reports the worst path of each.
 
-  - Parasitics. The views' SPEF comes from the router's own extraction, and sign-off extracts the routed DEF with OpenROAD's extractor and the same rules file. On the nets of the worst setup path of the revision with both ECOs and of revision C (``u_gather.queue_head[2]`` through ECO B's logic to ``u_rulebook.rb_tready``), the router's capacitances are 1.2 to 7.5% higher (4.64 against 4.49 fF at the first output), and the 21 stages lose 18.5 ps on the revision with both ECOs and 20.8 ps on revision C. Functional setup at SS in the views' session is then +10.8 and +2.9 ps, against +30.4 and +24.8 ps in sign-off. With sign-off's parasitics loaded, the same session gives +28.9 and +23.3 ps. The clock latencies, derates and constraints agree. The views are right for what they are, the router's extraction, but at SS they time these paths up to 22 ps slower than sign-off does.
+  - Parasitics. The views' SPEF comes from the router's own extraction, and sign-off extracts the routed DEF with OpenROAD's extractor and the same rules file. The router's capacitances are a few percent higher on the gather's nets, so the views' session times the head decode of the revision with both ECOs and of revision C (``u_gather.queue_head`` through ECO B's logic to ``u_rulebook.rb_tready``) slower than sign-off does. Functional setup at SS in the views' session is +16.7 and +2.9 ps. With sign-off's parasitics loaded, the same session gives +31.0 and +28.2 ps. Sign-off itself gives +17.4 and +17.0 ps, on a different path, from ``rb_tdata`` into the rulebook reader (Port budgets), which the views' session times with an ideal input transition. The clock latencies, derates and constraints agree. The views are right for what they are, the router's extraction, but at SS they time the head decode up to 25 ps slower than sign-off does.
   - Driving cell. The views' constraints leave out ``set_driving_cell``, so in the views' session every input switches in zero time. On the grade at FF, the worst hold path is then ``fill_tdata[142]`` into ``u_fill.hold_feature[14]`` at +11.3 ps, against +12.0 ps in sign-off. With the driving cell put back, the same session gives +12.4 ps on a scan path in the array. On sign-off's parasitics it then gives +12.0 ps on ``u_array.g_row[7].g_column[7].u_mac.pos_inf`` to ``neg_inf``, the path and slack of sign-off. The views are right: their input arcs take your driver's transition. Time hold at the top with your real drivers, and not with ideal transitions at the block's inputs.
 
 Placement and pins
@@ -245,6 +245,8 @@ The budgets below are the delays outside the block, counted from the mean clock 
 
 Stream outputs come straight from flip-flops (Interface, section Ports). Clock uncertainty in the block is 40 ps for setup and 10 ps for hold.
 
+In the revisions with ECO B the rulebook inputs also feed the reader's decode of a skipped first beat, which compares the beat's first entry with the open run and steers the reader. That path has the least setup slack of the revision with both ECOs and of revision C at SS in sign-off: +17.4 and +17.0 ps from ``rb_tdata[8]`` into ``u_rulebook.read_index[0]``, with the 560 ps budget and the driving cell above. Keep the rulebook inputs within their budget in those revisions.
+
 Hand-off constraints
 --------------------
 
@@ -419,7 +421,7 @@ Two functional ECOs follow the netlist freeze (Specification, section ECO provis
 - ECO A saturates an FP32 overflow at the flush to the largest finite value of its sign instead of infinity, and sets a sticky flag in bit 0 of register 0x04 (``OVERFLOW``), which you read and then clear by writing 1. The register reads as 0 in the base.
 - ECO B takes a continue marker (code 2) of the open run's offset without a flush, so a run split across pair-list buffers is rounded once. Any other continue marker acts as offset start and sets bit 2 of ``ERROR`` (``CONTINUE_MISMATCH``). A buffer's first beat that holds such a continue and then a pair entry, and does not close the buffer, is taken in one cycle, so ``rb_tready`` stays high after it, and a run of one-pair entries keeps one pair a cycle across any number of buffers.
 
-The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. ECO A adds 264 cells and removes 7, and ECO B adds 322 and removes 293, all inside the block. Its internal setup slack at SS is lower (+10.8 ps in the view's own session, against +41.9 ps for the base), on ECO B's logic from the gather's queue to ``rb_tready``, and hold at FF is +12.4 ps in both. The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
+The revision with both ECOs is routed, and its views are built by the same target into ``build/handoff/eco_b/`` (``make handoff-eco-b``), with the LEF abstract and the Liberty files kept in ``handoff/eco_b/``. Its LEF abstract is the base's, line for line, so the pins, the outline, the obstructions and the supply straps are unchanged, and the ECOs left the clock tree and the grid as they were. ECO A adds 264 cells and removes 7, and ECO B adds 471 and removes 317, all inside the block. Its internal setup slack at SS is lower (+16.7 ps in the views' own session, against +41.9 ps for the base), on ECO B's logic from the gather's queue to ``rb_tready``, and hold at FF is +12.0 ps (base +12.4 ps). The port arcs of the two Liberty sets were not compared one by one, so take the revision's own views for the revision.
 
 Revision C
 ----------
@@ -428,10 +430,10 @@ ECO C is cut on the routed revision with both ECOs by the same cone flow as ECO 
 
 What differs from the revision with both ECOs:
 
-- Masks. ECO C adds 19 cells and removes 5. One of the added cells is a flip-flop (``u_gather.run_filled``), which is placed on an existing clock leaf and in an existing scan chain. The new cells are placed on free sites and the fillers around them are placed again, so the base layers change. No other cell is moved, and no spare cell is used. The 46 nets whose pins changed are routed again on M1 to M7, with vias V1 to V6. M8, M9, V7 and V8 are unchanged, as are the pins, the outline and the supply straps. The LEF abstract is that of the revision with both ECOs, line for line.
+- Masks. ECO C adds 14 cells and removes 5. One of the added cells is a flip-flop (``u_gather.run_filled``), which is placed on an existing clock leaf and in an existing scan chain. The new cells are placed on free sites and the fillers around them are placed again, so the base layers change. No other cell is moved, and no spare cell is used. The 41 nets whose pins changed are routed again on M1 to M7, with vias V1 to V6. M8, M9, V7 and V8 are unchanged, as are the pins, the outline and the supply straps. The LEF abstract is that of the revision with both ECOs, line for line.
 - Registers and counters. ``PERF_RUNS`` counts an empty run as before, two core cycles after its closing marker. ``PERF_BUSY`` no longer holds the 16 drain cycles of an empty run, and its lower bound is pairs plus 16 for each filled run. ``PERF_STALL_MAX`` can read below 16 where a filled run is followed by an empty one. ``STATUS.FLUSH_BUSY`` does not rise for an empty run. Bank contents, the gradient stream, ``ERROR`` and ``OVERFLOW`` are as in the revision with both ECOs.
 - Throughput. On the testbench's workload, busy cycles fall from 10,993 to 10,529 (7,316 pairs, 216 offsets, 29 of them empty), and the largest offset stall stays at 20 cycles.
-- Timing. In the views' own sessions, internal setup slack at SS is +2.9 ps (+10.8 ps for the revision with both ECOs) and hold at FF is +12.4 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
+- Timing. In the views' own sessions, internal setup slack at SS is +2.9 ps (+16.7 ps for the revision with both ECOs) and hold at FF is +12.0 ps for both. The port arcs of the two Liberty sets were not compared one by one, so take revision C's own views for revision C.
 
 The 1 GHz grade
 ---------------
@@ -441,26 +443,26 @@ The grade (level ``wge_1ghz``) is the block for the accelerator's faster grade, 
 What differs from revision C:
 
 - Pins and outline. None. The grade keeps the die of 237.384 x 183.600 um, every macro's place and the base's pin placement, and its LEF abstract is revision C's, line for line, so it drops into revision C's slot. Sign-off found no change of ports, pins, pin order or outline against routed revision C. The masks differ on every layer, since the cells are placed and routed anew.
-- Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 209.6 to 244.2 ps over every core sink (revision C 206.7 to 244.2 ps), with the SRAMs 13.8 to 21.5 ps before the register mean.
-- Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: in the flow's report on the routed grade the worst port paths keep +125.2 ps (fill inputs), +107.1 ps (rulebook inputs), +45.0 ps (``grad_tready``) and +109.7 ps (``grad_tvalid``, the worst stream output) at SS.
-- Timing. Sign-off gives setup slack of +35.1 ps at SS, +176.4 ps at TT and +213.4 ps at FF in the functional mode, and hold slack of +12.0 ps at FF. In the views' own sessions the worst setup slack at SS is +23.2 ps and the worst hold slack at FF +11.3 ps, against +12.0 ps in sign-off. The hold figure is lower because the views' session has no driving cell on the inputs (Views); put back, it gives +12.4 ps.
-- Power. 94.2 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.14% of the supply (limit 3%), with the grid of the 800 MHz revisions.
-- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Revision C's testbench passes at 1.0 ns, with its aims at register accesses derived from the two clock periods, and so do coverage (lines 100%, branches 99.2%) and the mutant check (93.3% of all, 95.0% of control), as on revision C at 1.25 ns (runs/, Aims at any core period).
+- Clocks. ``core_clk`` has a period of 1.0 ns, and the bounds of the paths between ``core_clk`` and ``ring_clk`` are 1.0 ns. ``ring_clk`` and the scan shift stay at 100 MHz. Insertion delay at SS is 204.0 to 247.5 ps over every core sink (revision C 206.9 to 244.2 ps), with the SRAMs 19.4 to 33.0 ps before the register mean.
+- Port budgets. They are unchanged, 500 ps into the fill inputs and ``grad_tready``, 560 ps into the rulebook inputs and 620 ps out of every output, because your neighbours' clock-to-output and the wires between the blocks do not shrink with the period. Inside the block that leaves less room than at 800 MHz: at SS, on sign-off's parasitics and with the grade's constraints in the layout program's timer, the worst port paths keep +42.5 ps (fill inputs), +32.9 ps (rulebook inputs, through the reader's skip decode), +109.6 ps (``grad_tready``), +67.2 ps (``rb_tready``), +116.3 ps (``fill_tready``) and +127.6 ps (gradient outputs). Sign-off's own worst setup path is the rulebook input path, at +35.7 ps.
+- Timing. Sign-off gives setup slack of +35.7 ps at SS, +144.8 ps at TT and +201.9 ps at FF in the functional mode, and hold slack of +11.8 ps at FF. In the views' own sessions the worst setup slack at SS is +29.7 ps and the worst hold slack at FF +12.3 ps. The setup figure differs because the views' session times the inputs with an ideal transition and the router's parasitics (Views).
+- Power. 94.6 mW at TT on the testbench's workload, of which the SRAMs take 72.0 mW (the specification's figures times 1.25, an estimate). Static IR drop is 2.15% of the supply (limit 3%), with the grid of the 800 MHz revisions.
+- Function and throughput. Ports, registers and counters behave as in revision C, cycle for cycle in ``core_clk``. On the workload the block is busy for 10,529 core cycles and the largest offset stall is 20 cycles, as in revision C. Register accesses take the same number of ``ring_clk`` cycles as before, and so more ``core_clk`` cycles. Revision C's testbench passes at 1.0 ns, with its aims at register accesses derived from the two clock periods, and so do coverage (lines 100%, branches 99.2%) and the mutant check (90.0% of all, 90.0% of control), as on revision C at 1.25 ns (runs/, Aims at any core period, and skipped first beat of a continued buffer).
 
 What you time differently: use the grade's own Liberty and hand-off constraints, at a 1.0 ns ``core_clk``. Do not scale revision C's views. The grade's shift-mode constraints hold the flip-flops' scan enables, not ``scan_en``, at 1 (Hand-off constraints).
 
 Revision D
 ----------
 
-Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``), and the figures below are from that run. Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
+Revision D (level ``wge_d``) is revision C with less cell area in a smaller outline, at 800 MHz. It is signed off (SIGNOFF PASS with ``--record``), and the figures below are from that run (runs/, skipped first beat of a continued buffer). Its views are built by ``make revd-handoff`` into ``build/revd/handoff/wge_d/``, the LEF abstract and the Liberty files are kept in ``handoff/wge_d/``, and its pins are listed at the end of this page (Pin table of revision D).
 
 What differs from revision C:
 
 - Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C finds 0 changes of ports and of pin order.
-- Clocks. Insertion delay at SS is 206.3 to 247.1 ps over every core sink (revision C 206.7 to 244.2 ps), with the SRAMs 15.4 to 31.2 ps before the register mean.
-- Port budgets. They are unchanged. In sign-off's timing at SS the worst port paths keep +343.8 ps (fill inputs), +355.0 ps (rulebook inputs), +298.0 ps (``grad_tready``), +253.6 ps (``rb_tready``), +266.9 ps (``fill_tready``) and +334.6 ps (gradient outputs).
-- Timing. Sign-off gives setup slack of +62.6 ps at SS in the functional mode (revision C +24.8 ps) and hold slack of +11.6 ps at FF. In the views' own sessions the worst setup slack at SS is +52.5 ps and the worst hold slack at FF +10.7 ps. The setup figure is lower because the views' parasitics come from the router's extraction, and the hold figure because the views' session has no driving cell on the inputs (Views).
-- Power. 75.5 mW at TT on the testbench's workload (revision C 75.3 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.64% on VDD and 1.64% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
+- Clocks. Insertion delay at SS is 216.2 to 246.7 ps over every core sink (revision C 206.9 to 244.2 ps), with the SRAMs 15.4 to 21.7 ps before the register mean.
+- Port budgets. They are unchanged. At SS, on sign-off's parasitics and with the project's constraints, the worst port paths keep +232.7 ps (fill inputs), +257.6 ps (rulebook inputs), +209.2 ps (``grad_tready``), +219.8 ps (``rb_tready``), +315.7 ps (``fill_tready``) and +309.4 ps (gradient outputs). Revision C's rulebook inputs keep +16.9 ps by the same measure (Port budgets).
+- Timing. Sign-off gives setup slack of +49.8 ps at SS in the functional mode, on the array's accumulate loop (revision C +17.0 ps), and hold slack of +11.9 ps at FF. In the views' own sessions the worst setup slack at SS is +39.6 ps and the worst hold slack at FF +12.3 ps. The setup figure is lower because the views' parasitics come from the router's extraction, and the hold figure because the views' session has no driving cell on the inputs (Views).
+- Power. 74.9 mW at TT on the testbench's workload (revision C 75.3 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.63% on VDD and 1.63% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
 - Function. Revision C's testbench passes on revision D's RTL in every one of its 12 runs, and the busy and stall figures are revision C's (10,529 cycles, 20 cycles).
 
 Open items
