@@ -222,3 +222,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - revision D's east gap a few tracks over at global route, free tracks beside
      - 0
      - 9,482.4, 9,506.1, 9,508.3, 9,509.7, 9,719.4, 9,386.7
+   * - `Skipped first beat of a continued buffer <22-skipped-first-beat.rst>`_, the four configurations with ECO B
+     - 687b411 to d51cc0e
+     - sign-off with --record, PASS on all four (the grade and the revision with both ECOs at their second runs)
+     - +17.4, +17.0, +35.7, +49.8
+     - 0
+     - +11.8, +11.8, +11.8, +11.9
+     - congestion reports not read; the routes passed with 0 violations
+     - 0
+     - 9,521.1, 9,522.2, 9,755.3, 9,328.6
