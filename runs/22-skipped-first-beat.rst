@@ -117,7 +117,7 @@ CI (``make ci``, 25 steps) passed on a clean clone of commit e80dbe5 with an emp
 Hand-off constraints
 --------------------
 
-The hand-off shift table (``handoff/shift_signoff.tsv``) was generated again from ``signoff run --only slack`` runs of the four revisions, each with its own ``--out``, and the base's and ECO A's earlier runs, whose rows keep their figures (commit f37f0b0). The views of the revision with both ECOs and of revision D, built again by make after the route stage's change, equal the committed ones byte for byte. ``make grade-handoff-sdc-check`` ended with ``HANDOFF SDC CHECK PASS: wge_1ghz, 6 hand-off files agree with the project's constraints or sign-off, and 10 bad inputs fail``. The checks of the revision with both ECOs and of revision D (``make handoff-sdc-check-eco-b``, ``make revd-handoff-sdc-check``) passed their functional files and their shift files at SS and TT against the new table (shift setup at SS +268.1 against sign-off's +267.9 ps on the revision with both ECOs) and were still running their FF and bad-input sessions when this record was written. Revision C's check did not run: its views were queued to be built again after the route stage's change. The previous checks of all six revisions passed with the table before (runs/21-gather-request-change.rst), and revision C's committed views are those built from the DEF that was signed off.
+The hand-off shift table (``handoff/shift_signoff.tsv``) was generated again from ``signoff run --only slack`` runs of the four revisions, each with its own ``--out``, and the base's and ECO A's earlier runs, whose rows keep their figures (commit f37f0b0). The views of the revision with both ECOs and of revision D, built again by make after the route stage's change, equal the committed ones byte for byte. ``make grade-handoff-sdc-check`` ended with ``HANDOFF SDC CHECK PASS: wge_1ghz, 6 hand-off files agree with the project's constraints or sign-off, and 10 bad inputs fail``. ``make handoff-sdc-check-eco-b`` ended with ``HANDOFF SDC CHECK PASS: eco_b, 6 hand-off files agree with the project's constraints or sign-off, and 10 bad inputs fail`` (shift setup at SS +268.1 against sign-off's +267.9 ps). ``make revd-handoff-sdc-check`` ended with ``HANDOFF SDC CHECK PASS: wge_d, 6 hand-off files agree with the project's constraints or sign-off, and 10 bad inputs fail``. Revision C's check did not run: its views were queued to be built again after the route stage's change. The previous checks of all six revisions passed with the table before (runs/21-gather-request-change.rst), and revision C's committed views are those built from the DEF that was signed off.
 
 What failed or went unchecked
 -----------------------------
@@ -128,4 +128,4 @@ What failed or went unchecked
 - The stream unit test's random traffic never skips a first beat while the reader already waits on its buffer. Port case G covers that case, on one stimulus.
 - A continue of the open run that is not a skipped first beat (a first beat that closes its buffer, a continue followed by a marker, or a continue inside a buffer) still takes an entry of the read and can cost one cycle, as an unused entry does. The unit test holds the first two, and no test holds a continue inside a buffer at the ports.
 - The rulebook inputs keep 17 ps of setup slack at SS in the revision with both ECOs and in revision C. No timing ECO was made, since the slack is positive in sign-off.
-- The hand-off constraints checks that did not end before the stop are named in the section above.
+- Revision C's hand-off constraints check was not run on the new layout (section above).
