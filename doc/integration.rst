@@ -461,7 +461,7 @@ What differs from revision C:
 - Outline and pins. The die is 234.576 x 181.440 um (42,561.5 um2), 2.808 um narrower and 2.160 um lower than revision C's. The pins keep revision C's edges and order, and their positions move with the edges, so revision D needs its own slot and its own pin table. Sign-off's frozen comparison with routed revision C finds 0 changes of ports and of pin order.
 - Clocks. Insertion delay at SS is 216.2 to 246.7 ps over every core sink (revision C 206.9 to 244.2 ps), with the SRAMs 15.4 to 21.7 ps before the register mean.
 - Port budgets. They are unchanged. At SS, on sign-off's parasitics and with the project's constraints, the worst port paths keep +232.7 ps (fill inputs), +257.6 ps (rulebook inputs), +209.2 ps (``grad_tready``), +219.8 ps (``rb_tready``), +315.7 ps (``fill_tready``) and +309.4 ps (gradient outputs). Revision C's rulebook inputs keep +16.9 ps by the same measure (Port budgets).
-- Timing. Sign-off gives setup slack of +49.8 ps at SS in the functional mode, on the array's accumulate loop (revision C +17.0 ps), and hold slack of +11.9 ps at FF. In the views' own sessions the worst setup slack at SS is +39.6 ps and the worst hold slack at FF +12.3 ps. The setup figure is lower because the views' parasitics come from the router's extraction, and the hold figure because the views' session has no driving cell on the inputs (Views).
+- Timing. Sign-off gives setup slack of +49.8 ps at SS in the functional mode, on the array's accumulate loop (revision C +17.0 ps), and hold slack of +11.9 ps at FF. In the views' own sessions the worst setup slack at SS is +39.6 ps and the worst hold slack at FF +12.3 ps. The setup figure is lower because the views' parasitics come from the router's extraction, and the hold figure differs because the views' session has no driving cell on the inputs (Views).
 - Power. 74.9 mW at TT on the testbench's workload (revision C 75.3 mW), of which the SRAMs take 57.9 mW (the specification's figures, an estimate). The static drop is 1.63% on VDD and 1.63% on VSS (limit 3%), on revision D's own bump feed points, with the grid of the 800 MHz revisions.
 - Function. Revision C's testbench passes on revision D's RTL in every one of its 12 runs, and the busy and stall figures are revision C's (10,529 cycles, 20 cycles).
 

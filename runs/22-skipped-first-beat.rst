@@ -38,7 +38,7 @@ Each test was run on the RTL of commit 86a197c, before the change, and on the ch
      - 9 and 9
      - 9 and 8
    * - ECO B stream unit test, runs over three, four and twelve buffers (b, c)
-     - 1, 1 and 10 cycles lost, 15 of 30,203 checks fail
+     - 1, 1 and 10 cycles lost, 15 of 32,692 checks fail
      - no cycle lost, 32,675 checks (b) and 33,227 (c) pass
    * - ``make eco-unit``, ``make eco-mutant-answers``
      -
@@ -48,7 +48,7 @@ The port counts are those of the latency table's counting, which ends at the edg
 
 The first pair of a continued buffer that the gather waited for now enters 8 cycles after the buffer's last beat, one cycle sooner than the first pair of a buffer that opens its run, because the continue no longer pops alone (interface document, latency table).
 
-Sign-off's mutant check on the revision with both ECOs and on revision C left three survivors in the new reader logic (21, 97 and 108). Each is a patch in ``tests/mutants`` that a test outside the locked bench fails: case G (21), and the ECO B stream unit test (97, and 108 in a case that breaks the rulebook's first-entry rule on purpose). ``make eco-mutant-answers`` runs them, and CI runs it (ECO patches, section Mutants of the rulebook reader).
+Sign-off's mutant check on each of the four revisions left three survivors in the new reader logic (21, 97 and 108). Each is a patch in ``tests/mutants`` that a test outside the locked bench fails: case G (21), and the ECO B stream unit test (97, and 108 in a case that breaks the rulebook's first-entry rule on purpose). ``make eco-mutant-answers`` runs them, and CI runs it (ECO patches, section Mutants of the rulebook reader).
 
 Layout
 ------
