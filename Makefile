@@ -399,8 +399,9 @@ unit-run:
 # enters 5 cycles after the tile's last beat, the 16-cycle drain starts after the last pair, and grad_tvalid rises
 # 13 cycles after the last drain cycle, so 8 pairs (case A) give 41 cycles and 24 pairs (case B) give 57. The
 # 280, 536 and 2,575 pairs of cases D, E and F give 313, 569 and 2,608. Case G counts two rows of the table as they
-# stand, 9 from the last beat of a buffer that opens its run to its first pair and 8 for a buffer that continues it,
-# and the RTL before the skipped beat must give 9 for the second.
+# stand, 9 from the last beat of a buffer that opens its run to its first pair and 8 for a buffer whose first beat
+# is skipped (a continue of the open run and a pair entry), and the RTL before the skipped beat must give 9 for the
+# second.
 THROUGHPUT_DIR := $(BUILD)/throughput
 THROUGHPUT_BEFORE := f2c7ba2
 THROUGHPUT_BEFORE_SKIP := 86a197c

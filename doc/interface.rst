@@ -263,7 +263,7 @@ With ECO C an empty run closes without a drain, and its boundary is the cycle in
      - Cycles
    * - Last beat of a pair-list buffer, with a tile already loaded, to its first pair entering the array
      - 9
-   * - Last beat of a pair-list buffer whose first beat continues the open run (ECO B), with a tile loaded, to its first pair entering the array
+   * - Last beat of a pair-list buffer whose first beat is skipped (ECO B, section Rulebook), with a tile loaded, to its first pair entering the array
      - 8
    * - Last beat of a tile, with a closed pair-list buffer waiting, to its first pair entering the array
      - 5

@@ -479,7 +479,8 @@ module tb_latency;
     end
   endtask
 
-  // case G: a buffer's last beat to its first pair, for a buffer that opens its run and for one that continues it
+  // case G: a buffer's last beat to its first pair, for a buffer that opens its run and for one whose first beat
+  // is skipped
   // The tile is loaded first and the gather waits for each buffer, so only the buffer's own path is counted.
   task automatic case_g(input int expected_start, input int expected_continue);
     bit first_done;
@@ -499,7 +500,7 @@ module tb_latency;
     wait_pairs(8, first_done);
     repeat (50) @(posedge core_clk);
 
-    // continue it in the second, the continue and the first pair in its first beat
+    // continue it in the second, the continue and the first pair in its first beat, which the reader skips
     entries.push_back(marker(CODE_CONTINUE, 5'd4));
     add_pairs(8, 1);
     entries.push_back(marker(CODE_READOUT, 5'd0));
