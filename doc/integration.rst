@@ -305,7 +305,7 @@ Then edited copies must fail. Three are copies of the functional SS file: one wi
    * - Another netlist hash
      - Sign-off figures of another netlist
 
-The tables below are of the layouts before ECO B's skipped first beat (runs/, gather and request change). On the layouts with it, the checks of the grade and of the revision with both ECOs passed, and so did revision D's; revision C's was not run (runs/, skipped first beat of a continued buffer). On the earlier layouts, the check passed on all four revisions, and every bad input failed as listed on each. The shift files were compared with sign-off 1.6d's figures from the base's sign-off run and from runs with ``--only slack`` on the other three layouts. In the functional mode, at every corner, the hand-off file and the project's constraints agree within 0.001 ps on all 996 port reports and on the worst slacks.
+The tables below are of the layouts before ECO B's skipped first beat (runs/, gather and request change). On the layouts with it, the checks of the grade and of the revision with both ECOs passed, and so did revision D's (runs/, skipped first beat of a continued buffer), and the release run passed the checks of all six revisions on views built from a clean checkout, revision C's among them (runs/, release 1.4). On the earlier layouts, the check passed on all four revisions, and every bad input failed as listed on each. The shift files were compared with sign-off 1.6d's figures from the base's sign-off run and from runs with ``--only slack`` on the other three layouts. In the functional mode, at every corner, the hand-off file and the project's constraints agree within 0.001 ps on all 996 port reports and on the worst slacks.
 
 .. list-table:: Worst functional slacks with the hand-off constraints (ps)
    :header-rows: 1

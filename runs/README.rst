@@ -231,3 +231,12 @@ One row for each run that decided something, newest last. Timing is at SS for se
      - congestion reports not read; the routes passed with 0 violations
      - 0
      - 9,521.1, 9,522.2, 9,755.3, 9,328.6
+   * - `Release 1.4 <23-release-1-4.rst>`_, all six configurations
+     - 78a25d9
+     - release sign-off from a clean checkout, PASS on all six
+     - +47.5, +47.5, +17.4, +17.0, +35.7, +49.8
+     - 0
+     - +12.1, +12.1, +11.8, +11.8, +11.8, +11.9
+     - congestion reports list 1, 10, 15, 15, 2 and 3 gcells at congestion 1; the routes passed with 0 violations
+     - 0
+     - 9,482.4, 9,506.1, 9,521.1, 9,522.2, 9,755.3, 9,328.6
