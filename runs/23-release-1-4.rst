@@ -134,8 +134,8 @@ Lines of the sign-off reports in this run (report.json, checks slack and ir)::
 
 The picture is revision D's routed layout from its sign-off record (runs/22-skipped-first-beat.rst); this run's DEF of revision D is byte-identical to the one drawn there, so no new picture was made.
 
-Not run here
-------------
+CI and what stays out
+---------------------
 
-- CI (``.ci/run``) was not run beside this release. Its last run on a clean clone, of commit e80dbe5, passed (runs/22-skipped-first-beat.rst); the commits after it up to 78a25d9 change the grade's route settings, views, documents, comments, records and the hand-off shift table.
+- CI (``.ci/run``) was not run beside this release. It ran after it, on a clean clone of commit e660f49 (this record's commit, whose only changes after 78a25d9 are documents and records) with an empty home folder, 01:34 to 02:00 (25 min 56 s): 25 passed, 0 failed.
 - The clone's logs and reports stay in its build folder, which is not committed; the lines above are copied from them.
